@@ -1,0 +1,577 @@
+=====================
+Gerda-IMD interfaces
+=====================
+
+Gerda-IMD has four interfaces: the source stream on the west edge, the coder link on the east edge, an AHB-Lite
+subordinate for configuration on the south edge, and the scan ports. The source stream and the coder link run on
+core_clk. The AHB-Lite port runs on hclk, which is asynchronous to core_clk, and reaches the core registers through a
+one-entry request/acknowledge bridge. Everything that verification observes at the ports is defined here. The
+algorithm and its numerics are defined in the specification.
+
+Ports
+=====
+
+Input and output delays are given as a share of the clock period and count from the mean clock arrival at the port
+registers. Every output is driven directly by a flop. Reset values apply while the named reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 9 18 12
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Reset value
+     - Budget
+   * - core_clk
+     - in
+     - 1
+     -
+     -
+     - 7.25 ns
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     -
+     -
+   * - hclk
+     - in
+     - 1
+     -
+     -
+     - 10 ns
+   * - hresetn
+     - in
+     - 1
+     - hclk
+     -
+     - recovery and removal
+   * - src_valid, src_first
+     - in
+     - 1, 1
+     - core_clk
+     -
+     - 45 %
+   * - src_data
+     - in
+     - 64
+     - core_clk
+     -
+     - 45 %
+   * - src_ready
+     - out
+     - 1
+     - core_clk
+     - 0 (core_rst_n)
+     - 45 %
+   * - enc_valid
+     - out
+     - 1
+     - core_clk
+     - 0 (core_rst_n)
+     - 65 %
+   * - enc_data
+     - out
+     - 72
+     - core_clk
+     - 0 (core_rst_n)
+     - 65 %
+   * - enc_ready
+     - in
+     - 1
+     - core_clk
+     -
+     - 65 %
+   * - hsel, htrans, hwrite, hsize, hready
+     - in
+     - 1, 2, 1, 3, 1
+     - hclk
+     -
+     - 50 %
+   * - haddr
+     - in
+     - 12
+     - hclk
+     -
+     - 50 %
+   * - hwdata
+     - in
+     - 32
+     - hclk
+     -
+     - 50 %
+   * - hreadyout
+     - out
+     - 1
+     - hclk
+     - 1 (hresetn)
+     - 50 %
+   * - hresp
+     - out
+     - 1
+     - hclk
+     - 0 (hresetn)
+     - 50 %
+   * - hrdata
+     - out
+     - 32
+     - hclk
+     - 0 (hresetn)
+     - 50 %
+   * - scan_en, scan_mode
+     - in
+     - 1, 1
+     - async
+     -
+     - 50 % of 40 ns in shift
+   * - scan_in
+     - in
+     - SCAN_CHAINS
+     - core_clk, hclk
+     -
+     - 50 % of 40 ns in shift
+   * - scan_out
+     - out
+     - SCAN_CHAINS
+     - core_clk, hclk
+     - 0 in the RTL
+     - 50 % of 40 ns in shift
+
+scan_mode is held at 1 and scan_en follows the test sequence in test mode. In functional operation both are 0.
+Chain SCAN_CHAINS-1 holds the hclk domain and the other chains hold the core domain. scan_out is tied low in the RTL
+and the chains are stitched in the layout flow.
+
+The source stream and the coder link are valid/ready interfaces. A beat moves in a cycle in which valid and ready are
+both high. Once valid is high, the data and valid must hold until the beat moves. Ready may change in any cycle.
+enc_ready steers only the load enable of the output register, so it may fall in any cycle without further condition.
+
+Source records
+==============
+
+Every record starts with a header beat, which is marked by src_first = 1. The other beats of a record carry
+src_first = 0. A decide record contains 37 beats: the header, four candidate beats and 32 pixel beats. An update
+record contains six beats: the header and five data beats. Records follow each other without gaps in the beat count,
+but src_valid may be low between any two beats.
+
+Header beat
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 50
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - kind
+     - 0 decide record, 1 update record
+   * - 1
+     - slice_start
+     - the macroblock is the first of a slice
+   * - 2
+     - bank
+     - configuration bank that the record uses
+   * - 3
+     -
+     - reserved, 0
+   * - 4
+     - avail_left
+     - macroblock A (left) is available for prediction
+   * - 5
+     - avail_above
+     - macroblock B (above) is available
+   * - 6
+     - avail_above_right
+     - macroblock C (above right) is available
+   * - 7
+     - avail_above_left
+     - macroblock D (above left) is available
+   * - 14:8
+     - mb_x
+     - macroblock column, 0 to 127
+   * - 15
+     -
+     - reserved, 0
+   * - 23:16
+     - mb_y
+     - macroblock row, 0 to 255
+   * - 63:24
+     -
+     - reserved, 0
+
+The availability flags already include slice and picture boundaries, so the engine needs no picture width. The
+line buffer holds 16 pixels per macroblock column, which limits the frame width to 128 macroblocks (2,048 pixels).
+Reserved bits are ignored.
+
+Decide record
+-------------
+
+Beats 1 to 4 carry the candidate modes as 4-bit codes. Codes 0 to 8 are the intra 4x4 or 8x8 prediction modes of the
+standard (0 vertical, 1 horizontal, 2 DC, up to 8 horizontal-up), and codes 9 to 15 mark an empty slot. A 4x4 block
+has three slots and an 8x8 block has two. Blocks are numbered as luma4x4BlkIdx and luma8x8BlkIdx in the standard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 50
+
+   * - Beat
+     - Bits
+     - Content
+   * - 1
+     - 4b+3:4b
+     - slot 0 of 4x4 block b, b = 0 to 15
+   * - 2
+     - 4b+3:4b
+     - slot 1 of 4x4 block b
+   * - 3
+     - 4b+3:4b
+     - slot 2 of 4x4 block b
+   * - 4
+     - 8b+3:8b
+     - slot 0 of 8x8 block b, b = 0 to 3
+   * - 4
+     - 8b+7:8b+4
+     - slot 1 of 8x8 block b
+   * - 4
+     - 63:32
+     - reserved, 0
+
+The slots are masked in imd_src as the specification defines (availability, block position and the above-right
+substitution rule). A masked slot, a code from 9 to 15 and a code that repeats an earlier slot of the same block are
+empty and take no lane. When a block has no legal slot left, DC is evaluated in slot 0. Equal costs go to the
+lowest slot.
+
+Beats 5 to 36 carry the 256 source pixels in raster order, eight pixels a beat. Beat 5 + 2y + h holds the pixels
+x = 8h to 8h + 7 of row y, and pixel x is placed at bits 8(x - 8h) + 7 to 8(x - 8h). The leftmost pixel is therefore
+in bits 7:0.
+
+Update record
+-------------
+
+An update record describes a macroblock that another block codes (intra 16x16 or any type that this engine does not
+decide). The engine writes it into its neighbours with all prediction modes taken as DC and leaves its context state
+unchanged. It produces no output on the coder link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 50
+
+   * - Beat
+     - Bits
+     - Content
+   * - 1
+     - 8y+7:8y
+     - reconstructed pixel (15, y), y = 0 to 7
+   * - 2
+     - 8(y-8)+7:8(y-8)
+     - reconstructed pixel (15, y), y = 8 to 15
+   * - 3
+     - 8x+7:8x
+     - reconstructed pixel (x, 15), x = 0 to 7
+   * - 4
+     - 8(x-8)+7:8(x-8)
+     - reconstructed pixel (x, 15), x = 8 to 15
+   * - 5
+     - 15:0
+     - coded flags, bit b for 4x4 block b, as a decoder uses them for coded_block_flag of a neighbour block
+   * - 5
+     - 19:16
+     - coded_block_pattern luma bits, bit k for 8x8 block k, as a decoder uses them for the context of a neighbour
+   * - 5
+     - 20
+     - transform_size_8x8_flag
+   * - 5
+     - 63:21
+     - reserved, 0
+
+The engine uses the coded flags and CBP bits as given. An I_PCM macroblock is therefore sent with all 16 coded flags
+and all four CBP bits at 1, and an intra 16x16 macroblock with its CBP as coded (0000 or 1111). An update record that
+starts a slice also starts the slice's context state, computed from its bank's QP.
+
+Framing
+-------
+
+A beat with src_first = 1 always starts a new record. If the previous record is not complete, it is discarded and
+leaves no trace. A beat with src_first = 0 where a header is expected is discarded. A record is accepted when its last
+beat moves, and only accepted records are processed.
+
+After a core reset the neighbours and context state are lost, so imd_src resynchronises. It discards every record
+whose header has slice_start = 0 until a record with slice_start = 1 has been accepted. Discarded beats are still
+taken with src_ready high. STATUS bit 4 shows the resynchronisation.
+
+src_ready falls between records while enable is 0. It also falls when the engine holds two accepted records that it
+has not started, or when the source buffer port is taken by reads. A record that has started is always taken to its
+end once enable is cleared.
+
+Coder link
+==========
+
+Each decided macroblock leaves as a header beat, a mode beat and 16 level beats for every 8x8 quadrant whose
+coded_block_pattern bit is 1. A macroblock therefore takes 2 + 16 x (number of CBP bits set) beats. Macroblocks leave
+in the order in which their decide records were accepted. Bits 71:70 give the beat type and bit 69 marks the last beat
+of a macroblock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 50
+
+   * - Beat
+     - Bits
+     - Content
+   * - all
+     - 71:70
+     - type: 0 header, 1 modes, 2 levels
+   * - all
+     - 69
+     - last beat of the macroblock
+   * - header
+     - 6:0
+     - mb_x
+   * - header
+     - 15:8
+     - mb_y
+   * - header
+     - 21:16
+     - QP used (the bank's QP)
+   * - header
+     - 27:24
+     - coded_block_pattern luma bits, bit k for 8x8 block k
+   * - header
+     - 28
+     - transform_size_8x8_flag
+   * - header
+     - 29
+     - slice_start, copied from the source header
+   * - modes
+     - 4b+3
+     - prev_intra_pred_mode_flag of block b
+   * - modes
+     - 4b+2:4b
+     - rem_intra_pred_mode of block b, 0 when the flag is 1
+   * - levels
+     - 16j+15:16j
+     - level at scan position 4k + j of the block, two's complement, j = 0 to 3
+   * - levels
+     - 67:64
+     - block index (luma4x4BlkIdx, or luma8x8BlkIdx in bits 65:64)
+
+All other bits are 0. In the mode beat, b runs over the 16 4x4 blocks, or over the four 8x8 blocks with bits 63:16 at
+0. The flag and remainder are the syntax elements prev_intra4x4_pred_mode_flag and rem_intra4x4_pred_mode (or their
+8x8 forms), so the coder needs no mode prediction of its own. The mode beat is the last beat when the CBP is 0.
+
+Level beats cover the coded quadrants in ascending order. In a 4x4 macroblock a quadrant contains four blocks in
+ascending luma4x4BlkIdx with four beats each, and in an 8x8 macroblock it contains one block with 16 beats. Within a
+block the k-th beat holds scan positions 4k to 4k + 3 of the frame zig-zag scan. Blocks whose levels are all zero are
+sent as zeros inside a coded quadrant.
+
+A core reset can cut a macroblock short on the link. The next header beat then arrives before a beat with bit 69 set,
+and the coder must drop the partial macroblock. Nothing else causes this.
+
+Register map
+============
+
+Registers are 32-bit words at 12-bit byte addresses. Only word transfers (hsize = 2) to word-aligned addresses are
+accepted. Fields not listed read 0 and ignore writes. Registers are placed in the core domain, so neither reset of
+the AHB port alone changes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 8 10 44
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - CONTROL
+     - 0
+     - RW
+     - 0
+     - enable. Cleared by core reset. While 0, src_ready is low between records.
+   * - 0x004
+     - STATUS
+     - 0
+     - RO
+     - 1
+     - idle. No record is partly received and no accepted record is unfinished.
+   * - 0x004
+     - STATUS
+     - 1
+     - RO
+     - 0
+     - bank 0 in use
+   * - 0x004
+     - STATUS
+     - 2
+     - RO
+     - 0
+     - bank 1 in use
+   * - 0x004
+     - STATUS
+     - 4
+     - RO
+     - 1
+     - resynchronising. imd_src discards beats until a slice-start header.
+   * - 0x010
+     - BANK0_QP
+     - 5:0
+     - RW
+     - none
+     - QP of bank 0, 0 to 51
+   * - 0x014
+     - BANK0_LAMBDA
+     - 11:0
+     - RW
+     - none
+     - mantissa M of the lambda factor of bank 0
+   * - 0x014
+     - BANK0_LAMBDA
+     - 20:16
+     - RW
+     - none
+     - exponent E of the lambda factor of bank 0
+   * - 0x018
+     - BANK1_QP
+     - 5:0
+     - RW
+     - none
+     - QP of bank 1
+   * - 0x01C
+     - BANK1_LAMBDA
+     - 11:0, 20:16
+     - RW
+     - none
+     - M and E of bank 1
+   * - 0x100 to 0x17C
+     - RATE_TABLE
+     - 31:0
+     - WO
+     - none
+     - rate table, four entries a word
+
+The lambda factor is F = M / 2^E cost units per unit of SSD, as the specification defines it in section Costs and
+units. Reset values are those after a core reset. The banks and the rate table are not reset, so their contents are
+undefined after power-up and kept across every later reset. Software must load both before it sets enable.
+
+The rate table has 128 entries of 8 bits, indexed by i = 2 x pStateIdx + (bin is LPS). Entry i is placed in the word
+at 0x100 + 4 x (i / 4), bits 8 x (i mod 4) + 7 to 8 x (i mod 4). The specification gives its default values.
+
+A bank is in use from the cycle in which a record that names it is accepted until that record is finished. A decide
+record is finished when the last beat of its macroblock moves on the coder link. An update record is finished when the
+engine has written its neighbours. A record uses the bank values that are stored when it is accepted.
+
+Error responses
+---------------
+
+Every error is the two-cycle ERROR response of AHB-Lite. A refused write changes nothing, and hrdata is not defined
+with an ERROR response.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Case
+     - Decided in
+   * - Any transfer during a core reset as the AHB port sees it (section Resets), including one that waits for the
+       core
+     - hclk domain
+   * - hsize other than 2, or haddr bits 1:0 not 0
+     - hclk domain
+   * - An address that is not in the map
+     - hclk domain
+   * - A write to STATUS, or a read of RATE_TABLE
+     - hclk domain
+   * - A write to BANK0_QP or BANK0_LAMBDA while bank 0 is in use (bank 1 likewise)
+     - core domain
+   * - A QP write of a value above 51
+     - core domain
+   * - A RATE_TABLE write unless enable is 0 and idle is 1
+     - core domain
+
+Transfers with htrans IDLE or BUSY, or with hsel or hready low, get a zero-wait OKAY response and have no effect.
+A transfer that reaches the core takes about six hclk cycles, because the request and the acknowledge each pass a
+two-flop synchronizer. HREADYOUT stays low until the acknowledge returns.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 50
+
+   * - Requests
+     - Outcome
+   * - Bank write against a record that names the bank
+     - The core evaluates the in-use rule in the cycle in which the request arrives, about three core cycles after the
+       AHB data phase starts. Within eight core cycles of the record's acceptance or finish, either outcome can occur.
+       Outside that window the outcome follows the rule.
+   * - Write to the other bank
+     - Always accepted. Records that name it are not affected until they are accepted.
+   * - Rate table write against enable or traffic
+     - Refused unless enable is 0 and idle is 1 when the request arrives. Clearing enable takes effect at the next
+       record boundary, so idle becomes 1 only after the current record has been finished.
+   * - u_src_buf: source writes against reads by imd_ctrl
+     - Reads win. Source beats wait in a two-entry buffer, and src_ready falls while it is full.
+   * - u_coef_out: copy writes from imd_decide against reads by imd_out
+     - Copy writes win. imd_out reads in the cycles left over.
+   * - u_line_buf, u_nbr_info, u_coef_cand, u_ctx_p4, u_ctx_p8
+     - Owned by imd_decide, which schedules every access itself. The specification states the order.
+   * - u_recon_p4, u_recon_p8
+     - Owned by imd_recon, which schedules every access itself. The specification states the order.
+   * - Core reset against a source beat
+     - src_ready is low from the cycle in which core_rst_n is asserted. A record cut short is discarded.
+   * - Core reset against the coder link
+     - enc_valid is low from the cycle in which core_rst_n is asserted. The coder drops the partial macroblock at the
+       next header.
+   * - Core reset against an AHB transfer
+     - The transfer ends with ERROR. A write that had already reached the core may or may not have taken effect.
+       The bank and table registers keep whichever value results.
+   * - hresetn against an outstanding request
+     - A request that has reached the core completes with its own address and data. The response is lost. A later
+       transfer waits until that handshake has ended.
+   * - The first transfer after each reset ends
+     - Accepted normally (see below).
+
+Resets
+======
+
+core_rst_n is asserted asynchronously and released through imd_reset_sync in the core domain. A second imd_reset_sync
+gives its copy in the hclk domain. hresetn is released synchronously to hclk, as AHB-Lite requires, and is used
+directly. With scan_mode at 1 both synchronizers pass the raw port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 34
+
+   * - Port
+     - core_rst_n alone
+     - hresetn alone
+   * - src_ready
+     - 0 during reset. Stays 0 until enable is written to 1. Then records
+       are discarded until a slice-start record has been accepted.
+     - No effect.
+   * - enc_valid, enc_data
+     - 0 during reset. Macroblocks not yet sent are lost.
+     - No effect.
+   * - AHB-Lite port
+     - Every transfer ends with ERROR, including one that waits for the core.
+     - hreadyout 1, hresp 0 and hrdata 0 during reset. An outstanding request completes in the core.
+   * - Registers
+     - enable cleared. Banks and rate table kept.
+     - No effect.
+
+The end of a reset is seen at the port where it acts. The AHB port follows the core reset through two synchronizer
+stages of two flops each. Rising hclk edges are counted from the first one after the change of core_rst_n. After
+core_rst_n falls, hresp of a transfer that waits for the core rises at edge 3, and the transfer completes with
+hreadyout high at edge 5. A transfer whose address phase is sampled at edge 1 or 2 is taken and then ends in the
+same way, and one sampled at edge 3 or later gets the ERROR response at once. After core_rst_n rises, transfers whose
+address phase is sampled at edges 1 to 4 get ERROR, and a transfer sampled at edge 5 is accepted normally. Because
+core_rst_n is asynchronous to hclk, each of these counts can be one edge longer. After hresetn, a transfer whose address
+phase is in the first cycle after the release is accepted normally, though it may be held with wait states until an
+earlier handshake has ended. After a core reset, the first beat on the source port moves in the first cycle in which
+src_ready is high.
