@@ -1,0 +1,180 @@
+module imd_ahb (
+  input  logic        hclk,
+  input  logic        hresetn,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        core_reset_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic        htrans_active,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic [31:0] hrdata,
+  output logic        bridge_request,
+  output logic [5:0]  bridge_address,
+  output logic        bridge_write,
+  output logic [31:0] bridge_write_data,
+  input  logic        bridge_acknowledge,
+  input  logic        bridge_error,
+  input  logic [31:0] bridge_read_data
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LAUNCH,
+    WAIT,
+    ERROR_FIRST,
+    ERROR_SECOND
+  } state_t;
+
+  state_t      state;
+  logic        core_up;
+  logic        acknowledge;
+  logic        transfer;
+  logic        mapped;
+  logic        refused;
+  logic        launch;
+  logic [5:0]  pending_address;
+  logic        pending_write;
+
+  // acknowledge synchroniser
+  // reset by the hclk copy of the core reset and not by hresetn, so that a handshake in flight at hresetn is still
+  // followed to its end before the next request is raised
+  imd_sync u_acknowledge_sync (
+    .clk   (hclk),
+    .rst_n (core_reset_n),
+    .d     (bridge_acknowledge),
+    .q     (acknowledge)
+  );
+
+  // core reset as data
+  // the hclk copy asserts asynchronously, so it is synchronised again before the state machine samples it. it is
+  // carried inverted so that hresetn leaves it showing the core as running and the first transfer is not refused
+  logic core_down;
+
+  imd_sync u_core_down_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (~core_reset_n),
+    .q     (core_down)
+  );
+
+  assign core_up = ~core_down;
+
+  // address phase decode
+  assign transfer = hsel & hready & htrans_active & ((state == IDLE) | (state == ERROR_SECOND));
+
+  always_comb begin
+    mapped = 1'b0;
+    if (haddr[11:9] == 3'b000) begin
+      if (haddr[8]) begin
+        mapped = ~haddr[7] & hwrite;
+      end else if (haddr[7:5] == 3'b000) begin
+        case (haddr[4:2])
+          3'd0: mapped = 1'b1;
+          3'd1: mapped = ~hwrite;
+          3'd4, 3'd5, 3'd6, 3'd7: mapped = 1'b1;
+          default: mapped = 1'b0;
+        endcase
+      end
+    end
+  end
+
+  assign refused = ~core_up | (hsize != 3'd2) | (haddr[1:0] != 2'b00) | ~mapped;
+
+  always_ff @(posedge hclk) begin
+    if (transfer) begin
+      pending_address <= {haddr[8], haddr[6:2]};
+      pending_write <= hwrite;
+    end
+  end
+
+  // response state
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      state <= IDLE;
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
+    end else begin
+      case (state)
+        IDLE, ERROR_SECOND: begin
+          if (transfer && refused) begin
+            state <= ERROR_FIRST;
+            hreadyout <= 1'b0;
+            hresp <= 1'b1;
+          end else if (transfer) begin
+            state <= LAUNCH;
+            hreadyout <= 1'b0;
+            hresp <= 1'b0;
+          end else begin
+            state <= IDLE;
+            hreadyout <= 1'b1;
+            hresp <= 1'b0;
+          end
+        end
+        LAUNCH: begin
+          if (!core_up) begin
+            state <= ERROR_FIRST;
+            hresp <= 1'b1;
+          end else if (launch) begin
+            state <= WAIT;
+          end
+        end
+        WAIT: begin
+          if (!core_up || (acknowledge && bridge_error)) begin
+            state <= ERROR_FIRST;
+            hresp <= 1'b1;
+          end else if (acknowledge) begin
+            state <= IDLE;
+            hreadyout <= 1'b1;
+          end
+        end
+        ERROR_FIRST: begin
+          state <= ERROR_SECOND;
+          hreadyout <= 1'b1;
+        end
+        default: begin
+          state <= IDLE;
+          hreadyout <= 1'b1;
+          hresp <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      hrdata <= '0;
+    end else if (state == WAIT && acknowledge && !pending_write) begin
+      hrdata <= bridge_read_data;
+    end
+  end
+
+  // request handshake
+  // a new request waits until the previous four-phase handshake has fully ended, because the core samples the
+  // address and data registers while its synchronised request is high
+  assign launch = (state == LAUNCH) & core_up & ~bridge_request & ~acknowledge;
+
+  always_ff @(posedge hclk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      bridge_request <= 1'b0;
+    end else if (acknowledge) begin
+      bridge_request <= 1'b0;
+    end else if (launch) begin
+      bridge_request <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (launch) begin
+      bridge_address <= pending_address;
+      bridge_write <= pending_write;
+      bridge_write_data <= hwdata;
+    end
+  end
+
+endmodule

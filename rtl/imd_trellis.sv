@@ -1,0 +1,217 @@
+module imd_trellis #(
+  parameter int COEF_LANES = 4
+) (
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   scan_en,
+
+  input  logic [127:0][7:0]                      rate_table,
+  input  logic [40:0][6:0]                       p4_ctx,
+  input  logic                                   p4_ctx_valid,
+  input  logic [33:0][6:0]                       p8_ctx,
+  input  logic                                   p8_ctx_valid,
+  input  logic [COEF_LANES-1:0]                  lane_path,
+
+  input  logic [COEF_LANES-1:0]                  coef_valid,
+  output logic [COEF_LANES-1:0]                  coef_ready,
+  input  logic [COEF_LANES-1:0]                  coef_last,
+  input  logic [COEF_LANES-1:0][5:0]             coef_position,
+  input  logic [COEF_LANES-1:0][11:0]            coef_q,
+  input  logic [COEF_LANES-1:0]                  coef_sign,
+  input  logic [COEF_LANES-1:0][15:0]            coef_dd1,
+  input  logic [COEF_LANES-1:0][15:0]            coef_dd0,
+
+  output logic [COEF_LANES-1:0]                  choice_valid,
+  output logic [COEF_LANES-1:0][63:0][1:0]       choice,
+  output logic [COEF_LANES-1:0][63:0][11:0]      lane_q,
+  output logic [COEF_LANES-1:0][63:0]            lane_sign,
+  output logic [COEF_LANES-1:0]                  lane_ctx_valid,
+  output logic [COEF_LANES-1:0][18:0]            lane_rate,
+  output logic [COEF_LANES-1:0]                  lane_nonzero,
+  output logic [COEF_LANES-1:0][40:0][6:0]       lane_ctx,
+  input  logic [COEF_LANES-1:0][5:0]             lane_level_read,
+  output logic [COEF_LANES-1:0][1:0][15:0]       lane_level,
+  input  logic [COEF_LANES-1:0]                  lane_release
+);
+
+  // path tables
+  logic                      p4_ready;
+  logic [4:0][13:0][11:0]    p4_run_cost;
+  logic [3:0][13:0][6:0]     p4_run_end;
+  logic [4:0][15:0]          p4_first_pair;
+  logic [15:0]               p4_cbf_pair;
+  logic                      p8_ready;
+  logic [4:0][13:0][11:0]    p8_run_cost;
+  logic [3:0][13:0][6:0]     p8_run_end;
+  logic [4:0][15:0]          p8_first_pair;
+  logic [15:0]               p8_cbf_pair;
+
+  logic p4_table_clk;
+  logic p8_table_clk;
+  logic p4_filling;
+  logic p8_filling;
+
+  imd_clock_gate u_gate_p4 (
+    .clk       (clk),
+    .enable    (p4_ctx_valid || p4_filling),
+    .scan_en   (scan_en),
+    .gated_clk (p4_table_clk)
+  );
+
+  imd_clock_gate u_gate_p8 (
+    .clk       (clk),
+    .enable    (p8_ctx_valid || p8_filling),
+    .scan_en   (scan_en),
+    .gated_clk (p8_table_clk)
+  );
+
+  assign p4_filling = !p4_ready;
+  assign p8_filling = !p8_ready;
+
+  imd_trellis_table u_table_p4 (
+    .clk        (p4_table_clk),
+    .rst_n      (rst_n),
+    .fill       (p4_ctx_valid),
+    .level_ctx  (p4_ctx[39:30]),
+    .cbf_ctx    (p4_ctx[40]),
+    .rate_table (rate_table),
+    .ready      (p4_ready),
+    .run_cost   (p4_run_cost),
+    .run_end    (p4_run_end),
+    .first_pair (p4_first_pair),
+    .cbf_pair   (p4_cbf_pair)
+  );
+
+  // the coded_block_flag pair of the 8x8 table is never used
+  /* verilator lint_off PINCONNECTEMPTY */
+  imd_trellis_table u_table_p8 (
+    .clk        (p8_table_clk),
+    .rst_n      (rst_n),
+    .fill       (p8_ctx_valid),
+    .level_ctx  (p8_ctx[33:24]),
+    .cbf_ctx    (7'd0),
+    .rate_table (rate_table),
+    .ready      (p8_ready),
+    .run_cost   (p8_run_cost),
+    .run_end    (p8_run_end),
+    .first_pair (p8_first_pair),
+    .cbf_pair   ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign p8_cbf_pair = 16'd0;
+
+  logic [14:0][6:0] p8_last_ctx;
+
+  assign p8_last_ctx = {42'd0, p8_ctx[23:15]};
+
+  // lanes: 4x4 only, 8x8 only, or both at COEF_LANES = 3
+  for (genvar l = 0; l < COEF_LANES; l++) begin : g_lane
+    localparam bit BUILT = COEF_LANES == 3 || l <= 4;
+    localparam bit HAS4 = COEF_LANES == 3 || l < 3;
+    localparam bit HAS8 = COEF_LANES == 3 ? l < 2 : l >= 3;
+    localparam int POSITIONS = HAS8 ? 64 : 16;
+    localparam int PBITS = HAS8 ? 6 : 4;
+
+    if (BUILT) begin : g_built
+      logic                      block8;
+      logic                      ready;
+      logic [14:0][6:0]          sig_ctx;
+      logic [14:0][6:0]          last_ctx;
+      logic [9:0][6:0]           level_ctx;
+      logic [4:0][13:0][11:0]    run_cost;
+      logic [3:0][13:0][6:0]     run_end;
+      logic [4:0][15:0]          first_pair;
+      logic [15:0]               cbf_pair;
+      logic [POSITIONS-1:0][1:0] lane_choice;
+      logic [POSITIONS-1:0][11:0] q_store;
+      logic [POSITIONS-1:0]      sign_store;
+      logic [9:0][6:0]           level_out;
+      logic [14:0][6:0]          sig_out;
+      logic [14:0][6:0]          last_out;
+      logic [6:0]                cbf_out;
+      logic                      lane_clk;
+      logic                      active;
+
+      imd_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (active || coef_valid[l] || lane_release[l]),
+        .scan_en   (scan_en),
+        .gated_clk (lane_clk)
+      );
+
+      assign block8 = HAS8 && (!HAS4 || lane_path[l]);
+      assign ready = block8 ? p8_ready : p4_ready;
+      assign sig_ctx = block8 ? p8_ctx[14:0] : p4_ctx[14:0];
+      assign last_ctx = block8 ? p8_last_ctx : p4_ctx[29:15];
+      assign level_ctx = block8 ? p8_ctx[33:24] : p4_ctx[39:30];
+      assign run_cost = block8 ? p8_run_cost : p4_run_cost;
+      assign run_end = block8 ? p8_run_end : p4_run_end;
+      assign first_pair = block8 ? p8_first_pair : p4_first_pair;
+      assign cbf_pair = block8 ? p8_cbf_pair : p4_cbf_pair;
+
+      imd_trellis_lane #(.POSITIONS(POSITIONS)) u_lane (
+        .clk           (lane_clk),
+        .rst_n         (rst_n),
+        .block8        (block8),
+        .tables_ready  (ready),
+        .sig_ctx       (sig_ctx),
+        .last_ctx      (last_ctx),
+        .level_ctx     (level_ctx),
+        .cbf_ctx       (p4_ctx[40]),
+        .run_cost      (run_cost),
+        .run_end       (run_end),
+        .first_pair    (first_pair),
+        .cbf_pair      (cbf_pair),
+        .rate_table    (rate_table),
+        .in_valid      (coef_valid[l]),
+        .in_ready      (coef_ready[l]),
+        .in_last       (coef_last[l]),
+        .in_position   (coef_position[l]),
+        .in_q          (coef_q[l]),
+        .in_sign       (coef_sign[l]),
+        .in_dd1        (coef_dd1[l]),
+        .in_dd0        (coef_dd0[l]),
+        .choice_valid  (choice_valid[l]),
+        .choice        (lane_choice),
+        .q_store       (q_store),
+        .sign_store    (sign_store),
+        .done          (lane_ctx_valid[l]),
+        .rate          (lane_rate[l]),
+        .nonzero       (lane_nonzero[l]),
+        .level_ctx_out (level_out),
+        .sig_ctx_out   (sig_out),
+        .last_ctx_out  (last_out),
+        .cbf_ctx_out   (cbf_out),
+        .level_read    (lane_level_read[l][PBITS-1:0]),
+        .level         (lane_level[l]),
+        .release_lane  (lane_release[l]),
+        .active        (active)
+      );
+
+      always_comb begin
+        choice[l] = '0;
+        choice[l][POSITIONS-1:0] = lane_choice;
+        lane_q[l] = '0;
+        lane_q[l][POSITIONS-1:0] = q_store;
+        lane_sign[l] = '0;
+        lane_sign[l][POSITIONS-1:0] = sign_store;
+      end
+
+      assign lane_ctx[l] = block8 ? {49'd0, level_out, last_out[8:0], sig_out}
+                                  : {cbf_out, level_out, last_out, sig_out};
+    end else begin : g_idle
+      assign coef_ready[l] = 1'b0;
+      assign choice_valid[l] = 1'b0;
+      assign choice[l] = '0;
+      assign lane_q[l] = '0;
+      assign lane_sign[l] = '0;
+      assign lane_ctx_valid[l] = 1'b0;
+      assign lane_rate[l] = '0;
+      assign lane_nonzero[l] = 1'b0;
+      assign lane_ctx[l] = '0;
+      assign lane_level[l] = '0;
+    end
+  end
+
+endmodule

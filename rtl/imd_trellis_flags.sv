@@ -1,0 +1,174 @@
+module imd_trellis_flags #(
+  parameter int POSITIONS = 16
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  input  logic                      block8,
+  input  logic                      start,
+  input  logic [POSITIONS-1:0][1:0] choice,
+  input  logic [14:0][6:0]          sig_ctx,
+  input  logic [14:0][6:0]          last_ctx,
+
+  output logic                      done,
+  output logic                      busy,
+  output logic [14:0][6:0]          sig_out,
+  output logic [14:0][6:0]          last_out
+);
+
+  localparam int PBITS = $clog2(POSITIONS);
+
+  logic [POSITIONS-1:0] coded;
+  logic [PBITS-1:0]     last_position;
+  logic [4:0]           step;
+  logic [4:0]           final_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      step <= 5'd0;
+      done <= 1'b0;
+    end else begin
+      done <= busy && step == final_step;
+      if (start) begin
+        busy <= 1'b1;
+        step <= 5'd0;
+      end else if (busy) begin
+        step <= step + 5'd1;
+        if (step == final_step) begin
+          busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // four 4x4 positions a cycle, or two 8x8 positions
+  assign final_step = block8 ? 5'd31 : 5'd3;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      for (int p = 0; p < POSITIONS; p++) begin
+        coded[p] <= choice[p] != 2'd0;
+      end
+      last_position <= '0;
+      for (int p = 0; p < POSITIONS; p++) begin
+        if (choice[p] != 2'd0) begin
+          last_position <= p[PBITS-1:0];
+        end
+      end
+    end
+  end
+
+  // 4x4: every position has contexts of its own
+  logic [15:0]     coded4;
+  logic [3:0][6:0] sig_next;
+  logic [3:0][6:0] last_next;
+  logic [3:0][3:0] slot;
+
+  assign coded4 = coded[15:0];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      slot[i] = {step[1:0], i[1:0]};
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_next4
+    imd_ctx_next u_sig (
+      .state (sig_out[(slot[i] == 4'd15) ? 4'd14 : slot[i]]),
+      .bin   (coded4[slot[i]]),
+      .next  (sig_next[i])
+    );
+
+    imd_ctx_next u_last (
+      .state (last_out[(slot[i] == 4'd15) ? 4'd14 : slot[i]]),
+      .bin   (slot[i] == last_position[3:0]),
+      .next  (last_next[i])
+    );
+  end
+
+  if (POSITIONS == 64) begin : g_block8
+    logic [1:0][3:0] sig_index;
+    logic [1:0][3:0] last_index;
+    logic [1:0][5:0] position8;
+    logic [1:0][6:0] sig_read;
+    logic [1:0][6:0] last_read;
+    logic [1:0][6:0] sig_next8;
+    logic [1:0][6:0] last_next8;
+    logic [1:0]      sig_coded;
+    logic [1:0]      last_coded;
+
+    for (genvar i = 0; i < 2; i++) begin : g_lane
+      assign position8[i] = {step, i[0]};
+
+      imd_trellis_map8 u_map (
+        .position (position8[i]),
+        .sig      (sig_index[i]),
+        .last     (last_index[i])
+      );
+
+      assign sig_coded[i] = position8[i] != 6'd63 && position8[i] <= last_position;
+      assign last_coded[i] = position8[i] != 6'd63 && coded[position8[i]];
+
+      imd_ctx_next u_sig (
+        .state (sig_read[i]),
+        .bin   (coded[position8[i]]),
+        .next  (sig_next8[i])
+      );
+
+      imd_ctx_next u_last (
+        .state (last_read[i]),
+        .bin   (position8[i] == last_position),
+        .next  (last_next8[i])
+      );
+    end
+
+    // the second position of a cycle sees the first one's update when they share a context
+    assign sig_read[0] = sig_out[sig_index[0]];
+    assign last_read[0] = last_out[last_index[0]];
+    assign sig_read[1] = (sig_coded[0] && sig_index[1] == sig_index[0]) ? sig_next8[0] : sig_out[sig_index[1]];
+    assign last_read[1] = (last_coded[0] && last_index[1] == last_index[0]) ? last_next8[0] : last_out[last_index[1]];
+
+    always_ff @(posedge clk) begin
+      if (start) begin
+        sig_out <= sig_ctx;
+        last_out <= last_ctx;
+      end else if (busy && block8 && |coded) begin
+        for (int i = 0; i < 2; i++) begin
+          if (sig_coded[i]) begin
+            sig_out[sig_index[i]] <= sig_next8[i];
+          end
+          if (last_coded[i]) begin
+            last_out[last_index[i]] <= last_next8[i];
+          end
+        end
+      end else if (busy && !block8 && |coded) begin
+        for (int i = 0; i < 4; i++) begin
+          if (slot[i] != 4'd15 && slot[i] <= last_position[3:0]) begin
+            sig_out[slot[i]] <= sig_next[i];
+          end
+          if (slot[i] != 4'd15 && coded4[slot[i]]) begin
+            last_out[slot[i]] <= last_next[i];
+          end
+        end
+      end
+    end
+  end else begin : g_block4
+    always_ff @(posedge clk) begin
+      if (start) begin
+        sig_out <= sig_ctx;
+        last_out <= last_ctx;
+      end else if (busy && |coded) begin
+        for (int i = 0; i < 4; i++) begin
+          if (slot[i] != 4'd15 && slot[i] <= last_position[3:0]) begin
+            sig_out[slot[i]] <= sig_next[i];
+          end
+          if (slot[i] != 4'd15 && coded4[slot[i]]) begin
+            last_out[slot[i]] <= last_next[i];
+          end
+        end
+      end
+    end
+  end
+
+endmodule

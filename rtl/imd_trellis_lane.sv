@@ -1,0 +1,828 @@
+module imd_trellis_lane #(
+  parameter int POSITIONS = 16,
+  localparam int PBITS = $clog2(POSITIONS)
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic                          block8,
+  input  logic                          tables_ready,
+  input  logic [14:0][6:0]              sig_ctx,
+  input  logic [14:0][6:0]              last_ctx,
+  input  logic [9:0][6:0]               level_ctx,
+  input  logic [6:0]                    cbf_ctx,
+  input  logic [4:0][13:0][11:0]        run_cost,
+  input  logic [3:0][13:0][6:0]         run_end,
+  input  logic [4:0][15:0]              first_pair,
+  input  logic [15:0]                   cbf_pair,
+  input  logic [127:0][7:0]             rate_table,
+
+  input  logic                          in_valid,
+  output logic                          in_ready,
+  input  logic                          in_last,
+  input  logic [5:0]                    in_position,
+  input  logic [11:0]                   in_q,
+  input  logic                          in_sign,
+  input  logic [15:0]                   in_dd1,
+  input  logic [15:0]                   in_dd0,
+
+  output logic                          choice_valid,
+  output logic [POSITIONS-1:0][1:0]     choice,
+  output logic [POSITIONS-1:0][11:0]    q_store,
+  output logic [POSITIONS-1:0]          sign_store,
+  output logic                          done,
+  output logic [18:0]                   rate,
+  output logic                          nonzero,
+  output logic [9:0][6:0]               level_ctx_out,
+  output logic [14:0][6:0]              sig_ctx_out,
+  output logic [14:0][6:0]              last_ctx_out,
+  output logic [6:0]                    cbf_ctx_out,
+  input  logic [PBITS-1:0]              level_read,
+  output logic [1:0][15:0]              level,
+  input  logic                          release_lane,
+  output logic                          active
+);
+
+  localparam logic [19:0] COST_MAX = 20'hfffff;
+
+  typedef logic [POSITIONS-1:0][1:0] choice_t;
+
+  function automatic logic [15:0] pair_of(input logic [127:0][7:0] table_in, input logic [6:0] state);
+    pair_of = {table_in[{state[5:0], ~state[6]}], table_in[{state[5:0], state[6]}]};
+  endfunction
+
+  // block state
+  logic held;
+  logic accept;
+
+  assign accept = in_valid && in_ready;
+  assign in_ready = tables_ready && !held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else if (accept && in_last) begin
+      held <= 1'b1;
+    end else if (release_lane) begin
+      held <= 1'b0;
+    end
+  end
+
+  // level store, two banks, because a released lane is read while its next candidate streams in
+  logic [1:0][POSITIONS-1:0][11:0] q_bank;
+  logic [1:0][POSITIONS-1:0]       sign_bank;
+  logic                            write_bank;
+  logic                            read_bank;
+  logic                            final_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_bank <= 1'b0;
+      read_bank <= 1'b0;
+    end else begin
+      if (accept && in_last) begin
+        write_bank <= ~write_bank;
+      end
+      if (final_step) begin
+        read_bank <= ~write_bank;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      q_bank[write_bank][in_position[PBITS-1:0]] <= in_q;
+      sign_bank[write_bank][in_position[PBITS-1:0]] <= in_sign;
+    end
+  end
+
+  assign q_store = q_bank[read_bank];
+  assign sign_store = sign_bank[read_bank];
+
+  // first pricing stage: flag rates and prefix-run costs
+  logic [5:0] final_position;
+  logic       is_first;
+  logic [3:0] sig_index;
+  logic [3:0] last_index;
+  logic [6:0] sig_state;
+  logic [6:0] last_state;
+  logic [15:0] sig_pair;
+  logic [15:0] last_pair;
+  logic [3:0] k_q;
+  logic [3:0] k_q1;
+  logic [3:0] map_sig8;
+  logic [3:0] map_last8;
+
+  assign final_position = block8 ? 6'd63 : 6'd15;
+  assign is_first = in_position == final_position;
+
+  imd_trellis_map8 u_map8 (
+    .position (in_position),
+    .sig      (map_sig8),
+    .last     (map_last8)
+  );
+
+  assign sig_index = block8 ? map_sig8 : in_position[3:0];
+  assign last_index = block8 ? map_last8 : in_position[3:0];
+  assign sig_state = sig_ctx[sig_index];
+  assign last_state = last_ctx[last_index];
+  assign sig_pair = pair_of(rate_table, sig_state);
+  assign last_pair = pair_of(rate_table, last_state);
+  assign k_q = (in_q >= 12'd15) ? 4'd13 : in_q[3:0] - 4'd2;
+  assign k_q1 = (in_q >= 12'd16) ? 4'd13 : in_q[3:0] - 4'd3;
+
+  logic                  p1_valid;
+  logic                  p1_last;
+  logic [PBITS-1:0]      p1_position;
+  logic [11:0]           p1_q;
+  logic [15:0]           p1_dd1;
+  logic [15:0]           p1_dd0;
+  logic [7:0]            p1_sig0;
+  logic [7:0]            p1_sig1;
+  logic [7:0]            p1_last0;
+  logic [7:0]            p1_last1;
+  logic [3:0]            p1_k_q;
+  logic [3:0]            p1_k_q1;
+  logic [4:0][11:0]      p1_run_q;
+  logic [4:0][11:0]      p1_run_q1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p1_valid <= 1'b0;
+    end else begin
+      p1_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      p1_last <= in_last;
+      p1_position <= in_position[PBITS-1:0];
+      p1_q <= in_q;
+      p1_dd1 <= in_dd1;
+      p1_dd0 <= in_dd0;
+      p1_k_q <= k_q;
+      p1_k_q1 <= k_q1;
+      if (is_first) begin
+        p1_sig0 <= 8'd0;
+        p1_sig1 <= 8'd0;
+        p1_last0 <= 8'd0;
+        p1_last1 <= 8'd0;
+      end else begin
+        {p1_sig1, p1_sig0} <= sig_pair;
+        {p1_last1, p1_last0} <= last_pair;
+      end
+      for (int g = 0; g < 5; g++) begin
+        p1_run_q[g] <= run_cost[g][k_q];
+        p1_run_q1[g] <= run_cost[g][k_q1];
+      end
+    end
+  end
+
+  // second pricing stage: static part of every edge
+  logic [9:0] suffix_q;
+  logic [9:0] suffix_q1;
+
+  imd_trellis_suffix u_suffix_q (
+    .level  (p1_q),
+    .cost   (suffix_q)
+  );
+
+  imd_trellis_suffix u_suffix_q1 (
+    .level  (p1_q - 12'd1),
+    .cost   (suffix_q1)
+  );
+
+  logic              has_one;
+  logic              has_gt;
+  logic              has_gt1;
+  logic [1:0]        one_choice;
+  logic [15:0]       one_dd;
+  logic [4:0][16:0]  gt_cost;
+  logic [4:0][12:0]  gt_rate;
+  logic [4:0][1:0]   gt_choice;
+  logic [4:0][3:0]   gt_k;
+
+  assign has_one = (p1_q == 12'd1) || (p1_q == 12'd2);
+  assign has_gt = p1_q >= 12'd2;
+  assign has_gt1 = p1_q >= 12'd3;
+  assign one_choice = (p1_q == 12'd1) ? 2'd2 : 2'd1;
+  assign one_dd = (p1_q == 12'd2) ? p1_dd1 : 16'd0;
+
+  // best level above 1 per prefix context, the smaller level winning a tie
+  always_comb begin
+    for (int g = 0; g < 5; g++) begin
+      logic [16:0] cost_q;
+      logic [16:0] cost_q1;
+      cost_q = {7'd0, suffix_q} + {5'd0, p1_run_q[g]};
+      cost_q1 = {1'b0, p1_dd1} + {7'd0, suffix_q1} + {5'd0, p1_run_q1[g]};
+      if (has_gt1 && cost_q1 <= cost_q) begin
+        gt_cost[g] = cost_q1;
+        gt_rate[g] = {3'd0, suffix_q1} + {1'b0, p1_run_q1[g]};
+        gt_choice[g] = 2'd1;
+        gt_k[g] = p1_k_q1;
+      end else begin
+        gt_cost[g] = cost_q;
+        gt_rate[g] = {3'd0, suffix_q} + {1'b0, p1_run_q[g]};
+        gt_choice[g] = 2'd2;
+        gt_k[g] = p1_k_q;
+      end
+    end
+  end
+
+  logic                  p2_valid;
+  logic                  p2_last;
+  logic [PBITS-1:0]      p2_position;
+  logic                  p2_has_one;
+  logic                  p2_has_gt;
+  logic [1:0]            p2_one_choice;
+  logic [16:0]           p2_zero_cost;
+  logic [12:0]           p2_zero_rate;
+  logic [16:0]           p2_zero0_cost;
+  logic [16:0]           p2_one_cost;
+  logic [12:0]           p2_one_rate;
+  logic [16:0]           p2_one0_cost;
+  logic [12:0]           p2_one0_rate;
+  logic [4:0][16:0]      p2_gt_cost;
+  logic [4:0][12:0]      p2_gt_rate;
+  logic [16:0]           p2_gt0_cost;
+  logic [12:0]           p2_gt0_rate;
+  logic [4:0][1:0]       p2_gt_choice;
+  logic [4:0][3:0]       p2_gt_k;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p2_valid <= 1'b0;
+    end else begin
+      p2_valid <= p1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p1_valid) begin
+      p2_last <= p1_last;
+      p2_position <= p1_position;
+      p2_has_one <= has_one;
+      p2_has_gt <= has_gt;
+      p2_one_choice <= one_choice;
+      p2_zero_cost <= {1'b0, p1_dd0} + {9'd0, p1_sig0};
+      p2_zero_rate <= {5'd0, p1_sig0};
+      p2_zero0_cost <= {1'b0, p1_dd0};
+      p2_one_cost <= {1'b0, one_dd} + 17'd32 + {9'd0, p1_sig1} + {9'd0, p1_last0};
+      p2_one_rate <= 13'd32 + {5'd0, p1_sig1} + {5'd0, p1_last0};
+      p2_one0_cost <= {1'b0, one_dd} + 17'd32 + {9'd0, p1_sig1} + {9'd0, p1_last1};
+      p2_one0_rate <= 13'd32 + {5'd0, p1_sig1} + {5'd0, p1_last1};
+      for (int g = 0; g < 5; g++) begin
+        p2_gt_cost[g] <= gt_cost[g] + {9'd0, p1_sig1} + {9'd0, p1_last0};
+        p2_gt_rate[g] <= gt_rate[g] + {5'd0, p1_sig1} + {5'd0, p1_last0};
+      end
+      p2_gt0_cost <= gt_cost[0] + {9'd0, p1_sig1} + {9'd0, p1_last1};
+      p2_gt0_rate <= gt_rate[0] + {5'd0, p1_sig1} + {5'd0, p1_last1};
+      p2_gt_choice <= gt_choice;
+      p2_gt_k <= gt_k;
+    end
+  end
+
+  // node registers
+  logic [7:0][19:0]  node_cost;
+  logic [7:0][18:0]  node_rate;
+  logic [7:3][15:0]  node_pair;
+  logic [7:3][6:0]   node_ctx4;
+  logic [7:4][6:0]   node_ctx0;
+  logic [7:4][1:0]   node_from;
+  logic [7:4][3:0]   node_k5;
+  logic [7:5][3:0]   node_k6;
+  logic [7:6][3:0]   node_k7;
+  logic [3:0]        node7_k8;
+  logic [6:0]        node7_ctx9;
+  choice_t           node_choice [1:7];
+
+  // next states and their rate pairs for the following position
+  logic [6:0] ctx4_after_one;
+  logic [6:0] ctx4_after_gt;
+  logic [7:4][6:0] ctx0_after_one;
+  logic [7:4][6:0] ctx0_after_gt;
+  logic [6:0] ctx9_after_gt;
+
+  imd_ctx_next u_ctx4_one (
+    .state (node_ctx4[3]),
+    .bin   (1'b0),
+    .next  (ctx4_after_one)
+  );
+
+  imd_ctx_next u_ctx4_gt (
+    .state (node_ctx4[3]),
+    .bin   (1'b1),
+    .next  (ctx4_after_gt)
+  );
+
+  for (genvar n = 4; n < 8; n++) begin : g_ctx0
+    imd_ctx_next u_one (
+      .state (node_ctx0[n]),
+      .bin   (1'b0),
+      .next  (ctx0_after_one[n])
+    );
+
+    imd_ctx_next u_gt (
+      .state (node_ctx0[n]),
+      .bin   (1'b1),
+      .next  (ctx0_after_gt[n])
+    );
+  end
+
+  imd_trellis_run_end u_ctx9_run (
+    .state (node7_ctx9),
+    .count (p2_gt_k[4]),
+    .next  (ctx9_after_gt)
+  );
+
+  logic [15:0] pair4_one;
+  logic [7:4][15:0] pair0_one;
+  logic [7:4][15:0] pair0_gt;
+
+  assign pair4_one = pair_of(rate_table, ctx4_after_one);
+
+  always_comb begin
+    for (int n = 4; n < 8; n++) begin
+      pair0_one[n] = pair_of(rate_table, ctx0_after_one[n]);
+      pair0_gt[n] = pair_of(rate_table, ctx0_after_gt[n]);
+    end
+  end
+
+  // candidate edges
+  function automatic logic [19:0] add_cost(input logic [19:0] base, input logic [16:0] edge_cost, input logic [7:0] bin_cost);
+    logic [20:0] sum;
+    sum = {1'b0, base} + {4'd0, edge_cost} + {13'd0, bin_cost};
+    add_cost = sum[20] ? COST_MAX : sum[19:0];
+  endfunction
+
+  function automatic logic [18:0] add_rate(input logic [18:0] base, input logic [12:0] edge_rate, input logic [7:0] bin_cost);
+    add_rate = base + {6'd0, edge_rate} + {11'd0, bin_cost};
+  endfunction
+
+  logic [1:0][19:0] cost1;
+  logic [1:0][18:0] rate1;
+  logic [1:0][19:0] cost2;
+  logic [1:0][18:0] rate2;
+  logic [2:0][19:0] cost3;
+  logic [2:0][18:0] rate3;
+  logic [5:0][19:0] cost4;
+  logic [5:0][18:0] rate4;
+  logic [2:0][19:0] cost5;
+  logic [2:0][18:0] rate5;
+  logic [2:0][19:0] cost6;
+  logic [2:0][18:0] rate6;
+  logic [3:0][19:0] cost7;
+  logic [3:0][18:0] rate7;
+  // the last pick of each node is implied by the others
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] pick1;
+  logic [1:0] pick2;
+  logic [2:0] pick3;
+  logic [5:0] pick4;
+  logic [2:0] pick5;
+  logic [2:0] pick6;
+  logic [3:0] pick7;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [7:0][19:0] old_cost;
+
+  assign old_cost = node_cost;
+
+  always_comb begin
+    // node 1: one from node 0, or a zero
+    cost1[0] = p2_has_one ? add_cost(old_cost[0], p2_one0_cost, first_pair[1][7:0]) : COST_MAX;
+    rate1[0] = add_rate(node_rate[0], p2_one0_rate, first_pair[1][7:0]);
+    cost1[1] = add_cost(old_cost[1], p2_zero_cost, 8'd0);
+    rate1[1] = add_rate(node_rate[1], p2_zero_rate, 8'd0);
+
+    // node 2
+    cost2[0] = p2_has_one ? add_cost(old_cost[1], p2_one_cost, first_pair[2][7:0]) : COST_MAX;
+    rate2[0] = add_rate(node_rate[1], p2_one_rate, first_pair[2][7:0]);
+    cost2[1] = add_cost(old_cost[2], p2_zero_cost, 8'd0);
+    rate2[1] = add_rate(node_rate[2], p2_zero_rate, 8'd0);
+
+    // node 3
+    cost3[0] = p2_has_one ? add_cost(old_cost[2], p2_one_cost, first_pair[3][7:0]) : COST_MAX;
+    rate3[0] = add_rate(node_rate[2], p2_one_rate, first_pair[3][7:0]);
+    cost3[1] = add_cost(old_cost[3], p2_zero_cost, 8'd0);
+    rate3[1] = add_rate(node_rate[3], p2_zero_rate, 8'd0);
+    cost3[2] = p2_has_one ? add_cost(old_cost[3], p2_one_cost, node_pair[3][7:0]) : COST_MAX;
+    rate3[2] = add_rate(node_rate[3], p2_one_rate, node_pair[3][7:0]);
+
+    // node 4: first level above 1, from any of nodes 0..3
+    cost4[0] = p2_has_gt ? add_cost(old_cost[0], p2_gt0_cost, first_pair[1][15:8]) : COST_MAX;
+    rate4[0] = add_rate(node_rate[0], p2_gt0_rate, first_pair[1][15:8]);
+    cost4[1] = p2_has_gt ? add_cost(old_cost[1], p2_gt_cost[0], first_pair[2][15:8]) : COST_MAX;
+    rate4[1] = add_rate(node_rate[1], p2_gt_rate[0], first_pair[2][15:8]);
+    cost4[2] = p2_has_gt ? add_cost(old_cost[2], p2_gt_cost[0], first_pair[3][15:8]) : COST_MAX;
+    rate4[2] = add_rate(node_rate[2], p2_gt_rate[0], first_pair[3][15:8]);
+    cost4[3] = p2_has_gt ? add_cost(old_cost[3], p2_gt_cost[0], node_pair[3][15:8]) : COST_MAX;
+    rate4[3] = add_rate(node_rate[3], p2_gt_rate[0], node_pair[3][15:8]);
+    cost4[4] = add_cost(old_cost[4], p2_zero_cost, 8'd0);
+    rate4[4] = add_rate(node_rate[4], p2_zero_rate, 8'd0);
+    cost4[5] = p2_has_one ? add_cost(old_cost[4], p2_one_cost, node_pair[4][7:0]) : COST_MAX;
+    rate4[5] = add_rate(node_rate[4], p2_one_rate, node_pair[4][7:0]);
+
+    // node 5
+    cost5[0] = p2_has_gt ? add_cost(old_cost[4], p2_gt_cost[1], node_pair[4][15:8]) : COST_MAX;
+    rate5[0] = add_rate(node_rate[4], p2_gt_rate[1], node_pair[4][15:8]);
+    cost5[1] = add_cost(old_cost[5], p2_zero_cost, 8'd0);
+    rate5[1] = add_rate(node_rate[5], p2_zero_rate, 8'd0);
+    cost5[2] = p2_has_one ? add_cost(old_cost[5], p2_one_cost, node_pair[5][7:0]) : COST_MAX;
+    rate5[2] = add_rate(node_rate[5], p2_one_rate, node_pair[5][7:0]);
+
+    // node 6
+    cost6[0] = p2_has_gt ? add_cost(old_cost[5], p2_gt_cost[2], node_pair[5][15:8]) : COST_MAX;
+    rate6[0] = add_rate(node_rate[5], p2_gt_rate[2], node_pair[5][15:8]);
+    cost6[1] = add_cost(old_cost[6], p2_zero_cost, 8'd0);
+    rate6[1] = add_rate(node_rate[6], p2_zero_rate, 8'd0);
+    cost6[2] = p2_has_one ? add_cost(old_cost[6], p2_one_cost, node_pair[6][7:0]) : COST_MAX;
+    rate6[2] = add_rate(node_rate[6], p2_one_rate, node_pair[6][7:0]);
+
+    // node 7
+    cost7[0] = p2_has_gt ? add_cost(old_cost[6], p2_gt_cost[3], node_pair[6][15:8]) : COST_MAX;
+    rate7[0] = add_rate(node_rate[6], p2_gt_rate[3], node_pair[6][15:8]);
+    cost7[1] = add_cost(old_cost[7], p2_zero_cost, 8'd0);
+    rate7[1] = add_rate(node_rate[7], p2_zero_rate, 8'd0);
+    cost7[2] = p2_has_one ? add_cost(old_cost[7], p2_one_cost, node_pair[7][7:0]) : COST_MAX;
+    rate7[2] = add_rate(node_rate[7], p2_one_rate, node_pair[7][7:0]);
+    cost7[3] = p2_has_gt ? add_cost(old_cost[7], p2_gt_cost[4], node_pair[7][15:8]) : COST_MAX;
+    rate7[3] = add_rate(node_rate[7], p2_gt_rate[4], node_pair[7][15:8]);
+  end
+
+  imd_trellis_min #(.COUNT(2)) u_min1 (.value(cost1), .pick(pick1));
+  imd_trellis_min #(.COUNT(2)) u_min2 (.value(cost2), .pick(pick2));
+  imd_trellis_min #(.COUNT(3)) u_min3 (.value(cost3), .pick(pick3));
+  imd_trellis_min #(.COUNT(6)) u_min4 (.value(cost4), .pick(pick4));
+  imd_trellis_min #(.COUNT(3)) u_min5 (.value(cost5), .pick(pick5));
+  imd_trellis_min #(.COUNT(3)) u_min6 (.value(cost6), .pick(pick6));
+  imd_trellis_min #(.COUNT(4)) u_min7 (.value(cost7), .pick(pick7));
+
+  function automatic choice_t with_choice(input choice_t base, input logic [PBITS-1:0] position, input logic [1:0] code);
+    with_choice = base;
+    with_choice[position] = code;
+  endfunction
+
+  // node update, one position a cycle
+  always_ff @(posedge clk) begin
+    if (accept && is_first) begin
+      node_cost[0] <= 20'd0;
+      node_rate[0] <= 19'd0;
+      for (int n = 1; n < 8; n++) begin
+        node_cost[n] <= COST_MAX;
+        node_rate[n] <= 19'd0;
+      end
+      // unreachable nodes get defined state too, so that a four-state simulation sees no unknown cost
+      for (int n = 3; n < 8; n++) begin
+        node_ctx4[n] <= level_ctx[4];
+      end
+      node_pair[3] <= first_pair[4];
+      for (int n = 4; n < 8; n++) begin
+        node_pair[n] <= first_pair[0];
+        node_ctx0[n] <= level_ctx[0];
+      end
+      node7_ctx9 <= level_ctx[9];
+      for (int n = 1; n < 8; n++) begin
+        node_choice[n] <= '0;
+      end
+    end else if (p2_valid) begin
+      node_cost[0] <= add_cost(old_cost[0], p2_zero0_cost, 8'd0);
+
+      if (pick1[0]) begin
+        node_cost[1] <= cost1[0];
+        node_rate[1] <= rate1[0];
+        node_choice[1] <= with_choice('0, p2_position, p2_one_choice);
+      end else begin
+        node_cost[1] <= cost1[1];
+        node_rate[1] <= rate1[1];
+      end
+
+      if (pick2[0]) begin
+        node_cost[2] <= cost2[0];
+        node_rate[2] <= rate2[0];
+        node_choice[2] <= with_choice(node_choice[1], p2_position, p2_one_choice);
+      end else begin
+        node_cost[2] <= cost2[1];
+        node_rate[2] <= rate2[1];
+      end
+
+      if (pick3[0]) begin
+        node_cost[3] <= cost3[0];
+        node_rate[3] <= rate3[0];
+        node_choice[3] <= with_choice(node_choice[2], p2_position, p2_one_choice);
+        node_ctx4[3] <= level_ctx[4];
+        node_pair[3] <= first_pair[4];
+      end else if (pick3[1]) begin
+        node_cost[3] <= cost3[1];
+        node_rate[3] <= rate3[1];
+      end else begin
+        node_cost[3] <= cost3[2];
+        node_rate[3] <= rate3[2];
+        node_choice[3] <= with_choice(node_choice[3], p2_position, p2_one_choice);
+        node_ctx4[3] <= ctx4_after_one;
+        node_pair[3] <= pair4_one;
+      end
+
+      if (pick4[4]) begin
+        node_cost[4] <= cost4[4];
+        node_rate[4] <= rate4[4];
+      end else if (pick4[5]) begin
+        node_cost[4] <= cost4[5];
+        node_rate[4] <= rate4[5];
+        node_choice[4] <= with_choice(node_choice[4], p2_position, p2_one_choice);
+        node_ctx0[4] <= ctx0_after_one[4];
+        node_pair[4] <= pair0_one[4];
+      end else begin
+        node_ctx0[4] <= level_ctx[0];
+        node_pair[4] <= first_pair[0];
+        node_k5[4] <= p2_gt_k[0];
+        if (pick4[0]) begin
+          node_cost[4] <= cost4[0];
+          node_rate[4] <= rate4[0];
+          node_choice[4] <= with_choice('0, p2_position, p2_gt_choice[0]);
+          node_from[4] <= 2'd0;
+          node_ctx4[4] <= level_ctx[4];
+        end else if (pick4[1]) begin
+          node_cost[4] <= cost4[1];
+          node_rate[4] <= rate4[1];
+          node_choice[4] <= with_choice(node_choice[1], p2_position, p2_gt_choice[0]);
+          node_from[4] <= 2'd1;
+          node_ctx4[4] <= level_ctx[4];
+        end else if (pick4[2]) begin
+          node_cost[4] <= cost4[2];
+          node_rate[4] <= rate4[2];
+          node_choice[4] <= with_choice(node_choice[2], p2_position, p2_gt_choice[0]);
+          node_from[4] <= 2'd2;
+          node_ctx4[4] <= level_ctx[4];
+        end else begin
+          node_cost[4] <= cost4[3];
+          node_rate[4] <= rate4[3];
+          node_choice[4] <= with_choice(node_choice[3], p2_position, p2_gt_choice[0]);
+          node_from[4] <= 2'd3;
+          node_ctx4[4] <= ctx4_after_gt;
+        end
+      end
+
+      if (pick5[0]) begin
+        node_cost[5] <= cost5[0];
+        node_rate[5] <= rate5[0];
+        node_choice[5] <= with_choice(node_choice[4], p2_position, p2_gt_choice[1]);
+        node_ctx4[5] <= node_ctx4[4];
+        node_from[5] <= node_from[4];
+        node_k5[5] <= node_k5[4];
+        node_k6[5] <= p2_gt_k[1];
+        node_ctx0[5] <= ctx0_after_gt[4];
+        node_pair[5] <= pair0_gt[4];
+      end else if (pick5[1]) begin
+        node_cost[5] <= cost5[1];
+        node_rate[5] <= rate5[1];
+      end else begin
+        node_cost[5] <= cost5[2];
+        node_rate[5] <= rate5[2];
+        node_choice[5] <= with_choice(node_choice[5], p2_position, p2_one_choice);
+        node_ctx0[5] <= ctx0_after_one[5];
+        node_pair[5] <= pair0_one[5];
+      end
+
+      if (pick6[0]) begin
+        node_cost[6] <= cost6[0];
+        node_rate[6] <= rate6[0];
+        node_choice[6] <= with_choice(node_choice[5], p2_position, p2_gt_choice[2]);
+        node_ctx4[6] <= node_ctx4[5];
+        node_from[6] <= node_from[5];
+        node_k5[6] <= node_k5[5];
+        node_k6[6] <= node_k6[5];
+        node_k7[6] <= p2_gt_k[2];
+        node_ctx0[6] <= ctx0_after_gt[5];
+        node_pair[6] <= pair0_gt[5];
+      end else if (pick6[1]) begin
+        node_cost[6] <= cost6[1];
+        node_rate[6] <= rate6[1];
+      end else begin
+        node_cost[6] <= cost6[2];
+        node_rate[6] <= rate6[2];
+        node_choice[6] <= with_choice(node_choice[6], p2_position, p2_one_choice);
+        node_ctx0[6] <= ctx0_after_one[6];
+        node_pair[6] <= pair0_one[6];
+      end
+
+      if (pick7[0]) begin
+        node_cost[7] <= cost7[0];
+        node_rate[7] <= rate7[0];
+        node_choice[7] <= with_choice(node_choice[6], p2_position, p2_gt_choice[3]);
+        node_ctx4[7] <= node_ctx4[6];
+        node_from[7] <= node_from[6];
+        node_k5[7] <= node_k5[6];
+        node_k6[7] <= node_k6[6];
+        node_k7[7] <= node_k7[6];
+        node7_k8 <= p2_gt_k[3];
+        node7_ctx9 <= level_ctx[9];
+        node_ctx0[7] <= ctx0_after_gt[6];
+        node_pair[7] <= pair0_gt[6];
+      end else if (pick7[1]) begin
+        node_cost[7] <= cost7[1];
+        node_rate[7] <= rate7[1];
+      end else if (pick7[2]) begin
+        node_cost[7] <= cost7[2];
+        node_rate[7] <= rate7[2];
+        node_choice[7] <= with_choice(node_choice[7], p2_position, p2_one_choice);
+        node_ctx0[7] <= ctx0_after_one[7];
+        node_pair[7] <= pair0_one[7];
+      end else begin
+        node_cost[7] <= cost7[3];
+        node_rate[7] <= rate7[3];
+        node_choice[7] <= with_choice(node_choice[7], p2_position, p2_gt_choice[4]);
+        node7_ctx9 <= ctx9_after_gt;
+        node_ctx0[7] <= ctx0_after_gt[7];
+        node_pair[7] <= pair0_gt[7];
+      end
+    end
+  end
+
+  // winning node, with coded_block_flag for 4x4
+  logic [7:0][19:0] end_cost;
+  logic [7:0]      pick_end;
+  logic [7:0][7:0] end_bin_cost;
+  logic [2:0]      winner;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_step <= 1'b0;
+    end else begin
+      final_step <= p2_valid && p2_last;
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      end_bin_cost[n] = block8 ? 8'd0 : (n == 0) ? cbf_pair[7:0] : cbf_pair[15:8];
+      end_cost[n] = add_cost(node_cost[n], 17'd0, end_bin_cost[n]);
+    end
+  end
+
+  imd_trellis_min #(.COUNT(8)) u_min_end (.value(end_cost), .pick(pick_end));
+
+  always_comb begin
+    winner = 3'd0;
+    for (int n = 7; n >= 0; n--) begin
+      if (pick_end[n]) begin
+        winner = n[2:0];
+      end
+    end
+  end
+
+  // context states after the block
+  logic [3:1][6:0] ctx_start_zero;
+  logic [3:1][6:0] ctx_start_one;
+
+  for (genvar j = 1; j < 4; j++) begin : g_start_next
+    imd_ctx_next u_zero (
+      .state (level_ctx[j]),
+      .bin   (1'b0),
+      .next  (ctx_start_zero[j])
+    );
+
+    imd_ctx_next u_one (
+      .state (level_ctx[j]),
+      .bin   (1'b1),
+      .next  (ctx_start_one[j])
+    );
+  end
+
+  logic [9:0][6:0] level_ctx_final;
+  logic [1:0]      from_final;
+  logic [6:0]      ctx4_final;
+  logic [6:0]      ctx0_final;
+  logic [3:0]      k5_final;
+  logic [3:0]      k6_final;
+  logic [3:0]      k7_final;
+
+  always_comb begin
+    ctx4_final = node_ctx4[3];
+    ctx0_final = node_ctx0[4];
+    from_final = node_from[4];
+    k5_final = node_k5[4];
+    k6_final = node_k6[5];
+    k7_final = node_k7[6];
+    for (int n = 4; n < 8; n++) begin
+      if (winner == n[2:0]) begin
+        ctx4_final = node_ctx4[n];
+        ctx0_final = node_ctx0[n];
+        from_final = node_from[n];
+        k5_final = node_k5[n];
+      end
+    end
+    for (int n = 6; n < 8; n++) begin
+      if (winner == n[2:0]) begin
+        k6_final = node_k6[n];
+        k7_final = node_k7[n];
+      end
+    end
+  end
+
+  always_comb begin
+    level_ctx_final = level_ctx;
+    for (int j = 1; j < 4; j++) begin
+      if (winner >= 3'd4) begin
+        if (j <= from_final) begin
+          level_ctx_final[j] = ctx_start_zero[j];
+        end else if (j == {30'd0, from_final} + 1) begin
+          level_ctx_final[j] = ctx_start_one[j];
+        end
+      end else if (j <= winner) begin
+        level_ctx_final[j] = ctx_start_zero[j];
+      end
+    end
+    if (winner >= 3'd3) begin
+      level_ctx_final[4] = ctx4_final;
+    end
+    if (winner >= 3'd4) begin
+      level_ctx_final[0] = ctx0_final;
+      level_ctx_final[5] = run_end[0][k5_final];
+    end
+    if (winner >= 3'd5) begin
+      level_ctx_final[6] = run_end[1][k6_final];
+    end
+    if (winner >= 3'd6) begin
+      level_ctx_final[7] = run_end[2][k7_final];
+    end
+    if (winner == 3'd7) begin
+      level_ctx_final[8] = run_end[3][node7_k8];
+      level_ctx_final[9] = node7_ctx9;
+    end
+  end
+
+  logic [6:0] cbf_after_zero;
+  logic [6:0] cbf_after_one;
+
+  imd_ctx_next u_cbf_zero (
+    .state (cbf_ctx),
+    .bin   (1'b0),
+    .next  (cbf_after_zero)
+  );
+
+  imd_ctx_next u_cbf_one (
+    .state (cbf_ctx),
+    .bin   (1'b1),
+    .next  (cbf_after_one)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      choice_valid <= 1'b0;
+    end else begin
+      choice_valid <= final_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (final_step) begin
+      choice <= (winner == 3'd0) ? '0 : node_choice[winner];
+      rate <= add_rate(node_rate[winner], 13'd0, end_bin_cost[winner]);
+      nonzero <= winner != 3'd0;
+      level_ctx_out <= level_ctx_final;
+      cbf_ctx_out <= (winner == 3'd0) ? cbf_after_zero : cbf_after_one;
+    end
+  end
+
+  // significant and last contexts, advanced in coding order
+  logic flags_busy;
+
+  imd_trellis_flags #(.POSITIONS(POSITIONS)) u_flags (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .block8     (block8),
+    .start      (choice_valid),
+    .choice     (choice),
+    .sig_ctx    (sig_ctx),
+    .last_ctx   (last_ctx),
+    .done       (done),
+    .busy       (flags_busy),
+    .sig_out    (sig_ctx_out),
+    .last_out   (last_ctx_out)
+  );
+
+  // the level port also runs after the release, whenever its address moves
+  logic [PBITS-1:0] level_address;
+
+  assign active = in_valid || held || p1_valid || p2_valid || final_step || choice_valid || flags_busy || done
+                  || level_read != level_address;
+
+  // level read port
+  always_ff @(posedge clk) begin
+    level_address <= level_read;
+    for (int i = 0; i < 2; i++) begin
+      logic [PBITS-1:0] position;
+      logic [11:0]      magnitude;
+      position = level_read + i[PBITS-1:0];
+      case (choice[position])
+        2'd2: magnitude = q_store[position];
+        2'd1: magnitude = q_store[position] - 12'd1;
+        default: magnitude = 12'd0;
+      endcase
+      level[i] <= sign_store[position] ? -{4'd0, magnitude} : {4'd0, magnitude};
+    end
+  end
+
+endmodule
