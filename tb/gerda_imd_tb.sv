@@ -1,0 +1,827 @@
+module gerda_imd_tb;
+  import gerda_imd_tb_pkg::*;
+
+  localparam string CASES = "tests/cases/";
+
+  logic        core_clk = 1'b0;
+  logic        hclk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        hresetn;
+  logic        src_valid;
+  logic        src_first;
+  logic [63:0] src_data;
+  logic        src_ready;
+  logic        enc_valid;
+  logic [71:0] enc_data;
+  logic        enc_ready;
+  logic        hsel;
+  logic [11:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [31:0] hwdata;
+  logic        hready;
+  logic        hreadyout;
+  logic        hresp;
+  logic [31:0] hrdata;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [9:0]  scan_in = '0;
+  logic [9:0]  scan_out;
+
+  gerda_imd dut (
+    .core_clk,
+    .core_rst_n,
+    .hclk,
+    .hresetn,
+    .src_valid,
+    .src_first,
+    .src_data,
+    .src_ready,
+    .enc_valid,
+    .enc_data,
+    .enc_ready,
+    .hsel,
+    .haddr,
+    .htrans,
+    .hwrite,
+    .hsize,
+    .hwdata,
+    .hready,
+    .hreadyout,
+    .hresp,
+    .hrdata,
+    .scan_en,
+    .scan_mode,
+    .scan_in,
+    .scan_out
+  );
+
+  gerda_imd_tb_source source (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .src_valid,
+    .src_first,
+    .src_data,
+    .src_ready
+  );
+
+  gerda_imd_tb_sink sink (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .enc_valid,
+    .enc_data,
+    .enc_ready
+  );
+
+  gerda_imd_tb_ahb ahb (
+    .hclk,
+    .hresetn,
+    .hsel,
+    .haddr,
+    .htrans,
+    .hwrite,
+    .hsize,
+    .hwdata,
+    .hready,
+    .hreadyout,
+    .hresp,
+    .hrdata
+  );
+
+  logic src_ready_allowed = 1'b0;
+
+  gerda_imd_tb_checks port_checks (
+    .core_clk,
+    .core_rst_n,
+    .hclk,
+    .hresetn,
+    .src_valid,
+    .src_first,
+    .src_data,
+    .src_ready,
+    .enc_valid,
+    .enc_data,
+    .enc_ready,
+    .hsel,
+    .haddr,
+    .htrans,
+    .hwrite,
+    .hready,
+    .hreadyout,
+    .hresp,
+    .hrdata,
+    .src_ready_allowed
+  );
+
+  string test = "workload";
+  string case_name = "";
+  int seed = 0;
+  real core_period = 7.25;
+  real ahb_period = 10.0;
+  real core_phase = 1.0;
+  real ahb_phase = 2.3;
+  int timeout_us = 3000;
+
+  // clocks
+  realtime core_edge = 0;
+  realtime ahb_edge = 0;
+  longint unsigned core_cycle = 0;
+
+  initial begin
+    #(core_phase);
+    forever begin
+      core_clk = 1'b1;
+      core_edge = $realtime;
+      core_cycle++;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    #(ahb_phase);
+    forever begin
+      hclk = 1'b1;
+      ahb_edge = $realtime;
+      #(ahb_period / 2.0);
+      hclk = 1'b0;
+      #(ahb_period / 2.0);
+    end
+  end
+
+  // a moment at least 1 ns from every rising edge, so that an asynchronous change is never a race
+  task automatic quiet_moment();
+    forever begin
+      realtime now;
+      now = $realtime;
+      if (now - core_edge >= 1.0 && core_edge + core_period - now >= 1.0 && now - ahb_edge >= 1.0
+          && ahb_edge + ahb_period - now >= 1.0)
+        return;
+      #0.25;
+    end
+  endtask
+
+  // src_ready may rise only once enable has been written
+  bit enable_requested = 0;
+
+  always @(posedge core_clk)
+    src_ready_allowed <= enable_requested;
+
+  logic [63:0] script [1024];
+  int script_count = 0;
+  logic [31:0] register_value [4096];
+  bit register_known [4096];
+
+  // watchdog
+  longint unsigned progress_cycle = 0;
+  int last_accepted = 0;
+  int last_received = 0;
+
+  always @(posedge core_clk) begin
+    if (source.accepted != last_accepted || sink.received != last_received || !source.src_valid && sink.done()) begin
+      progress_cycle = core_cycle;
+      last_accepted = source.accepted;
+      last_received = sink.received;
+    end
+    if (core_cycle - progress_cycle > 20000) begin
+      fail($sformatf("watchdog: no beat moved for 20000 core cycles (%0d source beats, %0d of %0d link beats)",
+                     source.accepted, sink.next_index, sink.expected_count));
+      conclude();
+    end
+    if (failures >= FAILURE_LIMIT) begin
+      $display("stopping after %0d errors", failures);
+      conclude();
+    end
+  end
+
+  initial begin
+    #(timeout_us * 1000.0);
+    fail($sformatf("watchdog: run longer than %0d us", timeout_us));
+    conclude();
+  end
+
+  function automatic void conclude();
+    $display("%0d checks, %0d errors, %0d source beats, %0d link beats", checks, failures, source.accepted, sink.received);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", failures);
+    $finish;
+  endfunction
+
+  // register access
+
+  function automatic string outcome_name(int outcome);
+    case (outcome)
+      0: return "OKAY";
+      1: return "ERROR";
+      default: return "no response";
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_mask(logic [11:0] address);
+    case (address)
+      CONTROL: return 32'h1;
+      BANK0_QP, BANK1_QP: return 32'h3F;
+      BANK0_LAMBDA, BANK1_LAMBDA: return 32'h001F_0FFF;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic void note_write(logic [11:0] address, logic [31:0] data);
+    register_value[address] = data & register_mask(address);
+    register_known[address] = 1;
+    if (address == CONTROL && data[0])
+      enable_requested = 1;
+  endfunction
+
+  task automatic write_expect(logic [11:0] address, logic [31:0] data, int expected, string what = "",
+                              logic [2:0] size = 3'd2);
+    int outcome;
+    logic [31:0] unused;
+    if (address == CONTROL && data[0])
+      enable_requested = 1;
+    ahb.transfer(1'b1, address, data, outcome, unused, size);
+    check(outcome == expected, $sformatf("write %h to %h %s: expected %s, got %s", data, address, what,
+                                         outcome_name(expected), outcome_name(outcome)));
+    if (outcome == 0)
+      note_write(address, data);
+  endtask
+
+  task automatic read_expect(logic [11:0] address, output logic [31:0] data, input int expected,
+                             input string what = "", input logic [2:0] size = 3'd2);
+    int outcome;
+    ahb.transfer(1'b0, address, '0, outcome, data, size);
+    check(outcome == expected, $sformatf("read of %h %s: expected %s, got %s", address, what, outcome_name(expected),
+                                         outcome_name(outcome)));
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    write_expect(address, data, 0);
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    read_expect(address, data, 0);
+  endtask
+
+  // read back a register whose value the bench knows, since banks are undefined until written
+  task automatic verify_register(logic [11:0] address, string what);
+    logic [31:0] data;
+    if (!register_known[address])
+      return;
+    read_register(address, data);
+    check(data == register_value[address], $sformatf("%s: %h reads %h, expected %h", what, address, data,
+                                                     register_value[address]));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_register(STATUS, status);
+  endtask
+
+  task automatic wait_status(int bit_index, bit value, string what);
+    logic [31:0] status;
+    for (int poll = 0; poll < 20000; poll++) begin
+      read_status(status);
+      if (status[bit_index] == value)
+        return;
+      repeat (4)
+        @(posedge hclk);
+    end
+    fail($sformatf("STATUS bit %0d never became %0d (%s)", bit_index, value, what));
+  endtask
+
+  task automatic set_enable(bit value);
+    write_register(CONTROL, {31'b0, value});
+  endtask
+
+  // case files
+
+  task automatic load_case(string name);
+    foreach (script[i])
+      script[i] = '1;
+    $readmemh({CASES, name, ".ahb.hex"}, script);
+    script_count = 0;
+    while (script_count < 1024 && script[script_count][63:60] != NO_PART)
+      script_count++;
+    source.load({CASES, name, ".src.hex"});
+    sink.load({CASES, name, ".enc.hex"});
+    $display("case %s: %0d transfers, %0d source beats, %0d link beats, %0d parts", name, script_count,
+             source.beat_count, sink.expected_count, source.part_count());
+  endtask
+
+  function automatic bit part_writes_table(int part);
+    for (int i = 0; i < script_count; i++)
+      if (int'(script[i][63:60]) == part && int'(script[i][59:56]) == OP_WRITE && is_table_register(script[i][43:32]))
+        return 1;
+    return 0;
+  endfunction
+
+  // the case's transfers of one part, with the waits that keep them legal
+  task automatic apply_part_transfers(int part, bit enable_after = 1, int skip = -1);
+    bit table_part;
+    table_part = part_writes_table(part);
+    if (table_part && enable_requested) begin
+      set_enable(1'b0);
+      wait_status(STATUS_IDLE, 1'b1, "before a table load");
+    end
+
+    for (int i = 0; i < script_count; i++) begin
+      logic [11:0] address;
+      logic [31:0] data;
+      logic [31:0] read_data;
+      int op;
+      int response;
+      if (int'(script[i][63:60]) != part || i == skip)
+        continue;
+      op = int'(script[i][59:56]);
+      response = int'(script[i][55:52]);
+      address = script[i][43:32];
+      data = script[i][31:0];
+      if (op == OP_WRITE) begin
+        if (is_bank_register(address) && response == 0)
+          wait_status(bank_of(address) ? STATUS_BANK1_BUSY : STATUS_BANK0_BUSY, 1'b0, "before a bank write");
+        write_expect(address, data, response, $sformatf("(case transfer %0d)", i));
+      end else if (op == OP_READ) begin
+        read_expect(address, read_data, response, $sformatf("(case transfer %0d)", i));
+        if (response == 0)
+          check(read_data == data, $sformatf("case transfer %0d: %h reads %h, expected %h", i, address, read_data, data));
+      end else begin
+        fail($sformatf("case transfer %0d has op %0d", i, op));
+      end
+    end
+
+    if (enable_after && (table_part || !enable_requested))
+      set_enable(1'b1);
+  endtask
+
+  task automatic send_part(int part);
+    int first;
+    int last;
+    first = source.part_first(part);
+    last = source.part_last(part);
+    if (first >= 0)
+      source.send(first, last);
+  endtask
+
+  task automatic send_part_from(int part, int first);
+    int last;
+    last = source.part_last(part);
+    if (first >= 0 && first <= last)
+      source.send(first, last);
+  endtask
+
+  task automatic play_case();
+    for (int part = 0; part < source.part_count(); part++) begin
+      apply_part_transfers(part);
+      send_part(part);
+    end
+    wait_drained();
+  endtask
+
+  task automatic wait_drained();
+    while (!sink.done())
+      @(posedge core_clk);
+    wait_status(STATUS_IDLE, 1'b1, "after the last link beat");
+  endtask
+
+  // banks that no record of the case names
+  function automatic int spare_bank();
+    bit used [2];
+    used[0] = 0;
+    used[1] = 0;
+    for (int i = 0; i < source.beat_count; i++)
+      if (source.beats[i][64] && source.beats[i][0] == 1'b0)
+        used[source.beats[i][2]] = 1;
+    if (!used[1])
+      return 1;
+    if (!used[0])
+      return 0;
+    return -1;
+  endfunction
+
+  // resets
+
+  task automatic start_up(int present_beat = -1);
+    foreach (register_known[i])
+      register_known[i] = 0;
+    register_known[CONTROL] = 1;
+    register_value[CONTROL] = '0;
+    core_rst_n = 1'b0;
+    repeat (8)
+      @(posedge core_clk);
+    while (!hresetn)
+      @(posedge hclk);
+    if (present_beat >= 0)
+      source.present(present_beat);
+    release_core_reset();
+    repeat (8)
+      @(posedge hclk);
+  endtask
+
+  task automatic assert_core_reset();
+    quiet_moment();
+    core_rst_n = 1'b0;
+    enable_requested = 0;
+    register_value[CONTROL] = '0;
+  endtask
+
+  task automatic release_core_reset();
+    quiet_moment();
+    core_rst_n = 1'b1;
+  endtask
+
+  // tests
+
+  function automatic logic [11:0] scratch_register();
+    int bank;
+    bank = spare_bank();
+    if (bank < 0) begin
+      $display("note: the case uses both banks, BANK1_LAMBDA is rewritten with its own value");
+      bank = 1;
+    end
+    return bank == 1 ? BANK1_LAMBDA : BANK0_LAMBDA;
+  endfunction
+
+  function automatic int first_table_transfer(int part);
+    for (int i = 0; i < script_count; i++)
+      if (int'(script[i][63:60]) == part && int'(script[i][59:56]) == OP_WRITE && is_table_register(script[i][43:32]))
+        return i;
+    return -1;
+  endfunction
+
+  task automatic check_status(logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] status;
+    read_status(status);
+    check((status & mask) == expected, $sformatf("STATUS %s: %h, expected %h under mask %h", what, status, expected, mask));
+  endtask
+
+  task automatic run_core_reset();
+    int tear;
+    int ticket;
+    int tickets [$];
+    int first_okay;
+    longint unsigned edge_zero;
+    logic [11:0] scratch;
+    logic [31:0] original;
+    logic [31:0] latest;
+    logic [31:0] data;
+
+    load_case("reset");
+    start_up();
+    apply_part_transfers(0);
+    scratch = scratch_register();
+    original = 32'h000C_0EEE;
+    write_register(scratch, original);
+
+    // torn third record, with a write waiting for the core
+    tear = source.record_start(0, 2) + 20;
+    if (source.record_start(0, 3) >= 0 && source.beats[source.record_start(0, 3)][1])
+      $display("note: the fourth record of part 0 starts a slice and is not discarded");
+    source.send(source.part_first(0), tear - 1);
+    ticket = ahb.issue(1'b1, scratch, original);
+    while (!(ahb.data_ticket == ticket && ahb.data_waits >= 2) && !ahb.slot_done[ticket])
+      @(posedge hclk);
+    check(!ahb.slot_done[ticket], "the write finished before the core reset could meet it");
+    assert_core_reset();
+    edge_zero = ahb.cycle;
+    source.present(tear);
+    sink.cut_before(1);
+    ahb.wait_done(ticket);
+    check(ahb.slot_outcome[ticket] == 1, $sformatf("write waiting for the core at a core reset: expected ERROR, got %s",
+                                                   outcome_name(ahb.slot_outcome[ticket])));
+    $display("the write waiting at the core reset completed at hclk edge %0d", ahb.slot_end[ticket] - edge_zero);
+    check(ahb.slot_end[ticket] - edge_zero inside {5, 6}, $sformatf("write waiting for the core ended at hclk edge %0d after core_rst_n fell",
+                                                                     ahb.slot_end[ticket] - edge_zero));
+    read_expect(STATUS, data, 1, "during core reset");
+    repeat (12)
+      @(posedge core_clk);
+
+    // from the release: a transfer sampled at edge 4 is refused, the next one, at edge 6, is accepted
+    release_core_reset();
+    edge_zero = ahb.cycle;
+    repeat (2)
+      @(posedge hclk);
+    #1;
+    tickets.push_back(ahb.issue(1'b0, CONTROL, '0));
+    tickets.push_back(ahb.issue(1'b1, scratch, original ^ 32'h0505));
+    tickets.push_back(ahb.issue(1'b0, scratch, '0));
+    foreach (tickets[i])
+      ahb.wait_done(tickets[i]);
+    first_okay = -1;
+    latest = original;
+    foreach (tickets[i]) begin
+      longint unsigned edge_index;
+      edge_index = ahb.slot_sampled[tickets[i]] - edge_zero;
+      if (ahb.slot_outcome[tickets[i]] == 0 && first_okay < 0) begin
+        first_okay = i;
+        $display("first transfer accepted after the core reset was sampled at hclk edge %0d", edge_index);
+      end
+      if (edge_index <= 4)
+        check(ahb.slot_outcome[tickets[i]] == 1, $sformatf("transfer sampled at hclk edge %0d after core_rst_n rose: %s",
+                                                           edge_index, outcome_name(ahb.slot_outcome[tickets[i]])));
+      if (edge_index >= 6)
+        check(ahb.slot_outcome[tickets[i]] == 0, $sformatf("transfer sampled at hclk edge %0d after core_rst_n rose: %s",
+                                                           edge_index, outcome_name(ahb.slot_outcome[tickets[i]])));
+      if (ahb.slot_outcome[tickets[i]] == 0 && ahb.slot_write[tickets[i]])
+        latest = ahb.slot_data[tickets[i]] & register_mask(scratch);
+      if (ahb.slot_outcome[tickets[i]] == 0 && !ahb.slot_write[tickets[i]] && ahb.slot_address[tickets[i]] == scratch)
+        check(ahb.slot_rdata[tickets[i]] == latest, $sformatf("read-back after core reset: %h, expected %h",
+                                                               ahb.slot_rdata[tickets[i]], latest));
+    end
+    check(first_okay >= 0, "no transfer accepted after core reset");
+    write_register(scratch, original);
+    verify_register(CONTROL, "enable after a core reset");
+    for (int address = BANK0_QP; address <= BANK1_LAMBDA; address += 4)
+      verify_register(12'(address), "banks kept over a core reset");
+    check_status(32'hFFFF_FFFF, 32'h11, "after a core reset");
+
+    // the rest of the torn record and a record without slice start are discarded
+    set_enable(1'b1);
+    source.finish_beat();
+    source.send(tear + 1, source.part_last(0));
+    check_status(32'h10, 32'h10, "while discarding after a core reset");
+    send_part(1);
+    wait_drained();
+    check_status(32'hFFFF_FFFF, 32'h01, "after the new slice");
+  endtask
+
+  task automatic run_ahb_reset();
+    int waits;
+    int ticket;
+    int write_ticket;
+    int read_ticket;
+    logic [11:0] scratch;
+    logic [31:0] value;
+
+    load_case(case_name == "" ? "r2" : case_name);
+    start_up();
+    apply_part_transfers(0);
+    scratch = scratch_register();
+
+    fork
+      send_part(0);
+      begin
+        while (source.headers_accepted < 2)
+          @(posedge core_clk);
+
+        // wait states of a plain write
+        ticket = ahb.issue(1'b1, scratch, 32'h0003_0123);
+        ahb.wait_done(ticket);
+        check(ahb.slot_outcome[ticket] == 0, "write to the spare bank refused");
+        note_write(scratch, 32'h0003_0123);
+        waits = ahb.slot_waits[ticket];
+        $display("a write takes %0d wait states", waits);
+
+        // hresetn alone, then a write and a read-back from the first cycle after release
+        ahb.reset_left = 3;
+        write_ticket = ahb.issue(1'b1, scratch, 32'h0005_0345);
+        read_ticket = ahb.issue(1'b0, scratch, '0);
+        ahb.wait_done(write_ticket);
+        ahb.wait_done(read_ticket);
+        check(ahb.slot_outcome[write_ticket] == 0, "write in the first cycle after hresetn refused");
+        check(ahb.slot_outcome[read_ticket] == 0 && ahb.slot_rdata[read_ticket] == 32'h0005_0345,
+              $sformatf("read-back after hresetn: %s, %h", outcome_name(ahb.slot_outcome[read_ticket]),
+                        ahb.slot_rdata[read_ticket]));
+        note_write(scratch, 32'h0005_0345);
+
+        // a short pulse while a write waits for the core
+        write_ticket = ahb.issue(1'b1, scratch, 32'h0007_0567);
+        while (!(ahb.data_ticket == write_ticket && ahb.data_waits >= (waits > 5 ? waits - 2 : 3))
+               && !ahb.slot_done[write_ticket])
+          @(posedge hclk);
+        check(!ahb.slot_done[write_ticket], "the write finished before the hresetn pulse could meet it");
+        ahb.reset_left = 1;
+        read_ticket = ahb.issue(1'b0, scratch, '0);
+        ahb.wait_done(write_ticket);
+        ahb.wait_done(read_ticket);
+        check(ahb.slot_outcome[read_ticket] == 0 && ahb.slot_rdata[read_ticket] == 32'h0007_0567,
+              $sformatf("write cut by hresetn did not complete with its own data: read %s, %h",
+                        outcome_name(ahb.slot_outcome[read_ticket]), ahb.slot_rdata[read_ticket]));
+        note_write(scratch, 32'h0007_0567);
+        verify_register(scratch, "after hresetn");
+        verify_register(CONTROL, "enable over hresetn");
+      end
+    join
+    wait_drained();
+  endtask
+
+  task automatic run_config();
+    int first;
+    int bank;
+    int table_index;
+    int last_record;
+    int control_ticket;
+    int table_ticket;
+    logic [11:0] table_address;
+    logic [31:0] table_data;
+    logic [31:0] data;
+
+    load_case("config");
+    first = source.part_first(0);
+    bank = source.beats[first][2];
+
+    // traffic present at reset release
+    start_up(first);
+    verify_register(CONTROL, "after reset");
+    check_status(32'hFFFF_FFFF, 32'h11, "after reset");
+
+    // refused transfers
+    write_expect(BANK0_QP, 32'd20, 1, "as a byte", 3'd0);
+    write_expect(BANK0_QP, 32'd20, 1, "as a halfword", 3'd1);
+    read_expect(BANK0_QP, data, 1, "as a byte", 3'd0);
+    write_expect(BANK0_QP + 12'd1, 32'd20, 1, "misaligned");
+    read_expect(12'h00A, data, 1, "misaligned");
+    read_expect(12'h008, data, 1, "outside the map");
+    read_expect(12'h020, data, 1, "outside the map");
+    write_expect(12'h0FC, 32'h1, 1, "outside the map");
+    read_expect(12'h180, data, 1, "outside the map");
+    write_expect(12'hFFC, 32'h1, 1, "outside the map");
+    write_expect(STATUS, 32'h0, 1, "to STATUS");
+    read_expect(RATE_TABLE, data, 1, "of RATE_TABLE");
+
+    // configuration, with idle transfers and other subordinates around it
+    ahb.noise_percent = 50;
+    apply_part_transfers(0, 0);
+    ahb.noise_percent = 0;
+    for (int address = BANK0_QP; address <= BANK1_LAMBDA; address += 4)
+      verify_register(12'(address), "after loading");
+    write_expect(BANK1_QP, 32'd52, 1, "above 51");
+    verify_register(BANK1_QP, "after a refused QP");
+    set_enable(1'b1);
+
+    // bank in use and table writes while enabled
+    table_index = first_table_transfer(0);
+    table_address = script[table_index][43:32];
+    table_data = script[table_index][31:0];
+    fork
+      begin
+        source.finish_beat();
+        send_part_from(0, first + 1);
+      end
+      begin
+        while (source.headers_accepted < 2)
+          @(posedge core_clk);
+        repeat (20)
+          @(posedge core_clk);
+        check_status(bank ? 32'h4 : 32'h2, bank ? 32'h4 : 32'h2, "with a record on its bank");
+        write_expect(bank ? BANK1_QP : BANK0_QP, register_value[bank ? BANK1_QP : BANK0_QP] ^ 32'h1, 1, "to a bank in use");
+        verify_register(bank ? BANK1_QP : BANK0_QP, "after a refused bank write");
+        write_expect(table_address, ~table_data, 1, "while enabled");
+      end
+    join
+
+    // other bank under traffic, then a slice on it
+    apply_part_transfers(1, 0);
+    last_record = source.record_start(1, source.records_in(1) - 1);
+    source.send(source.part_first(1), last_record + 9);
+
+    // enable cleared inside the last record
+    fork
+      source.send(last_record + 10, source.part_last(1));
+      begin
+        set_enable(1'b0);
+        write_expect(table_address, ~table_data, 1, "while records are unfinished");
+      end
+    join
+    for (int cycle = 0; cycle < 200; cycle++) begin
+      @(negedge core_clk);
+      check(src_ready === 1'b0, "src_ready high between records while enable is clear");
+    end
+    wait_status(STATUS_IDLE, 1'b1, "after clearing enable");
+    set_enable(1'b1);
+    repeat (30)
+      @(posedge core_clk);
+
+    // table write in the first cycle after enable clears
+    table_index = first_table_transfer(2);
+    if (table_index < 0) begin
+      fail("case config has no table write in part 2");
+      return;
+    end
+    control_ticket = ahb.issue(1'b1, CONTROL, '0);
+    table_ticket = ahb.issue(1'b1, script[table_index][43:32], script[table_index][31:0]);
+    ahb.wait_done(control_ticket);
+    ahb.wait_done(table_ticket);
+    check(ahb.slot_outcome[control_ticket] == 0, "enable clear refused");
+    check(ahb.slot_outcome[table_ticket] == 0, "table write right after enable clears refused");
+    enable_requested = 0;
+    register_value[CONTROL] = '0;
+    apply_part_transfers(2, 1, table_index);
+    send_part(2);
+    wait_drained();
+  endtask
+
+  task automatic run_workload();
+    load_case("workload");
+    start_up();
+    apply_part_transfers(0);
+    source.clear_figures();
+    send_part(0);
+    for (int part = 1; part < source.part_count(); part++) begin
+      apply_part_transfers(part);
+      send_part(part);
+    end
+    wait_drained();
+    $display("FIGURE mb_cycles %0d", source.max_first_interval);
+  endtask
+
+  task automatic run_backpressure();
+    load_case(case_name == "" ? "workload" : case_name);
+    source.gap_percent = 25;
+    source.gap_limit = 6;
+    sink.ready_percent = 60;
+    sink.stall_per_mille = 2;
+    sink.stall_limit = 1500;
+    start_up();
+    fork
+      play_case();
+      begin
+        // one long stretch as soon as the first beat leaves
+        while (sink.received == 0)
+          @(posedge core_clk);
+        sink.stall_remaining = 6000;
+      end
+    join
+  endtask
+
+  task automatic run_model();
+    load_case(case_name);
+    start_up();
+    play_case();
+  endtask
+
+  task automatic run_random();
+    string names [$];
+    string list;
+    if (!$value$plusargs("cases=%s", list))
+      list = "r1,r2,r3,r5,r10";
+    names = split(list);
+    source.gap_percent = 15 + seed * 7 % 30;
+    source.gap_limit = 1 + seed % 5;
+    sink.ready_percent = 40 + seed * 13 % 55;
+    sink.stall_per_mille = seed % 3;
+    sink.stall_limit = 400;
+    start_up();
+    for (int n = 0; n < names.size(); n++) begin
+      load_case(names[(n + seed) % names.size()]);
+      ahb.noise_percent = 20;
+      play_case();
+      ahb.noise_percent = 0;
+    end
+  endtask
+
+  function automatic string_queue_t split(string list);
+    string_queue_t names;
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start)
+          names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    return names;
+  endfunction
+
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+
+    // seeds move the phase and trim each period by up to 0.4 %
+    if (seed != 0) begin
+      int unsigned state;
+      state = seed_state(seed, 7);
+      core_period = core_period * (1.0 + (real'(random_below(state, 801)) - 400.0) / 100000.0);
+      ahb_period = ahb_period * (1.0 + (real'(random_below(state, 801)) - 400.0) / 100000.0);
+      core_phase = real'(random_below(state, 700)) / 100.0;
+      ahb_phase = real'(random_below(state, 1000)) / 100.0;
+    end
+    source.random_state = seed_state(seed, 1);
+    sink.random_state = seed_state(seed, 2);
+    ahb.random_state = seed_state(seed, 3);
+    $display("test %s, case %s, seed %0d, core_clk %.4f ns, hclk %.4f ns", test, case_name, seed, core_period,
+             ahb_period);
+
+    case (test)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "core_reset": run_core_reset();
+      "ahb_reset": run_ahb_reset();
+      "config": run_config();
+      "model": run_model();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    repeat (20)
+      @(posedge core_clk);
+    conclude();
+  end
+
+endmodule
