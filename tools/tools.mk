@@ -1,0 +1,13 @@
+# synthesis
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# layout, on the stock flow and the hooks in flow/
+LAYOUT_EXE = /usr/local/bin/laypnr
+LAYOUT = $(LAYOUT_EXE) -exit
+export OPENROAD_EXE = $(LAYOUT_EXE)
+
+# equivalence
+EQUIVALENCE = tools/eqcheck.sh
+
+# simulation
+SIMULATE = poppy sim
