@@ -1,0 +1,110 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+PROJECT := $(CURDIR)
+BUILD ?= $(PROJECT)/build/flow
+KEYS := $(BUILD)/keys
+SYNTH_DIR := $(BUILD)/synth
+ORFS_HOME := $(BUILD)/orfs
+RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/gerda_imd/base
+SDC := constraints/gerda_imd.sdc
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+THREADS := 0-7
+
+export PROJECT_SDC := $(PROJECT)/$(SDC)
+ORFS := taskset -c $(THREADS) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+	WORK_HOME=$(ORFS_HOME) SYNTH_DIR=$(SYNTH_DIR)
+
+.PHONY: all synth floorplan place check-place check-floorplan picture timing signoff-early eqcheck model ci \
+	cts route finish signoff views clean FORCE
+all: place
+
+# a stage reruns when the text of its inputs changes, not when a file is touched
+define content_key
+	@mkdir -p $(KEYS)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(KEYS)/synth.key: $(RTL) $(SDC) tools/synth.tcl FORCE
+	$(content_key)
+$(KEYS)/floorplan.key: flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl FORCE
+	$(content_key)
+$(KEYS)/place.key: flow/config.mk flow/pins.tcl flow/scan_stitch.tcl FORCE
+	$(content_key)
+
+# synthesis
+synth: $(SYNTH_DIR)/gerda_imd.v
+$(SYNTH_DIR)/gerda_imd.v: $(KEYS)/synth.key
+	rm -rf $(SYNTH_DIR).new
+	taskset -c $(THREADS) $(SYNTHESIS) $(SYNTH_DIR).new $(RTL) 2>&1 | tee $(BUILD)/synth.log
+	rm -rf $(SYNTH_DIR)
+	mv $(SYNTH_DIR).new $(SYNTH_DIR)
+
+# floorplan, macros, scan flops and grid
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/gerda_imd.v $(KEYS)/floorplan.key
+	$(ORFS) synth
+	$(ORFS) do-floorplan
+
+# placement, pins and scan chains
+place: $(BUILD)/placed.def check-place timing picture
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(KEYS)/place.key
+	$(ORFS) do-place
+
+$(BUILD)/placed.def $(BUILD)/placed.v &: $(RESULTS)/3_place.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$(BUILD)/placed.def LAYOUT_NETLIST=$(BUILD)/placed.v $(LAYOUT) flow/export.tcl
+
+check-place: $(RESULTS)/3_place.odb
+	for mode in func shift; do \
+		SIGNOFF_MODE=$$mode LAYOUT_DB=$< $(LAYOUT) flow/check_place.tcl 2>&1 | tee $(BUILD)/check_place_$$mode.log; \
+	done
+
+timing: $(BUILD)/place_timing.rpt
+$(BUILD)/place_timing.rpt: $(RESULTS)/3_place.odb $(SDC)
+	LAYOUT_DB=$< $(LAYOUT) flow/timing.tcl > $@
+
+picture: $(BUILD)/placed.png
+$(BUILD)/placed.png: $(BUILD)/placed.def
+	LAYOUT_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+
+# own checks against the floorplan and scan targets
+check-floorplan: $(BUILD)/placed.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --config flow/config.mk
+
+# sign-off on the placed layout and the source
+signoff-early: $(BUILD)/placed.def
+	signoff run signoff/gerda_imd.toml --early $(BUILD)/placed.def
+
+eqcheck: $(BUILD)/placed.v
+	$(EQUIVALENCE) $(BUILD)/placed.v $(SYNTH_DIR)/stages $(BUILD)/eqcheck $(RTL)
+
+model:
+	python3 model/check_model.py
+
+# later stages
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+finish: $(BUILD)/final/gerda_imd.def
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+$(BUILD)/final/gerda_imd.def: $(RESULTS)/6_final.odb
+	mkdir -p $(BUILD)/final
+	LAYOUT_DB=$< LAYOUT_DEF=$@ LAYOUT_NETLIST=$(BUILD)/final/gerda_imd.v $(LAYOUT) flow/export.tcl
+	cp $(RESULTS)/6_final.gds $(BUILD)/final/gerda_imd.gds
+
+signoff: finish
+	signoff run signoff/gerda_imd.toml
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,206 @@
+Floorplan and physical design
+=============================
+
+Gerda-IMD is laid out flat in IHP SG13G2 as one rectangular block with nine
+SRAM macros. Data enters on the west edge, flows east through the source
+buffer, the predictor and forward transform, the trellis lanes,
+reconstruction and decision, and leaves through the coefficient buffers on
+the east edge. The macros stand along the edges and in one pair at mid-height,
+each with its pin edge towards the logic that uses it. The flow is
+OpenROAD-flow-scripts with the project's own hooks in ``flow/``. The tools
+that run each step are listed in ``tools/README.rst``.
+
+Outline
+-------
+
+The core is sized once from the synthesized netlist, before scan insertion:
+
+.. math::
+
+   A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.52},
+   \qquad W = \sqrt{1.6\,A_\mathrm{core}}, \qquad H = W / 1.6
+
+The nine macros cover :math:`A_\mathrm{macros} = 0.494\ \mathrm{mm^2}`. For
+0.70 mm² of cells the core is 2.30 mm², 1,917 by 1,198 um. The die adds
+4.8 um on every side for the pins, and the core edges snap to the 0.48 um
+site and the 3.78 um row. There is no power ring.
+
+Scan flops, buffers and the clock tree are added after the core is fixed,
+so the placed utilization is higher than 52 %. The checker reports both
+figures.
+
+Macro placement
+---------------
+
+``flow/macros.tcl`` finds each macro by its wrapper's instance name and
+places it by the rules below. Positions are rounded to the site and row grid,
+away from the macro that they are spaced from.
+
+===========  ================================  ==================  ====  ===========  ========================================
+Instance     Macro                             Size (um)           Turn  Pins face    Place
+===========  ================================  ==================  ====  ===========  ========================================
+u_line_buf   RM_IHPSG13_1P_256x64_c2_bm_bist   784.48 x 118.78     R0    south        north edge, west corner
+u_recon_p4   RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 x 64.36      R0    south        north edge, 40 um east of u_line_buf
+u_ctx_p4     RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 x 64.36      MX    north        mid-height, above u_ctx_p8
+u_ctx_p8     RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 x 64.36      R0    south        mid-height, x of u_recon_p4
+u_src_buf    RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 x 64.36      MX    north        south edge, west corner
+u_recon_p8   RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 x 64.36      MX    north        south edge, east corner
+u_nbr_info   RM_IHPSG13_1P_256x32_c2_bm_bist   416.64 x 118.78     R90   east         west edge, 40 um above u_src_buf
+u_coef_cand  RM_IHPSG13_1P_256x32_c2_bm_bist   416.64 x 118.78     R270  west         east edge, 40 um above u_recon_p8
+u_coef_out   RM_IHPSG13_1P_256x32_c2_bm_bist   416.64 x 118.78     R270  west         east edge, north corner
+===========  ================================  ==================  ====  ===========  ========================================
+
+Every SRAM has its pins on the bottom edge of its own outline, so the turn
+sets the pin edge. The P4 lanes lie between the snapshot pair and
+u_recon_p4, and the P8 lanes between the pair and u_recon_p8.
+
+Macros keep 40 um from each other and 80 um where two pin edges face each
+other. Each channel of 80 um or less gets a soft placement blockage, and the
+macro placer keeps standard cells 40 um off every macro with soft
+blockages of its own.
+
+The north row and the east column meet only if the core is wide enough:
+
+.. math::
+
+   W_\mathrm{min} = 784.48 + 40 + 784.48 + 40 + 118.78 = 1767.7\ \mathrm{um}
+
+which at 52 % and 1.6:1 needs 0.52 mm² of synthesized cells. In a narrower
+core u_recon_p4 leaves the north edge and stands in the middle row, 40 um
+west of the snapshot pair, whose east end keeps 80 um from the pins of the
+coefficient buffers. The script warns when it takes that placement.
+
+Pins
+----
+
+The pin placer puts each group on its edge, in the stretch that the macros
+leave free, on the routing tracks of Metal2 (south) and Metal3 (west, east).
+
+==================================  =====  =============================================  ====
+Group                               Edge   Stretch                                        Pins
+==================================  =====  =============================================  ====
+source stream (src_*)               west   from the top of u_nbr_info to u_line_buf       67
+coder link (enc_*)                  east   between u_coef_cand and u_coef_out             74
+AHB-Lite, clocks, resets and test   south  between u_src_buf and u_recon_p8               112
+==================================  =====  =============================================  ====
+
+At the smallest legal core (1,768 by 1,105 um) the stretches are 465 um west,
+167 um east and 199 um south. Two tracks per pin need 62, 62 and 108 um.
+
+Power grid
+----------
+
+The grid has Metal1 follow-pin rails, horizontal Metal5 straps and vertical
+TopMetal1 straps, which are the block's supply pins. Nothing is drawn on
+TopMetal2, which belongs to the chip grid. ``VDD!`` and ``VDDARRAY!`` of the
+SRAMs join VDD, and ``VSS!`` joins VSS.
+
+=========  ==========  ==========  ==================================  =========================================
+Layer      Direction   Width (um)  Pitch (um)                          Use
+=========  ==========  ==========  ==================================  =========================================
+Metal1     horizontal  0.44        7.56 per net                        follow-pin rails
+Metal5     horizontal  2.0         60.48 per net, VSS 30.24 from VDD   straps midway between two rails
+TopMetal1  vertical    4.0         75.6 per net, VSS 37.8 from VDD     block pins, joined to rails and straps
+Metal5     horizontal  3.0         one VDD and one VSS per band        over each upright SRAM
+=========  ==========  ==========  ==================================  =========================================
+
+The rails reach the TopMetal1 straps through stacked vias at every crossing.
+The Metal5 straps sit midway between two rails so that they never block
+those stacks, and join the TopMetal1 straps where they cross.
+
+Each SRAM has its own macro grid, computed from its own pin shapes. Its
+supply pins are Metal4 stripes in bands: ``VDD!`` over the periphery (38.8 um
+deep), ``VDDARRAY!`` over the array (73.3 um on the 256-word macros, 18.9 um
+on the 64x64) and ``VSS!`` across both. On an upright (R0 or MX) macro a
+VDD and a VSS strap on Metal5 cross the stripes inside each band, at one and
+two thirds of its depth, and the block's TopMetal1 straps pass over them. On a
+rotated macro the stripes run east to west, so the block's TopMetal1 straps
+cross them and drop through Metal5 to Metal4. Their offset is chosen so that
+a VDD strap lies wholly inside every ``VDD!`` and ``VDDARRAY!`` band of the
+three rotated macros.
+
+IR drop
+~~~~~~~
+
+The limit is 2 % of the supply on each rail, 24 mV at 1.2 V. Sign-off feeds
+each net where an assumed chip grid of TopMetal2 straps at 150 um pitch
+crosses the TopMetal1 pins. The estimate below takes 100 mW for the whole
+block (83 mA) spread over the 2.30 mm² reference core, which is
+:math:`J = 3.6 \times 10^{-8}\ \mathrm{A/um^2}`. The measured figure comes
+from sign-off's power check.
+
+A strap that collects current :math:`\lambda` per um, has resistance
+:math:`r` per um and is fed at both ends of a span :math:`L` drops
+:math:`\lambda r L^2 / 8` at its middle.
+
+=======================  =====================  ==============  =======  =========
+Path                     Current                Resistance      Span     Drop (mV)
+=======================  =====================  ==============  =======  =========
+TopMetal1 strap          2.7 uA/um (75.6 um)    5.3 mohm/um     150 um   0.04
+Metal1 rail              0.27 uA/um (7.56 um)   0.31 ohm/um     75.6 um  0.06
+via stack, rail to pin   21 uA                  about 9 ohm     .        0.19
+SRAM strap vias          0.4 mA per array       about 1 ohm     .        0.4
+=======================  =====================  ==============  =======  =========
+
+The sum stays under 1 mV, so the widths are set by other needs: TopMetal1
+at 4 um takes a via array of four cuts to every strap and rail, and the
+Metal5 straps at 2 um every 30.24 um take 6.6 % of that signal layer. The rail
+current at a via stack is 21 uA against the 0.44 mA that Metal1's current
+density allows.
+
+Scan
+----
+
+Every flop is a scan flop. Synthesis maps to ``sg13g2_dfrbp*``, and
+``flow/scan_swap.tcl`` rebuilds each one as its ``sg13g2_sdfrbp*`` twin
+after the floorplan, with ``SCE`` on ``scan_en``. The grid is built after
+the swap because the stock replacement command fails on this kit once the
+grid exists.
+
+``flow/scan_stitch.tcl`` stitches the chains after the first global
+placement. Each flop is assigned to the clock port behind its clock gates.
+The core domain is cut into nine vertical strips of equal flop count, one
+chain each, and the hclk domain forms chain 9. Inside a chain the flops are
+taken in 20 um bands from south to north, alternately west to east and east
+to west. A chain never ends on the first stage of a synchroniser, so such a
+flop is moved back from the end. The scan outputs, tied low in the RTL, are
+driven from the last flop through a buffer. The repair step builds the
+buffer tree of ``scan_en``.
+
+Clock tree
+----------
+
+Each clock gets one tree with leaves of at most eight sinks, the library's
+fan-out limit (``CTS_CLUSTER_SIZE``), and a root buffer distance of 100 um.
+The SRAM clock pins belong on an early branch about 0.9 ns ahead of the
+registers around them at the slow corner, so that the SRAM input hold
+(0.99 ns on ``A_DIN`` and 0.85 ns on ``A_ADDR`` at the slow corner) is met
+without long delay chains. Port registers stay within 2 % of the period of
+the mean clock arrival. The clock tree stage has not been run on the block
+yet, so the early branch is not built.
+
+Checks
+------
+
+``make place`` stops if the constraints of either mode name anything that
+does not exist or leave an endpoint untimed, if a macro is unfixed, turned
+other than R0, MX, R90 or R270, off the manufacturing grid, outside the
+core or overlapping another, if placement is illegal, or if a supply pin or
+part of the grid is not connected.
+
+``scripts/check_floorplan.py`` holds the placed DEF and ``flow/config.mk``
+to the targets of this chapter:
+
+- utilization at 52 % within one point, core at 1.6:1 within 1 %;
+- each macro's turn and edge, the spacings, and a soft blockage over each
+  channel;
+- no standard cell over a macro;
+- pins on their edges, on tracks, and on Metal2 to Metal5, with nothing of
+  the grid on TopMetal2;
+- ten chains from ``scan_in`` to ``scan_out``, each in one clock domain,
+  with the hclk domain in the last, shifting on ``scan_en`` without
+  inversion, not ending on a synchroniser's first stage, and covering every
+  flop.
+
+``tests/cases/floorplan_bad`` holds a floorplan with known faults, on which
+the checker must fail.

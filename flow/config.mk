@@ -1,0 +1,54 @@
+export DESIGN_NAME = gerda_imd
+export DESIGN_NICKNAME = gerda_imd
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR = $(PROJECT_DIR)/flow
+SYNTH_DIR ?= $(PROJECT_DIR)/build/flow/synth
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/gerda_imd.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/gerda_imd.sdc
+export GERDA_SDC = $(SDC_FILE)
+
+# macros
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# the instantiated clock gates stay, scan flops come from the swap only
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*
+
+# floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 4.8
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 40 40
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export SCAN_CHAINS = 10
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1
+
+export NUM_CORES = 8
+export SKIP_REPORT_METRICS = 1
