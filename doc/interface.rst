@@ -146,6 +146,8 @@ and the chains are stitched in the layout flow.
 The source stream and the coder link are valid/ready interfaces. A beat moves in a cycle in which valid and ready are
 both high. Once valid is high, the data and valid must hold until the beat moves. Ready may change in any cycle.
 enc_ready steers only the load enable of the output register, so it may fall in any cycle without further condition.
+While enc_valid is low, enc_data keeps the last beat that moved (0 after a core reset). hrdata keeps the data of the
+last read that completed with OKAY until the next one completes (0 after hresetn).
 
 Source records
 ==============

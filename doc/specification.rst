@@ -638,8 +638,8 @@ above, plus transform_size_8x8_flag (0 for P4, 1 for P8) in context 399 + condA 
 macroblock's transform-size flag (0 when it is not available). Path costs are 25 bits. P8 wins only when its cost is
 lower than that of P4. The winning path's states become the committed state, and the other path's are dropped.
 
-mb_type, the chroma syntax and mb_qp_delta are not priced. mb_type is the same on both paths, chroma is decided
-elsewhere, and the QP does not change within the engine.
+mb_type, the chroma syntax and mb_qp_delta are not priced. mb_type is the same on both paths, and chroma and the QP
+are decided elsewhere.
 
 Macroblock state
 ----------------
@@ -665,8 +665,8 @@ the standard's initialisation tables for I slices (Tables 9-12 to 9-33, Values o
 SliceQPY equal to the QP of the bank of the slice-start record::
 
     preCtxState = Clip3(1, 126, ((m x SliceQPY) >> 4) + n)
-    state = 63 - preCtxState                  (valMPS = 0)  when preCtxState <= 63
-    state = 64 + (preCtxState - 64)           (valMPS = 1)  otherwise
+    pStateIdx = 63 - preCtxState,  valMPS = 0     when preCtxState <= 63
+    pStateIdx = preCtxState - 64,  valMPS = 1     otherwise
 
 .. list-table:: Tracked contexts, slot order and initialisation values (I slices)
    :header-rows: 1
@@ -854,9 +854,9 @@ from its first row.
 Macroblock cycle count
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A decide record takes 14 cycles from mb_start to mb_loaded (slot and neighbour reads), then both paths, then about 26
-cycles from the last block to mb_done (commit, neighbour writes, left-column read-back). A slice start adds one cycle
-per context (87) for the initial states before mb_loaded.
+A decide record takes 11 cycles from mb_start to mb_loaded (slot and neighbour reads), then both paths, then about 26
+cycles from the last block to mb_done (commit, neighbour writes, left-column read-back). A slice start adds 93
+cycles before mb_loaded, one slot field a cycle for the initial states and the pipeline.
 
 .. list-table:: Cycles per decide record, every candidate used
    :header-rows: 1
@@ -869,18 +869,18 @@ per context (87) for the initial states before mb_loaded.
    * - 3
      - 16 x 47 = 752
      - after P4, 4 x 150 = 600
-     - 1,392
-     - 1,479
+     - 1,389
+     - 1,482
    * - 4
      - 752
      - beside P4, 4 x 276 = 1,104
-     - 1,144
-     - 1,231
+     - 1,141
+     - 1,234
    * - 5 to 8
      - 752
      - beside P4, 4 x 150 = 600
-     - 792
-     - 879
+     - 789
+     - 882
 
 A P8 block with its two candidates on one lane takes 6 + 2 x 132 + 6 = 276 cycles, and with two lanes 6 + 8 + 132 + 4
 = 150, the second candidate's rows following the first's on the shared bus. Every setting meets the 1,700 cycles of

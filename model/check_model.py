@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import contexts as ctx
 from cabac import RateTables, bypass_bits_suffix, default_rate_table, update
 from numerics import (dequantise, distortion_increments, forward4, forward8, inverse4, inverse8, quantise)
-from tables import L4, L8, MF4, MF8, V4, V8
+from tables import L4, MF4, MF8, V4, V8
 import trellis
 
 

@@ -20,8 +20,6 @@ LAST4_MAP = [ctx.LAST4 + i for i in range(15)]
 SIG8_MAP = [ctx.SIG8 + SIG8_INC[i] for i in range(63)]
 LAST8_MAP = [ctx.LAST8 + LAST8_INC[i] for i in range(63)]
 
-SLOT_MASK = (1 << 64) - 1
-
 
 class Bank:
     def __init__(self):
@@ -89,6 +87,7 @@ class Engine:
         self.corner = 0
         self.committed = [0] * ctx.COUNT
         self.slice_start_slot = [0] * 10
+        self.last_winner = None
         self.trace = []
 
     # registers

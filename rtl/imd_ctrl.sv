@@ -75,7 +75,7 @@ module imd_ctrl #(
   input  logic [COEF_LANES-1:0]   lane_replay
 );
 
-  // P8 lanes: beside P4 from lane 3, or on lanes 0 and 1 after P4 when only three lanes exist
+  // P8 runs beside P4 from lane 3, or on lanes 0 and 1 after P4 when only three lanes exist
   localparam int P8_FIRST = (COEF_LANES >= 4) ? 3 : 0;
   localparam int P8_COUNT = (COEF_LANES == 4) ? 1 : 2;
 
@@ -218,7 +218,7 @@ module imd_ctrl #(
   logic [COEF_LANES-1:0] lane_start_p4;
   logic [COEF_LANES-1:0] lane_start_p8;
 
-  // A P4 lane can start its next candidate before imd_decide has read and released the previous one, so each lane
+  // a P4 lane can start its next candidate before imd_decide has read and released the previous one, so each lane
   // counts the candidates that it still holds, and a P8 candidate waits for a count of zero.
   logic [COEF_LANES-1:0][1:0] lane_held;
 
@@ -238,7 +238,7 @@ module imd_ctrl #(
     end
   end
 
-  // source buffer reads: update words, then P4 prefetch, then P8 rows
+  // source buffer reads, update words first, then P4 prefetch, then P8 rows
   logic       p4_fetch_issue;
   logic [4:0] p4_fetch_index;
   logic [1:0] p4_fetch_row;
@@ -249,6 +249,7 @@ module imd_ctrl #(
 
   logic       p4_fetch_active;
   logic       p8_job_active;
+  logic [2:0] p8_row;
 
   assign update_issue = record_state == RECORD_UPDATE && update_issued < 3'd5;
   assign p4_fetch_issue = !update_issue && p4_fetch_active;
@@ -501,9 +502,8 @@ module imd_ctrl #(
   logic [7:0]  p8_modes;
   logic [1:0]  p8_used;
   logic [1:0]  p8_dispatched;
-  logic [2:0]  p8_row;
   logic [COEF_LANES-1:0] replay_pending;
-  logic [P8_COUNT-1:0][3:0] p8_lane_mode;
+  logic [1:0][3:0]          p8_lane_mode;
 
   logic        p8_job_start;
   logic        p8_job_replay;
@@ -751,6 +751,6 @@ module imd_ctrl #(
     .p8_pred       (fe8_pred)
   );
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(p8_start && p4_generate));
+  assert property (@(posedge clk) !(p8_start && p4_generate));
 
 endmodule

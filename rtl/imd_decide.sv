@@ -590,7 +590,7 @@ module imd_decide #(
     .gated_clk (best_clk)
   );
 
-  // the gate enable is the load condition, so these flops need no hold path
+  // loaded on every edge of the gated clock
   always_ff @(posedge best_clk) begin
     p8_best_cost <= cost;
     p8_best_slot <= cost_slot;

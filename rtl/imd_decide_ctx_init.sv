@@ -16,6 +16,10 @@ module imd_decide_ctx_init (
   logic [3:0]        field;
   logic [6:0]        entry;
   logic              entry_used;
+  logic              pair_valid;
+  logic [15:0]       pair_q;
+  logic [3:0]        pair_field;
+  logic              pair_used;
   logic              product_valid;
   logic [3:0]        product_field;
   logic              product_used;
@@ -140,9 +144,11 @@ module imd_decide_ctx_init (
       running <= 1'b0;
       word <= 4'd0;
       field <= 4'd0;
+      pair_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
-      product_valid <= running;
+      pair_valid <= running;
+      product_valid <= pair_valid;
       if (start && !running) begin
         running <= 1'b1;
         word <= 4'd0;
@@ -157,12 +163,15 @@ module imd_decide_ctx_init (
     end
   end
 
-  // m x SliceQPY, registered
+  // table value, then m x SliceQPY, each registered
   always_ff @(posedge clk) begin
-    product <= $signed(pair[15:8]) * $signed({1'b0, qp});
-    offset <= $signed(pair[7:0]);
-    product_field <= field;
-    product_used <= entry_used;
+    pair_q <= pair;
+    pair_field <= field;
+    pair_used <= entry_used;
+    product <= $signed(pair_q[15:8]) * $signed({1'b0, qp});
+    offset <= $signed(pair_q[7:0]);
+    product_field <= pair_field;
+    product_used <= pair_used;
   end
 
   always_comb begin
@@ -204,6 +213,6 @@ module imd_decide_ctx_init (
   end
 
   assign word_data = packed_word;
-  assign busy = running || product_valid || word_valid;
+  assign busy = running || pair_valid || product_valid || word_valid;
 
 endmodule

@@ -128,14 +128,11 @@ module imd_pred (
   for (genvar y = 0; y < 4; y++) begin : g_p4_row
     for (genvar x = 0; x < 4; x++) begin : g_p4_column
       imd_pred_pixel #(
-        .SIZE   (4),
-        .COLUMN (x)
+        .COLUMN (x),
+        .ROW    (y)
       ) u_pixel (
         .mode     (p4_mode),
-        .row      (3'(y)),
-        .edges    (p4_edges),
-        .average2 (p4_average2),
-        .average3 (p4_average3),
+        .samples  ({p4_average3, p4_average2, p4_edges}),
         .dc       (p4_dc),
         .pixel    (p4_pred_next[4 * y + x])
       );
@@ -260,7 +257,7 @@ module imd_pred (
   end
 
   // averages shared by both paths
-  // The 4x4 edges are placed so that their corner meets the 8x8 corner (index 8), with the end samples repeated
+  // the 4x4 edges are placed so that their corner meets the 8x8 corner (index 8), with the end samples repeated
   // beside them. A P4 generate cycle and a P8 start never coincide, because imd_ctrl keeps them apart.
   logic [24:0][7:0] shared_edges;
   logic [23:0][7:0] edge_average2;
@@ -293,10 +290,10 @@ module imd_pred (
 
   // 8x8 prediction
 
-  // Every 8x8 mode is a window of 8 samples that moves along a mode-specific sequence by 0, 1 or 2 places a row.
-  // The sequence is loaded into a shift register at row 0, so a row needs only the window and not a mux per mode
-  // and row. Modes whose window moves right are loaded back to front and read out reversed, and the vertical-left and
-  // vertical-right sequences interleave their even-row and odd-row samples, read with a stride of 2.
+  // every 8x8 mode is a window of 8 samples that moves along a mode-specific sequence by 0, 1 or 2 places a row.
+  // The sequence is loaded into a shift register at row 0, so that a row needs only the window and no mux per
+  // mode and row. Modes whose window moves right are loaded back to front and read out reversed, and vertical-left
+  // and vertical-right interleave their even-row and odd-row samples, read with a stride of 2.
   logic [21:0][7:0] p8_sequence_next;
   logic [21:0][7:0] p8_sequence;
   logic [1:0]       p8_step;

@@ -1,8 +1,5 @@
 module imd_ctrl_tb #(
-  parameter int COEF_LANES = 4,
-  parameter int RECORDS = 12,
-  parameter bit LINK_STALLS = 1'b1,
-  parameter bit FULL_LISTS = 1'b0
+  parameter int COEF_LANES = 4
 );
 
   import imd_pred_reference::*;
@@ -116,6 +113,11 @@ module imd_ctrl_tb #(
     int          argument;
   } event_t;
 
+  // +records=N, +full_lists (every slot legal), +no_link_stalls
+  int     records = 12;
+  bit     full_lists = 1'b0;
+  bit     link_stalls = 1'b1;
+
   event_t schedule[int][$];
   int     cycle = 0;
   int     errors = 0;
@@ -178,7 +180,7 @@ module imd_ctrl_tb #(
     any = 1'b0;
     codes = '1;
     for (int s = 0; s < slots; s++) begin
-      code = FULL_LISTS ? (block + 3 * s) % 9 : $urandom_range(0, 15);
+      code = full_lists ? (block + 3 * s) % 9 : $urandom_range(0, 15);
       if (code > 8 || !slot_legal(code, top_ok, left_ok, corner_ok)) code = 15;
       for (int r = 0; r < s; r++) if (codes[4 * r +: 4] == 4'(code)) code = 15;
       codes[4 * s +: 4] = 4'(code);
@@ -192,7 +194,7 @@ module imd_ctrl_tb #(
     record_is_update = (record_number % 4 == 3);
     style = record_number % 4;
     avail = 4'($urandom_range(0, 15));
-    if (record_number % 5 == 0 || FULL_LISTS) avail = 4'hf;
+    if (record_number % 5 == 0 || full_lists) avail = 4'hf;
     for (int i = 0; i < 25; i++) above_row[i] = random_pixel();
     for (int i = 0; i < 16; i++) left_column[i] = random_pixel();
     for (int y = 0; y < 16; y++) begin
@@ -427,7 +429,7 @@ module imd_ctrl_tb #(
       if (!out_free_before) fail("mb_decide without out_free");
       if (!rec_release) fail("no release with mb_decide");
       post(cycle + 12, EVENT_MB_DONE, 0);
-      if (LINK_STALLS) begin
+      if (link_stalls) begin
         out_free = 1'b0;
         post(cycle + $urandom_range(1, 400), EVENT_OUT_FREE, 0);
       end
@@ -486,11 +488,14 @@ module imd_ctrl_tb #(
   endtask
 
   initial begin
+    void'($value$plusargs("records=%d", records));
+    full_lists = $test$plusargs("full_lists");
+    link_stalls = !$test$plusargs("no_link_stalls");
     rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     new_record();
-    while (record_number < RECORDS && cycle < 200000) begin
+    while (record_number < records && cycle < 200000) begin
       @(negedge clk);
       cycle++;
       step();
@@ -498,7 +503,7 @@ module imd_ctrl_tb #(
         rec_valid = 1'b0;
         record_number++;
         if (update_finished) fail("update_finished too early");
-      end else if (!rec_valid && record_number < RECORDS && !mb_start && $urandom_range(0, 3) == 0) begin
+      end else if (!rec_valid && record_number < records && !mb_start && $urandom_range(0, 3) == 0) begin
         new_record();
       end
     end
@@ -507,7 +512,7 @@ module imd_ctrl_tb #(
       cycle++;
       step();
     end
-    if (record_number < RECORDS) fail("records left unfinished");
+    if (record_number < records) fail("records left unfinished");
     if (update_pulses != update_records) fail("update_finished count");
     $display("imd_ctrl COEF_LANES=%0d: %0d records, %0d 4x4 beats, %0d 8x8 rows, longest macroblock start to next start %0d cycles, %0d errors",
              COEF_LANES, record_number, beats4, beats8, mb_cycles_max, errors);

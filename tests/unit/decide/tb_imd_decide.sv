@@ -280,13 +280,13 @@ module tb_imd_decide #(
     end
   end
 
-  // slice-start slot as written into u_ctx_p4
-  always_ff @(posedge clk) begin
-    if (slot_expected && dut.phase == dut.INIT && dut.ctx4_request && dut.ctx_write) begin
-      slot_checks <= slot_checks + 1;
-      if (dut.ctx_write_data[62:0] !== expect_slot[dut.ctx4_address[3:0]]) begin
-        fail($sformatf("slice-start slot word %0d is %h, expected %h", dut.ctx4_address[3:0],
-                       dut.ctx_write_data[62:0], expect_slot[dut.ctx4_address[3:0]]));
+  // slice-start slot words as the initialisation writes them, sampled away from the clock edge
+  always @(negedge clk) begin
+    if (slot_expected && dut.init_word_valid) begin
+      slot_checks = slot_checks + 1;
+      if (dut.init_word_data !== expect_slot[dut.init_word_index]) begin
+        fail($sformatf("slice-start slot word %0d is %h, expected %h", dut.init_word_index, dut.init_word_data,
+                       expect_slot[dut.init_word_index]));
       end
     end
   end
