@@ -886,6 +886,20 @@ A P8 block with its two candidates on one lane takes 6 + 2 x 132 + 6 = 276 cycle
 = 150, the second candidate's rows following the first's on the shared bus. Every setting meets the 1,700 cycles of
 the requirement. The workload case of the testbench measures the figure (FIGURE mb_cycles).
 
+Size
+~~~~
+
+The plan expected about 32,000 placed cells at COEF_LANES = 4, with 4,000 to 6,000 cells a lane. Trial synthesis of
+the complete RTL gave 400,580 cells at COEF_LANES = 4 and 410,460 at 3 (runs, run 01). At 3, lanes 0 and 1 carry both
+block sizes, so 3 is the larger setting. COEF_LANES stays at 4, the value nearest the planned size, and the planned
+size is corrected to about 400,000 cells, of which about 33,000 are registers.
+
+The trellis lanes and their shared tables take about half of it. Each lane prices 23 incoming edges a cycle, every
+edge with its own flag, first-bin and prefix-run costs from the predecessor's carried states, and reads the rate
+table eleven times a cycle for the contexts whose states differ between paths. The reconstruction and forward slices
+take most of the rest, because each handles a whole block at once to keep the 4x4 loop within 14 cycles. No function
+was cut to reduce the count and nothing was added to reach it.
+
 Memories
 ~~~~~~~~
 

@@ -1,0 +1,112 @@
+Design review
+=============
+
+The architecture plan was reviewed against the customer's requirements before design work started. Each finding
+below was shown with a failing case, and the plan was fixed before the specification was written. The last column
+names the testbench run (``+test=...`` in design.json), script or flow run that covers the finding. Findings found
+later, while the design was built, follow the review's findings in the second table.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 4x4 level of 20 codes 13 prefix bins in one adapting context, about 18 ns of dependent lookups in the
+       one-cycle trellis loop, and the lookahead pointed at the wrong position.
+     - serious
+     - Per-edge pricing, lookahead for the next position in trellis order, prefix runs priced from cumulative
+       MPS and LPS cost tables, rates kept in bits (specification, section Trellis).
+     - ``+test=model +case=r1`` (QP 0, levels of 15 and more), lane unit bench against the model
+       (tests/unit/lane)
+   * - R2
+     - A macroblock coded Intra 16x16 elsewhere left the engine's own winner in the neighbours, so the next
+       macroblock predicted from pixels the decoder never forms.
+     - serious
+     - Update records carry the right column, bottom row, coded flags and CBP; modes are taken as DC and context
+       state is unchanged.
+     - ``+test=model +case=r2``
+   * - R3
+     - Snapshot slots were overwritten before P8 read them, and a per-block write and read back through one port
+       took 22 cycles against 14.
+     - serious
+     - Block-to-block state only in registers; ping-pong slots of each path's final state and a slice-start slot.
+     - ``+test=model +case=r3`` at COEF_LANES = 4, and the same run at COEF_LANES = 3 (runs, COEF_LANES choice)
+   * - R4
+     - 896 accesses a macroblock on u_coef_cand against about 700 cycles, and u_coef_out deadlocked at the second
+       macroblock.
+     - serious
+     - Lanes keep their levels until the block decision; u_coef_cand holds only winners; the winning half is
+       copied into a u_coef_out ping-pong half.
+     - ``+test=backpressure`` (stalls up to 6,000 cycles), ``+test=workload`` (mb_cycles)
+   * - R5
+     - A CBP context priced from coded flags instead of CBP bits, and coded_block_flag contexts updated for a
+       quadrant that codes none.
+     - moderate
+     - u_nbr_info keeps CBP bits 2 and 3; P4 restores the coded_block_flag contexts of an all-zero quadrant and
+       prices the CBP bin.
+     - ``+test=model +case=r5``
+   * - R6
+     - A core reset after beat 19 left the engine taking beat 20 as a header for good.
+     - serious
+     - src_first marks headers; after a core reset beats are dropped until a slice-start record; SRAM inputs come
+       from flops without reset.
+     - ``+test=core_reset``
+   * - R7
+     - A write waiting for its acknowledge at a core reset held HREADYOUT low for good.
+     - serious
+     - The core reset is synchronised into hclk, and every transfer ends with ERROR while that copy is asserted.
+     - ``+test=core_reset``
+   * - R8
+     - QP and lambda written in two crossings reached one macroblock half old and half new.
+     - serious
+     - Two banks selected by the header; a write to a bank in use gets ERROR; the link header carries the QP used.
+     - ``+test=config``
+   * - R9
+     - A write in the first cycle after hresetn was answered OKAY by logic still in reset.
+     - serious
+     - hresetn is used directly in the hclk domain; its recovery and removal are timed.
+     - ``+test=ahb_reset``
+   * - R10
+     - On the first row of a band at column 0 only DC is legal, yet a slot could carry Vertical and win.
+     - serious
+     - Slots masked against availability; codes 9 to 15 and repeats are empty; DC when nothing is left; ties to
+       the lowest slot.
+     - ``+test=model +case=r10``, ``+test=random``
+   * - R11
+     - The first macroblock after reset was priced with an unloaded table, and table writes failed at random.
+     - serious
+     - An enable bit cleared by core reset holds src_ready low; an idle bit; table writes only while disabled and
+       idle.
+     - ``+test=config``, ``+test=core_reset``
+   * - R12
+     - Clock gates forced open by scan_mode left every gate enable untested in capture.
+     - moderate
+     - SCE is driven by scan_en; scan_mode only bypasses the reset synchronisers.
+     - The scan shift simulation with a capture cycle. Not yet written; the gate cells are instantiated as fixed
+       here (imd_clock_gate).
+   * - R13
+     - The rotated SRAMs' Metal4 supply stripes run parallel to the Metal5 straps and were never connected.
+     - serious
+     - A macro grid for each SRAM from its own coordinates.
+     - Sign-off grid and macros checks on the placed database in CI
+   * - R14
+     - With COEF_LANES = 2 the third 4x4 candidate ends 30 cycles after the first, against 14.
+     - serious
+     - COEF_LANES ranges over 3 to 8 (specification, section Lanes and schedule).
+     - The lane unit bench measures lane_done at 8 cycles and the decision's unit bench the block at 14 (tests/unit);
+       the workload at COEF_LANES = 3 gave mb_cycles 1395 (runs, trial netlist). Nothing in the RTL refuses 2.
+   * - R15
+     - 0.5 ns of early SRAM clock left about -0.18 ns of hold on A_DIN at the slow corner.
+     - moderate
+     - The SRAM clock branch runs about 0.9 ns early; A_BM tied where writes are full words.
+     - Hold at both corners on the first clock tree. Not yet run.
+   * - R16
+     - u_recon_p4 at the north edge's centre overlapped u_line_buf, and the north row did not fit small cores.
+     - moderate
+     - u_recon_p4 40 um east of u_line_buf, the snapshot pair under it, a stated minimum width and fallback.
+     - The floorplan of the trial netlist and ``make check-floorplan`` in CI

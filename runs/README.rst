@@ -1,0 +1,42 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Figures are at the slow corner (1.08 V, 125 C) with
+5 % derates and the specification's uncertainty, unless a record says otherwise. Placement figures come from the
+layout tool's estimate after global and detailed placement with repair, before the clock tree, so clocks are ideal
+and hold is not yet meaningful.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 12 9 10 9 9 8 10 14
+
+   * - Run
+     - What
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - 01
+     - Trial synthesis at COEF_LANES = 4 and 3 (:doc:`01_trial_synthesis`)
+     - synthesis
+     - -2.34 (estimate)
+     - -7,470 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - 400,580 (4), 410,460 (3)
+     - 5.65 mm2 cells and macros
+   * - 02
+     - First placement of the trial netlist at COEF_LANES = 4 (:doc:`02_first_placement`)
+     - placement
+     - -3.96
+     - -6,907
+     - -0.68 (ideal clocks)
+     - not run
+     - not run
+     - 402,593 synthesized
+     - core 10.99 mm2, 59.0 % placed
