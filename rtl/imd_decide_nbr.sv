@@ -48,8 +48,14 @@ module imd_decide_nbr #(
   endgenerate
 
   always_ff @(posedge gated_clk) begin
+    // Fixed halves, because a variable part-select write here turns into a negative shift offset in the netlist,
+    // which the netlist simulation gets wrong.
     if (load_top) begin
-      top[8 * int'(load_half) +: 8] <= top_in;
+      if (load_half) begin
+        top[15:8] <= top_in;
+      end else begin
+        top[7:0] <= top_in;
+      end
     end else if (commit) begin
       for (int i = 0; i < SIZE; i++) begin
         top[SIZE * block_x + i] <= commit_bottom[i];
