@@ -138,69 +138,83 @@ module imd_fwd #(
   logic started;
   logic coefficients_ready;
 
-  // 4x4: residual, rows, columns
+  // 4x4: first-stage row terms, then one column a cycle from column 3 down, the order of the stream
   /* verilator lint_off UNUSEDSIGNAL */
-  logic                        residual4_valid;
-  logic signed [3:0][3:0][8:0] residual4;
-  logic                        rows4_valid;
-  logic signed [3:0][3:0][11:0] rows4;
-  logic signed [3:0][3:0][11:0] rows4_next;
+  logic                        columns4_busy;
+  logic [1:0]                  column4;
+  logic signed [3:0][3:0][9:0] butterfly4;
+  logic signed [3:0][11:0]     row_term4;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [3:0][3:0][14:0] columns4;
+  logic signed [3:0][14:0]     column4_out;
 
   if (HAS4) begin : g_four
-    for (genvar v = 0; v < 4; v++) begin : g_row
-      imd_fdct4 #(.IN(9), .OUT(12)) u_row (
-        .s (residual4[v]),
-        .d (rows4_next[v])
-      );
-    end
-
-    for (genvar u = 0; u < 4; u++) begin : g_column
-      logic signed [3:0][11:0] column_in;
-      logic signed [3:0][14:0] column_out;
-
-      for (genvar v = 0; v < 4; v++) begin : g_pick
-        assign column_in[v] = rows4[v][u];
-        assign columns4[v][u] = column_out[v];
+    // a row's output u needs one more sum of its first-stage terms
+    always_comb begin
+      for (int v = 0; v < 4; v++) begin
+        logic signed [11:0] a0;
+        logic signed [11:0] a1;
+        logic signed [11:0] a2;
+        logic signed [11:0] a3;
+        a0 = 12'($signed(butterfly4[v][0]));
+        a1 = 12'($signed(butterfly4[v][1]));
+        a2 = 12'($signed(butterfly4[v][2]));
+        a3 = 12'($signed(butterfly4[v][3]));
+        case (column4)
+          2'd0: row_term4[v] = a0 + a1;
+          2'd1: row_term4[v] = (a3 <<< 1) + a2;
+          2'd2: row_term4[v] = a0 - a1;
+          default: row_term4[v] = a3 - (a2 <<< 1);
+        endcase
       end
-
-      imd_fdct4 #(.IN(12), .OUT(15)) u_column (
-        .s (column_in),
-        .d (column_out)
-      );
     end
+
+    imd_fdct4 #(.IN(12), .OUT(15)) u_column (
+      .s (row_term4),
+      .d (column4_out)
+    );
 
     always_ff @(posedge fwd_clk or negedge rst_n) begin
       if (!rst_n) begin
-        residual4_valid <= 1'b0;
-        rows4_valid <= 1'b0;
-      end else begin
-        residual4_valid <= fe4_valid;
-        rows4_valid <= residual4_valid;
+        columns4_busy <= 1'b0;
+        column4 <= 2'd3;
+      end else if (fe4_valid) begin
+        columns4_busy <= 1'b1;
+        column4 <= 2'd3;
+      end else if (columns4_busy) begin
+        column4 <= column4 - 2'd1;
+        if (column4 == 2'd0) begin
+          columns4_busy <= 1'b0;
+        end
       end
     end
 
     always_ff @(posedge fwd_clk) begin
       if (fe4_valid) begin
-        for (int i = 0; i < 16; i++) begin
-          residual4[i / 4][i % 4] <= $signed({1'b0, fe4_source[i]}) - $signed({1'b0, fe4_pred[i]});
+        for (int v = 0; v < 4; v++) begin
+          logic signed [9:0] r0;
+          logic signed [9:0] r1;
+          logic signed [9:0] r2;
+          logic signed [9:0] r3;
+          r0 = $signed({2'b0, fe4_source[4 * v]}) - $signed({2'b0, fe4_pred[4 * v]});
+          r1 = $signed({2'b0, fe4_source[4 * v + 1]}) - $signed({2'b0, fe4_pred[4 * v + 1]});
+          r2 = $signed({2'b0, fe4_source[4 * v + 2]}) - $signed({2'b0, fe4_pred[4 * v + 2]});
+          r3 = $signed({2'b0, fe4_source[4 * v + 3]}) - $signed({2'b0, fe4_pred[4 * v + 3]});
+          butterfly4[v][0] <= r0 + r3;
+          butterfly4[v][1] <= r1 + r2;
+          butterfly4[v][2] <= r1 - r2;
+          butterfly4[v][3] <= r0 - r3;
         end
-      end
-      if (residual4_valid) begin
-        rows4 <= rows4_next;
       end
     end
   end else begin : g_no_four
-    assign residual4_valid = 1'b0;
-    assign rows4_valid = 1'b0;
-    assign residual4 = '0;
-    assign rows4 = '0;
-    assign rows4_next = '0;
-    assign columns4 = '0;
+    assign columns4_busy = 1'b0;
+    assign column4 = 2'd0;
+    assign butterfly4 = '0;
+    assign row_term4 = '0;
+    assign column4_out = '0;
   end
 
-  // 8x8: rows as they arrive, then one column a cycle, in place
+  // 8x8: rows as they arrive, then one column a cycle
   /* verilator lint_off UNUSEDSIGNAL */
   logic                        residual8_valid;
   logic [2:0]                  residual8_row;
@@ -214,17 +228,17 @@ module imd_fwd #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   if (HAS8) begin : g_eight
-    imd_fdct8 #(.IN(9), .OUT(13)) u_row (
-      .s (residual8),
-      .d (rows8)
-    );
+    // no row arrives during the column pass, so both passes use one transform
+    logic signed [7:0][15:0] pass8_in;
 
     for (genvar v = 0; v < 8; v++) begin : g_pick
-      assign column8_in[v] = coefficient[v][column8];
+      assign column8_in[v] = coefficient[v][0];
+      assign pass8_in[v] = columns8_busy ? column8_in[v] : 16'($signed(residual8[v]));
+      assign rows8[v] = column8_out[v][12:0];
     end
 
-    imd_fdct8 #(.IN(16), .OUT(16)) u_column (
-      .s (column8_in),
+    imd_fdct8 #(.IN(16), .OUT(16)) u_pass (
+      .s (pass8_in),
       .d (column8_out)
     );
 
@@ -254,11 +268,9 @@ module imd_fwd #(
   end
 
   always_ff @(posedge fwd_clk) begin
-    if (HAS4 && rows4_valid) begin
+    if (HAS4 && columns4_busy) begin
       for (int v = 0; v < 4; v++) begin
-        for (int u = 0; u < 4; u++) begin
-          coefficient[v][u] <= 16'($signed(columns4[v][u]));
-        end
+        coefficient[v][column4] <= 16'($signed(column4_out[v]));
       end
     end
     if (HAS8 && residual8_valid) begin
@@ -266,9 +278,13 @@ module imd_fwd #(
         coefficient[residual8_row][u] <= 16'($signed(rows8[u]));
       end
     end
+    // the column pass shifts the block left, takes column 0 and puts its result into column 7
     if (HAS8 && columns8_busy) begin
       for (int v = 0; v < DIM; v++) begin
-        coefficient[v][column8] <= column8_out[v];
+        for (int u = 0; u < DIM - 1; u++) begin
+          coefficient[v][u] <= coefficient[v][u + 1];
+        end
+        coefficient[v][DIM - 1] <= column8_out[v];
       end
     end
   end
@@ -294,7 +310,8 @@ module imd_fwd #(
         started <= 1'b1;
         block8 <= HAS8 && (!HAS4 || lane_path);
       end
-      if (HAS4 && rows4_valid) begin
+      // ready after column 2, because columns 1 and 0 are written before the stream reaches them
+      if (HAS4 && columns4_busy && column4 == 2'd2) begin
         coefficients_ready <= 1'b1;
       end
       if (HAS8 && residual8_valid) begin
@@ -522,7 +539,7 @@ module imd_fwd #(
   endfunction
 
   assign active = fe4_valid || fe8_valid || lane_start || weight_stale || weight_busy || weight_product_valid
-                  || residual4_valid || rows4_valid || residual8_valid || columns8_busy || (&rows8_seen && !coefficients_ready)
+                  || columns4_busy || residual8_valid || columns8_busy || (&rows8_seen && !coefficients_ready)
                   || (started && coefficients_ready) || streaming || |s0_valid;
 
 endmodule

@@ -148,6 +148,7 @@ module imd_recon_slice #(
     logic [15:0][7:0]          pred4;
     logic [15:0][15:0]         dq4;
     logic [15:0]               sign4;
+    logic [2:0][15:0]          step4_next;
     logic [2:0][15:0]          step4;
     logic [3:0][3:0][15:0]     coefficient4;
     logic [3:0][3:0][17:0]     rows4_next;
@@ -156,7 +157,7 @@ module imd_recon_slice #(
     logic [3:0][3:0][13:0]     residual4;
     logic [3:0][3:0][7:0]      recon4;
     logic [15:0][8:0]          difference4;
-    logic [15:0][15:0]         square4;
+    logic [21:0]               ssd4_sum;
 
     for (genvar c = 0; c < 3; c++) begin : g_step
       logic [14:0] mf_unused;
@@ -172,7 +173,14 @@ module imd_recon_slice #(
         .dequant        (scale)
       );
 
-      assign step4[c] = 16'({10'd0, scale} << qp_k);
+      assign step4_next[c] = 16'({10'd0, scale} << qp_k);
+    end
+
+    // mb_qp holds while the candidate streams, so the steps are taken from it then
+    always_ff @(posedge slice_clk) begin
+      if (coef_accept && !block8) begin
+        step4 <= step4_next;
+      end
     end
 
     // dequantised values of the chosen levels, raster order
@@ -192,25 +200,20 @@ module imd_recon_slice #(
       end
     end
 
-    for (genvar v = 0; v < 4; v++) begin : g_row
-      imd_idct4 #(.IN(16), .OUT(18)) u_row (
-        .x (coefficient4[v]),
-        .y (rows4_next[v])
-      );
-    end
+    // one set of transforms, rows in the choice cycle and columns in the next
+    for (genvar i = 0; i < 4; i++) begin : g_pass
+      logic [3:0][17:0] pass_in;
+      logic [3:0][19:0] pass_out;
 
-    for (genvar u = 0; u < 4; u++) begin : g_column
-      logic [3:0][17:0] column_in;
-      logic [3:0][19:0] column_out;
-
-      for (genvar v = 0; v < 4; v++) begin : g_pick
-        assign column_in[v] = rows4[v][u];
-        assign columns4_next[v][u] = column_out[v];
+      for (genvar j = 0; j < 4; j++) begin : g_pick
+        assign pass_in[j] = stage4_valid[0] ? rows4[j][i] : 18'($signed(coefficient4[i][j]));
+        assign rows4_next[i][j] = pass_out[j][17:0];
+        assign columns4_next[j][i] = pass_out[j];
       end
 
-      imd_idct4 #(.IN(18), .OUT(20)) u_column (
-        .x (column_in),
-        .y (column_out)
+      imd_idct4 #(.IN(18), .OUT(20)) u_pass (
+        .x (pass_in),
+        .y (pass_out)
       );
     end
 
@@ -251,23 +254,18 @@ module imd_recon_slice #(
           difference4[i] <= $signed({1'b0, source4[i]}) - $signed({1'b0, pixel});
         end
       end
+      // squares and their sum in one tree
       if (stage4_valid[2]) begin
+        logic [21:0] total;
+        total = 22'd0;
         for (int i = 0; i < 16; i++) begin
-          logic [7:0] magnitude;
-          magnitude = difference4[i][8] ? 8'(-difference4[i]) : difference4[i][7:0];
-          square4[i] <= magnitude * magnitude;
+          total = total + 22'($signed(difference4[i]) * $signed(difference4[i]));
         end
+        ssd4_sum <= total;
       end
     end
 
-    always_comb begin
-      logic [21:0] total;
-      total = 22'd0;
-      for (int i = 0; i < 16; i++) begin
-        total = total + 22'(square4[i]);
-      end
-      ssd4_total = total;
-    end
+    assign ssd4_total = ssd4_sum;
 
     always_comb begin
       for (int i = 0; i < 4; i++) begin
@@ -295,7 +293,7 @@ module imd_recon_slice #(
     logic [7:0][18:0]        column8_in;
     logic [7:0][21:0]        column8_out;
     logic [7:0][8:0]         difference8;
-    logic [7:0][15:0]        square8;
+    logic [18:0]             row8_ssd;
     logic [3:0]              rows_replayed;
     logic                    ssd8_done;
     logic [21:0]             ssd8;
@@ -356,17 +354,17 @@ module imd_recon_slice #(
       end
     end
 
-    imd_idct8 #(.IN(16), .OUT(19)) u_row (
-      .x (dequant8),
-      .y (rows8_next)
-    );
+    // the row and column passes never overlap, so they share one transform
+    logic [7:0][18:0] pass8_in;
 
     for (genvar v = 0; v < 8; v++) begin : g_pick
-      assign column8_in[v] = buffer8[v][column8];
+      assign column8_in[v] = buffer8[v][0];
+      assign pass8_in[v] = columns8_busy ? column8_in[v] : 19'($signed(dequant8[v]));
+      assign rows8_next[v] = column8_out[v][18:0];
     end
 
-    imd_idct8 #(.IN(19), .OUT(22)) u_column (
-      .x (column8_in),
+    imd_idct8 #(.IN(19), .OUT(22)) u_pass (
+      .x (pass8_in),
       .y (column8_out)
     );
 
@@ -425,21 +423,33 @@ module imd_recon_slice #(
         dequant8 <= dequant8_next;
         row8_written <= row8;
       end
+      // rows enter at row 7 and move up, so that row r ends in row r after the eighth
       if (row8_valid) begin
-        buffer8[row8_written] <= rows8_next;
+        for (int v = 0; v < 7; v++) begin
+          buffer8[v] <= buffer8[v + 1];
+        end
+        buffer8[7] <= rows8_next;
       end
+      // the column pass shifts the block left, takes column 0 and puts its result into column 7
       if (columns8_busy) begin
         for (int v = 0; v < 8; v++) begin
-          buffer8[v][column8] <= 19'(($signed(column8_out[v]) + 22'sd32) >>> 6);
+          for (int u = 0; u < 7; u++) begin
+            buffer8[v][u] <= buffer8[v][u + 1];
+          end
+          buffer8[v][7] <= 19'(($signed(column8_out[v]) + 22'sd32) >>> 6);
         end
       end
+      // replayed rows come in order, so they take row 0 and leave their pixels in row 7 the same way
       if (fe8_valid && fe8_replay && replay_wait) begin
+        for (int v = 0; v < 7; v++) begin
+          buffer8[v] <= buffer8[v + 1];
+        end
         for (int u = 0; u < 8; u++) begin
           logic signed [19:0] sum;
           logic [7:0]         pixel;
-          sum = $signed({12'd0, fe8_pred[u]}) + 20'($signed(buffer8[fe8_row][u]));
+          sum = $signed({12'd0, fe8_pred[u]}) + 20'($signed(buffer8[0][u]));
           pixel = (sum < 0) ? 8'd0 : (sum > 20'sd255) ? 8'd255 : sum[7:0];
-          buffer8[fe8_row][u] <= {11'd0, pixel};
+          buffer8[7][u] <= {11'd0, pixel};
           difference8[u] <= $signed({1'b0, fe8_source[u]}) - $signed({1'b0, pixel});
           if (u == 7) begin
             right8[fe8_row] <= pixel;
@@ -450,19 +460,15 @@ module imd_recon_slice #(
         end
       end
       if (replay_valid[0]) begin
+        logic [18:0] total;
+        total = 19'd0;
         for (int u = 0; u < 8; u++) begin
-          logic [7:0] magnitude;
-          magnitude = difference8[u][8] ? 8'(-difference8[u]) : difference8[u][7:0];
-          square8[u] <= magnitude * magnitude;
+          total = total + 19'($signed(difference8[u]) * $signed(difference8[u]));
         end
+        row8_ssd <= total;
       end
       if (replay_valid[1]) begin
-        logic [21:0] total;
-        total = (rows_replayed == 4'd0) ? 22'd0 : ssd8;
-        for (int u = 0; u < 8; u++) begin
-          total = total + 22'(square8[u]);
-        end
-        ssd8 <= total;
+        ssd8 <= ((rows_replayed == 4'd0) ? 22'd0 : ssd8) + 22'(row8_ssd);
       end
     end
 

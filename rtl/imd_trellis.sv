@@ -46,59 +46,48 @@ module imd_trellis #(
   logic [4:0][15:0]          p8_first_pair;
   logic [15:0]               p8_cbf_pair;
 
-  logic p4_table_clk;
-  logic p8_table_clk;
-  logic p4_filling;
-  logic p8_filling;
+  // one table walker for both paths, P4 first
+  logic                      table_clk;
+  logic [1:0]                table_ready;
+  logic [1:0][4:0][13:0][11:0] table_run_cost;
+  logic [1:0][3:0][13:0][6:0]  table_run_end;
+  logic [1:0][4:0][15:0]     table_first_pair;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][15:0]          table_cbf_pair;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  imd_clock_gate u_gate_p4 (
+  imd_clock_gate u_gate_table (
     .clk       (clk),
-    .enable    (p4_ctx_valid || p4_filling),
+    .enable    (p4_ctx_valid || p8_ctx_valid || !(&table_ready)),
     .scan_en   (scan_en),
-    .gated_clk (p4_table_clk)
+    .gated_clk (table_clk)
   );
 
-  imd_clock_gate u_gate_p8 (
-    .clk       (clk),
-    .enable    (p8_ctx_valid || p8_filling),
-    .scan_en   (scan_en),
-    .gated_clk (p8_table_clk)
-  );
-
-  assign p4_filling = !p4_ready;
-  assign p8_filling = !p8_ready;
-
-  imd_trellis_table u_table_p4 (
-    .clk        (p4_table_clk),
+  imd_trellis_table #(.PATHS(2)) u_table (
+    .clk        (table_clk),
     .rst_n      (rst_n),
-    .fill       (p4_ctx_valid),
-    .level_ctx  (p4_ctx[39:30]),
-    .cbf_ctx    (p4_ctx[40]),
+    .fill       ({p8_ctx_valid, p4_ctx_valid}),
+    .level_ctx  ({p8_ctx[33:24], p4_ctx[39:30]}),
+    .cbf_ctx    ({7'd0, p4_ctx[40]}),
     .rate_table (rate_table),
-    .ready      (p4_ready),
-    .run_cost   (p4_run_cost),
-    .run_end    (p4_run_end),
-    .first_pair (p4_first_pair),
-    .cbf_pair   (p4_cbf_pair)
+    .ready      (table_ready),
+    .run_cost   (table_run_cost),
+    .run_end    (table_run_end),
+    .first_pair (table_first_pair),
+    .cbf_pair   (table_cbf_pair)
   );
+
+  assign p4_ready = table_ready[0];
+  assign p4_run_cost = table_run_cost[0];
+  assign p4_run_end = table_run_end[0];
+  assign p4_first_pair = table_first_pair[0];
+  assign p4_cbf_pair = table_cbf_pair[0];
+  assign p8_ready = table_ready[1];
+  assign p8_run_cost = table_run_cost[1];
+  assign p8_run_end = table_run_end[1];
+  assign p8_first_pair = table_first_pair[1];
 
   // the coded_block_flag pair of the 8x8 table is never used
-  /* verilator lint_off PINCONNECTEMPTY */
-  imd_trellis_table u_table_p8 (
-    .clk        (p8_table_clk),
-    .rst_n      (rst_n),
-    .fill       (p8_ctx_valid),
-    .level_ctx  (p8_ctx[33:24]),
-    .cbf_ctx    (7'd0),
-    .rate_table (rate_table),
-    .ready      (p8_ready),
-    .run_cost   (p8_run_cost),
-    .run_end    (p8_run_end),
-    .first_pair (p8_first_pair),
-    .cbf_pair   ()
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
-
   assign p8_cbf_pair = 16'd0;
 
   logic [14:0][6:0] p8_last_ctx;

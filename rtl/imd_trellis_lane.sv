@@ -809,13 +809,13 @@ module imd_trellis_lane #(
   assign active = in_valid || held || p1_valid || p2_valid || final_step || choice_valid || flags_busy || done
                   || level_read != level_address;
 
-  // level read port
+  // level read port; the address is always even, so each level comes from one half of the store
   always_ff @(posedge clk) begin
     level_address <= level_read;
     for (int i = 0; i < 2; i++) begin
       logic [PBITS-1:0] position;
       logic [11:0]      magnitude;
-      position = level_read + i[PBITS-1:0];
+      position = {level_read[PBITS-1:1], i[0]};
       case (choice[position])
         2'd2: magnitude = q_store[position];
         2'd1: magnitude = q_store[position] - 12'd1;

@@ -1,21 +1,29 @@
-module imd_trellis_table (
-  input  logic                  clk,
-  input  logic                  rst_n,
+module imd_trellis_table #(
+  parameter int PATHS = 1
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
 
-  input  logic                  fill,
-  input  logic [9:0][6:0]       level_ctx,
-  input  logic [6:0]            cbf_ctx,
-  input  logic [127:0][7:0]     rate_table,
+  input  logic [PATHS-1:0]                  fill,
+  input  logic [PATHS-1:0][9:0][6:0]        level_ctx,
+  input  logic [PATHS-1:0][6:0]             cbf_ctx,
+  input  logic [127:0][7:0]                 rate_table,
 
-  output logic                  ready,
-  output logic [4:0][13:0][11:0] run_cost,
-  output logic [3:0][13:0][6:0] run_end,
-  output logic [4:0][15:0]      first_pair,
-  output logic [15:0]           cbf_pair
+  output logic [PATHS-1:0]                  ready,
+  output logic [PATHS-1:0][4:0][13:0][11:0] run_cost,
+  output logic [PATHS-1:0][3:0][13:0][6:0]  run_end,
+  output logic [PATHS-1:0][4:0][15:0]       first_pair,
+  output logic [PATHS-1:0][15:0]            cbf_pair
 );
+
+  localparam int PBITS = PATHS > 1 ? $clog2(PATHS) : 1;
 
   logic [3:0]        step;
   logic              busy;
+  logic [PBITS-1:0]  path;
+  logic [PATHS-1:0]  pending;
+  logic              launch;
+  logic [PBITS-1:0]  launch_path;
   logic [4:0][6:0]   walk_state;
   logic [4:0][11:0]  walk_cost;
   logic [4:0][7:0]   cost_one;
@@ -25,13 +33,25 @@ module imd_trellis_table (
   logic [4:0][6:0]   lookup_state;
   logic [4:0][15:0]  lookup_pair;
 
+  // one walker for every path: a fill of path 0 starts at once and restarts any other walk, the others wait
+  always_comb begin
+    launch = 1'b0;
+    launch_path = '0;
+    for (int p = PATHS - 1; p >= 0; p--) begin
+      if ((fill[p] || pending[p]) && !(busy && path < PBITS'(p))) begin
+        launch = 1'b1;
+        launch_path = PBITS'(p);
+      end
+    end
+  end
+
   // lookup ports, shared by the walk and the first-bin pairs
   always_comb begin
     for (int g = 0; g < 5; g++) begin
       if (step == 4'd13) begin
-        lookup_state[g] = level_ctx[g];
+        lookup_state[g] = level_ctx[path][g];
       end else if (step == 4'd14) begin
-        lookup_state[g] = cbf_ctx;
+        lookup_state[g] = cbf_ctx[path];
       end else begin
         lookup_state[g] = walk_state[g];
       end
@@ -60,25 +80,40 @@ module imd_trellis_table (
     if (!rst_n) begin
       step <= 4'd0;
       busy <= 1'b0;
-      ready <= 1'b0;
-    end else if (fill) begin
-      step <= 4'd0;
-      busy <= 1'b1;
-      ready <= 1'b0;
-    end else if (busy) begin
-      step <= step + 4'd1;
-      if (step == 4'd14) begin
-        busy <= 1'b0;
-        ready <= 1'b1;
+      path <= '0;
+      pending <= '0;
+      ready <= '0;
+    end else begin
+      for (int p = 0; p < PATHS; p++) begin
+        if (fill[p]) begin
+          pending[p] <= 1'b1;
+          ready[p] <= 1'b0;
+        end
+      end
+      if (launch) begin
+        // a walk cut short by path 0 is taken up again from its start
+        if (busy && path != launch_path) begin
+          pending[path] <= 1'b1;
+        end
+        pending[launch_path] <= 1'b0;
+        step <= 4'd0;
+        busy <= 1'b1;
+        path <= launch_path;
+      end else if (busy) begin
+        step <= step + 4'd1;
+        if (step == 4'd14) begin
+          busy <= 1'b0;
+          ready[path] <= 1'b1;
+        end
       end
     end
   end
 
   // walk of contexts 5..9 from their block-start states
   always_ff @(posedge clk) begin
-    if (fill) begin
+    if (launch) begin
       for (int g = 0; g < 5; g++) begin
-        walk_state[g] <= level_ctx[g + 5];
+        walk_state[g] <= level_ctx[launch_path][g + 5];
         walk_cost[g] <= 12'd0;
       end
     end else if (busy && step <= 4'd12) begin
@@ -90,24 +125,24 @@ module imd_trellis_table (
   end
 
   always_ff @(posedge clk) begin
-    if (busy) begin
+    if (busy && !launch) begin
       for (int g = 0; g < 5; g++) begin
         if (step <= 4'd12) begin
-          run_cost[g][step] <= walk_cost[g] + {4'd0, cost_zero[g]};
+          run_cost[path][g][step] <= walk_cost[g] + {4'd0, cost_zero[g]};
         end else if (step == 4'd13) begin
-          run_cost[g][13] <= walk_cost[g];
-          first_pair[g] <= lookup_pair[g];
+          run_cost[path][g][13] <= walk_cost[g];
+          first_pair[path][g] <= lookup_pair[g];
         end
       end
       for (int g = 0; g < 4; g++) begin
         if (step <= 4'd12) begin
-          run_end[g][step] <= state_after_zero[g];
+          run_end[path][g][step] <= state_after_zero[g];
         end else if (step == 4'd13) begin
-          run_end[g][13] <= walk_state[g];
+          run_end[path][g][13] <= walk_state[g];
         end
       end
       if (step == 4'd14) begin
-        cbf_pair <= lookup_pair[0];
+        cbf_pair[path] <= lookup_pair[0];
       end
     end
   end
