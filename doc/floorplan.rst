@@ -8,7 +8,7 @@ reconstruction and decision, and leaves through the coefficient buffers on
 the east edge. The macros stand along the edges and in one pair at mid-height,
 each with its pin edge towards the logic that uses it. The flow is
 OpenROAD-flow-scripts with the project's own hooks in ``flow/``. The tools
-that run each step are listed in ``tools/README.rst``.
+that run each step are listed in the tool notes in ``tools/``.
 
 Outline
 -------

@@ -2,7 +2,7 @@ Run 01: trial synthesis and the choice of COEF_LANES
 ====================================================
 
 The complete RTL was synthesized at the slow corner with the layout-aware wire estimate, registers kept as written,
-at COEF_LANES = 4 and again at 3. The RTL was the working tree between commits b82d8f9 and 98ad23b. Build folders: build/lead/synth4 and build/lead/synth3.
+at COEF_LANES = 4 and again at 3. The RTL was the working tree between commits b82d8f9 and 98ad23b. Build folders: build/trial/synth4 and build/trial/synth3.
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@ macros are legal, both supplies pass the grid check, and both modes' constraints
 .. image:: img/run02_placed.png
 
 Setup misses the placement gate of -0.36 ns (5 % of 7.25 ns) by far: WNS -3.96 ns, TNS -6,907 ns, with over 5,000
-failing endpoints. Grouped by start and end (build/lead/tim/ends.txt, from a script over the placed database):
+failing endpoints. Grouped by start and end (build/trial/tim/ends.txt, from a script over the placed database):
 
 .. list-table::
    :header-rows: 1
