@@ -479,8 +479,7 @@ with an ERROR response.
 
    * - Case
      - Decided in
-   * - Any transfer during a core reset as the AHB port sees it (section Resets), including one that waits for the
-       core
+   * - A transfer that meets a core reset, with the exception and the edges given in section Resets
      - hclk domain
    * - hsize other than 2, or haddr bits 1:0 not 0
      - hclk domain
@@ -531,7 +530,8 @@ Requests that meet
      - enc_valid is low from the cycle in which core_rst_n is asserted. The coder drops the partial macroblock at the
        next header.
    * - Core reset against an AHB transfer
-     - The transfer ends with ERROR. A write that had already reached the core may or may not have taken effect.
+     - The transfer ends with ERROR, unless the answer of the core has reached the AHB port before the reset. It
+       then ends with that answer. A write that ends with ERROR may or may not have taken effect.
        The bank and table registers keep whichever value results.
    * - hresetn against an outstanding request
      - A request that has reached the core completes with its own address and data. The response is lost. A later
@@ -561,19 +561,44 @@ directly. With scan_mode at 1 both synchronizers pass the raw port.
      - 0 during reset. Macroblocks not yet sent are lost.
      - No effect.
    * - AHB-Lite port
-     - Every transfer ends with ERROR, including one that waits for the core.
+     - Every transfer ends with ERROR, except one whose answer has already reached the AHB port.
      - hreadyout 1, hresp 0 and hrdata 0 during reset. An outstanding request completes in the core.
    * - Registers
      - enable cleared. Banks and rate table kept.
      - No effect.
 
 The end of a reset is seen at the port where it acts. The AHB port follows the core reset through two synchronizer
-stages of two flops each. Rising hclk edges are counted from the first one after the change of core_rst_n. After
-core_rst_n falls, hresp of a transfer that waits for the core rises at edge 3, and the transfer completes with
-hreadyout high at edge 5. A transfer whose address phase is sampled at edge 1 or 2 is taken and then ends in the
-same way, and one sampled at edge 3 or later gets the ERROR response at once. After core_rst_n rises, transfers whose
-address phase is sampled at edges 1 to 4 get ERROR, and a transfer sampled at edge 5 is accepted normally. Because
-core_rst_n is asynchronous to hclk, each of these counts can be one edge longer. After hresetn, a transfer whose address
-phase is in the first cycle after the release is accepted normally, though it may be held with wait states until an
-earlier handshake has ended. After a core reset, the first beat on the source port moves in the first cycle in which
-src_ready is high.
+stages of two flops each. Rising hclk edges are counted from the first one after the change of core_rst_n, and a
+transfer completes at the edge at which hreadyout is sampled high. After core_rst_n falls, the outcome of a transfer
+depends on how far it has come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 16
+
+   * - Transfer at the fall of core_rst_n
+     - Outcome
+     - Completes at edge
+   * - In its data phase, with the answer of the core already through the acknowledge synchronizer
+     - the core's own response
+     - 2 (OKAY) or 3 (ERROR) at the latest
+   * - In its data phase, otherwise
+     - ERROR, with hresp rising at edge 3
+     - 5
+   * - Address phase sampled at edge 1 or 2
+     - ERROR
+     - 5
+   * - Address phase sampled at edge k, k of 3 or more
+     - ERROR at once
+     - k + 2
+
+The core reset clears an answer that is still in the first stage of the acknowledge synchronizer, so a write can end
+with ERROR although the core has performed it. A transfer whose address phase is held by the wait states of
+another is sampled at the edge at which that one completes, so the transfer behind one that ends at edge 5 completes
+at edge 7. After core_rst_n rises, transfers whose address phase is sampled at edges 1 to 4 get ERROR, and a
+transfer sampled at edge 5 is accepted normally. Because core_rst_n is asynchronous to hclk, each of these counts can
+be one edge longer.
+
+After hresetn, a transfer whose address phase is in the first cycle after the release is accepted normally, though it
+may be held with wait states until an earlier handshake has ended. After a core reset, the first beat on the source
+port moves in the first cycle in which src_ready is high.

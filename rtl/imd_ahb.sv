@@ -42,14 +42,22 @@ module imd_ahb (
   logic        pending_write;
 
   // acknowledge synchroniser
-  // reset by the hclk copy of the core reset and not by hresetn, so that a handshake in flight at hresetn is still
-  // followed to its end before the next request is raised
-  imd_sync u_acknowledge_sync (
-    .clk   (hclk),
-    .rst_n (core_reset_n),
-    .d     (bridge_acknowledge),
-    .q     (acknowledge)
-  );
+  // only the first stage takes the core reset, to drop an answer still on its way. the second stage has no reset,
+  // because the core reset asserts asynchronously to hclk and the state machine samples that stage. hresetn clears
+  // neither, so that a handshake in flight still ends before the next request is raised
+  logic acknowledge_meta;
+
+  always_ff @(posedge hclk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      acknowledge_meta <= 1'b0;
+    end else begin
+      acknowledge_meta <= bridge_acknowledge;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    acknowledge <= acknowledge_meta;
+  end
 
   // core reset as data
   // the hclk copy asserts asynchronously, so it is synchronised again before the state machine samples it. it is
@@ -156,8 +164,19 @@ module imd_ahb (
 
   // request handshake
   // a new request waits until the previous four-phase handshake has fully ended, because the core samples the
-  // address and data registers while its synchronised request is high
-  assign launch = (state == LAUNCH) & core_up & ~bridge_request & ~acknowledge;
+  // address and data registers while its synchronised request is high. the wait reads a registered copy, because
+  // the core reset clears the request asynchronously to hclk
+  logic request_open;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      request_open <= 1'b0;
+    end else begin
+      request_open <= bridge_request;
+    end
+  end
+
+  assign launch = (state == LAUNCH) & core_up & ~request_open & ~acknowledge;
 
   always_ff @(posedge hclk or negedge core_reset_n) begin
     if (!core_reset_n) begin

@@ -109,6 +109,51 @@ module imd_ahb_tb;
     end
   endtask
 
+  // write to BANK1_QP with a read of it pipelined behind, and core_rst_n falling at a chosen point of the write.
+  // ends are hclk edges counted from the first one after the fall
+  task automatic pair_at_core_reset(input int point, input logic [31:0] data, output logic write_error,
+                                    output int write_end, output logic read_error, output int read_end);
+    realtime first_edge;
+    fork
+      begin
+        #1;
+        hsel = 1'b1;
+        htrans = 2'b10;
+        hwrite = 1'b1;
+        haddr = 12'h018;
+        hsize = 3'd2;
+        @(posedge hclk);
+        #1;
+        hwrite = 1'b0;
+        hwdata = data;
+        do @(posedge hclk); while (!hreadyout);
+        write_error = hresp;
+        write_end = int'(($realtime - first_edge) / 10.0) + 1;
+        #1;
+        hsel = 1'b0;
+        htrans = 2'b00;
+        do @(posedge hclk); while (!hreadyout);
+        read_error = hresp;
+        read_end = int'(($realtime - first_edge) / 10.0) + 1;
+      end
+      begin
+        wait (bridge_request);
+        if (point == 0) begin
+          #1;
+        end else begin
+          wait (bridge_acknowledge);
+          repeat (point) @(posedge hclk);
+          #2;
+        end
+        core_rst_n = 1'b0;
+        @(posedge hclk);
+        first_edge = $realtime;
+      end
+    join
+    #3 core_rst_n = 1'b1;
+    repeat (6) @(posedge hclk);
+  endtask
+
   logic [7:0]  entries [128];
   logic        error;
   logic [31:0] read;
@@ -261,6 +306,22 @@ module imd_ahb_tb;
     read_word(12'h018, 32'd44, 1'b0);
     write_word(12'h018, 32'd45, 1'b0);
     read_word(12'h018, 32'd45, 1'b0);
+
+    // core reset before the core answers (point 0), while the answer is in the first synchroniser stage (point 1),
+    // and just after it has left the synchroniser (point 2)
+    for (int point = 0; point <= 2; point++) begin
+      int   write_end;
+      int   read_end;
+      logic read_error;
+      logic taken;
+      taken = point == 2;
+      pair_at_core_reset(point, 32'(46 + point), error, write_end, read_error, read_end);
+      check($sformatf("write at point %0d, response", point), {31'b0, error}, {31'b0, ~taken});
+      check($sformatf("write at point %0d, end edge", point), 32'(write_end), taken ? 32'd2 : 32'd5);
+      check($sformatf("read behind it at point %0d, response", point), {31'b0, read_error}, 32'd1);
+      check($sformatf("read behind it at point %0d, end edge", point), 32'(read_end), taken ? 32'd5 : 32'd7);
+      read_word(12'h018, point == 0 ? 32'd45 : 32'(46 + point), 1'b0);
+    end
 
     if (failures == 0) begin
       $display("PASS imd_ahb_tb");

@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/unit/ahb
+out=${1:-$root/build/unit/ahb}
 lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$out"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Mdir "$out" --top-module imd_ahb_tb \
