@@ -59,7 +59,9 @@ later, while the design was built, follow the review's findings in the second ta
    * - R7
      - A write waiting for its acknowledge at a core reset held HREADYOUT low for good.
      - serious
-     - The core reset is synchronised into hclk, and every transfer ends with ERROR while that copy is asserted.
+     - The core reset is synchronised into hclk, and every transfer ends with ERROR while that copy is asserted,
+       except one whose answer had already passed the bridge's synchroniser (interface description, section
+       Resets, which bounds each case in hclk edges).
      - ``+test=core_reset``
    * - R8
      - QP and lambda written in two crossings reached one macroblock half old and half new.
