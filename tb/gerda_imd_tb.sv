@@ -5,7 +5,7 @@ module gerda_imd_tb;
 
   logic        core_clk = 1'b0;
   logic        hclk = 1'b0;
-  logic        core_rst_n = 1'b0;
+  logic        core_rst_n;
   logic        hresetn;
   logic        src_valid;
   logic        src_first;
@@ -59,7 +59,6 @@ module gerda_imd_tb;
 
   gerda_imd_tb_source source (
     .clk(core_clk),
-    .rst_n(core_rst_n),
     .src_valid,
     .src_first,
     .src_data,
@@ -122,6 +121,13 @@ module gerda_imd_tb;
   real core_phase = 1.0;
   real ahb_phase = 2.3;
   int timeout_us = 3000;
+
+  // core_rst_n falls before the first clock edge, so that asynchronous resets act at once in four-state runs
+  initial begin
+    core_rst_n = 1'b1;
+    #0.5;
+    core_rst_n = 1'b0;
+  end
 
   // clocks
   realtime core_edge = 0;
@@ -435,7 +441,7 @@ module gerda_imd_tb;
   // tests
 
   function automatic logic [11:0] scratch_register();
-    int bank;
+    bit bank;
     bank = spare_bank();
     if (bank < 0) begin
       $display("note: the case uses both banks, BANK1_LAMBDA is rewritten with its own value");
@@ -457,9 +463,22 @@ module gerda_imd_tb;
     check((status & mask) == expected, $sformatf("STATUS %s: %h, expected %h under mask %h", what, status, expected, mask));
   endtask
 
+  // edges counted from core_rst_n falling: a transfer taken up to edge 2 ends at edge 5 (or 6), a later one two
+  // edges after its address phase
+  function automatic bit refusal_in_time(longint unsigned sampled, longint unsigned ended, longint unsigned edge_zero);
+    longint edge_sampled;
+    longint edge_ended;
+    edge_sampled = longint'(sampled) - longint'(edge_zero);
+    edge_ended = longint'(ended) - longint'(edge_zero);
+    if (edge_sampled <= 2)
+      return edge_ended == 5 || edge_ended == 6;
+    return edge_ended == edge_sampled + 2;
+  endfunction
+
   task automatic run_core_reset();
     int tear;
     int ticket;
+    int waits;
     int tickets [$];
     int first_okay;
     longint unsigned edge_zero;
@@ -481,7 +500,7 @@ module gerda_imd_tb;
       $display("note: the fourth record of part 0 starts a slice and is not discarded");
     source.send(source.part_first(0), tear - 1);
     ticket = ahb.issue(1'b1, scratch, original);
-    while (!(ahb.data_ticket == ticket && ahb.data_waits >= 2) && !ahb.slot_done[ticket])
+    while (!(ahb.data_ticket == ticket && ahb.data_waits >= 1) && !ahb.slot_done[ticket])
       @(posedge hclk);
     check(!ahb.slot_done[ticket], "the write finished before the core reset could meet it");
     assert_core_reset();
@@ -492,8 +511,8 @@ module gerda_imd_tb;
     check(ahb.slot_outcome[ticket] == 1, $sformatf("write waiting for the core at a core reset: expected ERROR, got %s",
                                                    outcome_name(ahb.slot_outcome[ticket])));
     $display("the write waiting at the core reset completed at hclk edge %0d", ahb.slot_end[ticket] - edge_zero);
-    check(ahb.slot_end[ticket] - edge_zero inside {5, 6}, $sformatf("write waiting for the core ended at hclk edge %0d after core_rst_n fell",
-                                                                     ahb.slot_end[ticket] - edge_zero));
+    check(refusal_in_time(ahb.slot_sampled[ticket], ahb.slot_end[ticket], edge_zero),
+          $sformatf("write waiting for the core ended at hclk edge %0d after core_rst_n fell", ahb.slot_end[ticket] - edge_zero));
     read_expect(STATUS, data, 1, "during core reset");
     repeat (12)
       @(posedge core_clk);
@@ -545,6 +564,33 @@ module gerda_imd_tb;
     send_part(1);
     wait_drained();
     check_status(32'hFFFF_FFFF, 32'h01, "after the new slice");
+
+    // second reset, engine idle, two cycles before a write is acknowledged, so that the read behind it waits in
+    // the bridge for the write's handshake to end
+    ticket = ahb.issue(1'b1, scratch, original);
+    ahb.wait_done(ticket);
+    waits = ahb.slot_waits[ticket];
+    tickets.delete();
+    tickets.push_back(ahb.issue(1'b1, scratch, original));
+    tickets.push_back(ahb.issue(1'b0, scratch, '0));
+    while (!(ahb.data_ticket == tickets[0] && ahb.data_waits >= waits - 2) && !ahb.slot_done[tickets[0]])
+      @(posedge hclk);
+    assert_core_reset();
+    edge_zero = ahb.cycle;
+    ahb.wait_done(tickets[1]);
+    $display("write acknowledged around a core reset: %s at hclk edge %0d", outcome_name(ahb.slot_outcome[tickets[0]]),
+             ahb.slot_end[tickets[0]] - edge_zero);
+    check(ahb.slot_outcome[tickets[1]] == 1, $sformatf("read waiting in the bridge at a core reset: expected ERROR, got %s",
+                                                       outcome_name(ahb.slot_outcome[tickets[1]])));
+    check(refusal_in_time(ahb.slot_sampled[tickets[1]], ahb.slot_end[tickets[1]], edge_zero),
+          $sformatf("read sampled at hclk edge %0d after core_rst_n fell ended at edge %0d",
+                    longint'(ahb.slot_sampled[tickets[1]]) - longint'(edge_zero), ahb.slot_end[tickets[1]] - edge_zero));
+    repeat (6)
+      @(posedge core_clk);
+    release_core_reset();
+    repeat (8)
+      @(posedge hclk);
+    verify_register(CONTROL, "enable after the second core reset");
   endtask
 
   task automatic run_ahb_reset();
@@ -609,7 +655,7 @@ module gerda_imd_tb;
 
   task automatic run_config();
     int first;
-    int bank;
+    bit bank;
     int table_index;
     int last_record;
     int control_ticket;
@@ -653,6 +699,10 @@ module gerda_imd_tb;
 
     // bank in use and table writes while enabled
     table_index = first_table_transfer(0);
+    if (table_index < 0) begin
+      fail("case config loads no rate table in part 0");
+      return;
+    end
     table_address = script[table_index][43:32];
     table_data = script[table_index][31:0];
     fork
@@ -764,11 +814,33 @@ module gerda_imd_tb;
     sink.stall_per_mille = seed % 3;
     sink.stall_limit = 400;
     start_up();
-    for (int n = 0; n < names.size(); n++) begin
-      load_case(names[(n + seed) % names.size()]);
-      ahb.noise_percent = 20;
-      play_case();
-      ahb.noise_percent = 0;
+    fork
+      begin
+        for (int n = 0; n < names.size(); n++) begin
+          load_case(names[(n + seed) % names.size()]);
+          ahb.noise_percent = 20;
+          play_case();
+          ahb.noise_percent = 0;
+        end
+      end
+      pulse_ahb_reset();
+    join_any
+    disable fork;
+  endtask
+
+  // hresetn pulses while no transfer is in its address or data phase, so that none of the bench's own is lost
+  task automatic pulse_ahb_reset();
+    int unsigned state;
+    state = seed_state(seed, 4);
+    forever begin
+      repeat (500 + random_below(state, 3000))
+        @(posedge hclk);
+      #1;
+      while (ahb.address_ticket >= 0 || ahb.data_ticket >= 0 || ahb.reset_left > 0) begin
+        @(posedge hclk);
+        #1;
+      end
+      ahb.reset_left = 1 + random_below(state, 3);
     end
   endtask
 

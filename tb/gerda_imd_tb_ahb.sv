@@ -49,13 +49,15 @@ module gerda_imd_tb_ahb
   assign hready = data_foreign ? foreign_ready : hreadyout;
 
   initial begin
-    hresetn = 1'b0;
+    hresetn = 1'b1;
     hsel = 1'b0;
     haddr = '0;
     htrans = IDLE;
     hwrite = 1'b0;
     hsize = 3'd2;
     hwdata = '0;
+    #0.5;
+    hresetn = 1'b0;
   end
 
   function automatic int issue(bit write, logic [11:0] address, logic [31:0] data, logic [2:0] size = 3'd2,

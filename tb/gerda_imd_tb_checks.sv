@@ -31,6 +31,7 @@ module gerda_imd_tb_checks
   logic [71:0] enc_held = '0;
   logic src_stalled = 1'b0;
   logic [64:0] src_held = '0;
+  logic [71:0] enc_last = '0;
 
   // source and coder link
   always @(posedge core_clk) begin
@@ -38,6 +39,8 @@ module gerda_imd_tb_checks
       if (core_reset_edges < 3)
         core_reset_edges++;
     end
+    if (!core_rst_n)
+      enc_last = '0;
     if (!core_rst_n && core_reset_edges >= 3) begin
       check(src_ready === 1'b0, "src_ready high during core reset");
       check(enc_valid === 1'b0, "enc_valid high during core reset");
@@ -47,6 +50,8 @@ module gerda_imd_tb_checks
       check(!$isunknown(enc_valid), "enc_valid unknown");
       if (enc_valid === 1'b1)
         check(!$isunknown(enc_data), "enc_data unknown while enc_valid");
+      if (enc_valid === 1'b0)
+        check(enc_data === enc_last, "enc_data changed while enc_valid is low");
       if (enc_stalled && !core_was_in_reset)
         check(enc_valid === 1'b1 && enc_data === enc_held, "enc_valid or enc_data changed before enc_ready");
       if (src_stalled && !core_was_in_reset)
@@ -59,11 +64,14 @@ module gerda_imd_tb_checks
     enc_held = enc_data;
     src_stalled = src_valid && src_ready !== 1'b1;
     src_held = {src_first, src_data};
+    if (core_rst_n && enc_valid === 1'b1 && enc_ready === 1'b1)
+      enc_last = enc_data;
   end
 
   logic address_sampled = 1'b0;
   logic read_sampled = 1'b0;
   logic error_first = 1'b0;
+  logic [31:0] read_last = '0;
 
   // ahb-lite responses
   always @(posedge hclk) begin
@@ -77,6 +85,7 @@ module gerda_imd_tb_checks
     if (!hresetn) begin
       address_sampled = 1'b0;
       error_first = 1'b0;
+      read_last = '0;
     end else if (ahb_reset_edges >= 3) begin
       check(!$isunknown(hreadyout), "hreadyout unknown");
       check(!$isunknown(hresp), "hresp unknown");
@@ -86,8 +95,12 @@ module gerda_imd_tb_checks
         check(error_first, "error response without its first cycle");
       if (!address_sampled)
         check(hreadyout === 1'b1 && hresp === 1'b0, "no zero-wait okay after an idle or unselected transfer");
-      if (address_sampled && read_sampled && hreadyout === 1'b1 && hresp === 1'b0)
+      if (address_sampled && read_sampled && hreadyout === 1'b1 && hresp === 1'b0) begin
         check(!$isunknown(hrdata), "hrdata unknown at the end of a read");
+        read_last = hrdata;
+      end else if (hresp === 1'b0) begin
+        check(hrdata === read_last, "hrdata changed outside the end of a read");
+      end
       error_first = hresp === 1'b1 && hreadyout === 1'b0;
       if (hready) begin
         address_sampled = hsel && htrans[1];

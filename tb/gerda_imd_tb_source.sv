@@ -4,7 +4,6 @@ module gerda_imd_tb_source
   parameter int DEPTH = 4096
 ) (
   input  logic        clk,
-  input  logic        rst_n,
   output logic        src_valid,
   output logic        src_first,
   output logic [63:0] src_data,
@@ -19,7 +18,6 @@ module gerda_imd_tb_source
   int unsigned random_state = 1;
 
   longint unsigned cycle = 0;
-  longint unsigned last_accept_cycle = 0;
   longint unsigned last_first_cycle = 0;
   bit first_seen = 0;
   int max_first_interval = 0;
@@ -154,7 +152,6 @@ module gerda_imd_tb_source
     if (src_valid && src_ready) begin
       pending = 0;
       accepted++;
-      last_accept_cycle = cycle;
       if (src_first) begin
         headers_accepted++;
         if (first_seen && int'(cycle - last_first_cycle) > max_first_interval)
