@@ -751,6 +751,7 @@ module imd_ctrl #(
     .p8_pred       (fe8_pred)
   );
 
-  assert property (@(posedge clk) !(p8_start && p4_generate));
+  // one prediction size a cycle
+  assert property (@(posedge clk) disable iff (!rst_n) !(p8_start && p4_generate));
 
 endmodule

@@ -19,13 +19,15 @@ module imd_decide_cost (
   logic        valid_2;
   logic [2:0]  lane_1;
   logic [2:0]  lane_2;
-  logic [19:0] rate_1;
+  logic [21:0] ssd_1;
+  logic [18:0] rate_1;
+  logic [10:0] mode_bits_1;
   logic [19:0] rate_2;
-  logic [27:0] product_low;
-  logic [27:0] product_high;
   logic [33:0] product;
   logic [33:0] shifted;
   logic [19:0] distortion;
+  logic [11:0] scale_m;
+  logic [4:0]  scale_e;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -39,22 +41,26 @@ module imd_decide_cost (
     end
   end
 
-  // multiplier, two stages
+  // The chosen lane's figures are registered first, because they come from across the core. mb_lambda
+  // holds while any candidate of the macroblock is priced, which leaves time for its copy here.
   always_ff @(posedge clk) begin
+    scale_m <= lambda_m;
+    scale_e <= lambda_e;
     lane_1 <= request_lane;
-    rate_1 <= {1'b0, rate} + {9'd0, mode_bits};
-    product_low <= ssd * lambda_m[5:0];
-    product_high <= ssd * lambda_m[11:6];
+    ssd_1 <= ssd;
+    rate_1 <= rate;
+    mode_bits_1 <= mode_bits;
   end
 
+  // multiplier
   always_ff @(posedge clk) begin
     lane_2 <= lane_1;
-    rate_2 <= rate_1;
-    product <= {6'd0, product_low} + {product_high, 6'd0};
+    rate_2 <= {1'b0, rate_1} + {9'd0, mode_bits_1};
+    product <= {12'd0, ssd_1} * {22'd0, scale_m};
   end
 
   // scale, saturate to 20 bits, add the rate
-  assign shifted = product >> lambda_e;
+  assign shifted = product >> scale_e;
   assign distortion = (|shifted[33:20]) ? 20'hFFFFF : shifted[19:0];
 
   always_ff @(posedge clk) begin

@@ -30,11 +30,19 @@ module imd_decide_pricer (
   logic [7:0]  bin_cost;
   logic [7:0]  bin_cost_q;
   logic        add_last;
+  logic [127:0][7:0] rates;
+
+  // local copy of the rate table
+  // The table changes only while the engine is disabled and idle, and enabling it takes another
+  // register write, so the copy is always current by the time a job starts.
+  always_ff @(posedge clk) begin
+    rates <= rate_table;
+  end
 
   // the first bin uses one context, the others share a second one
   assign state = (position == 3'd0) ? state_first : state_rest;
   assign bin = bin_values[position[1:0]];
-  assign bin_cost = rate_table[{state[5:0], bin ^ state[6]}];
+  assign bin_cost = rates[{state[5:0], bin ^ state[6]}];
 
   imd_decide_trans u_trans (
     .state      (state),

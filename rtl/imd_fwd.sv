@@ -71,7 +71,7 @@ module imd_fwd #(
   // indices 0..2 are the 4x4 classes, 3..8 the 8x8 classes
   imd_quant_scale u_weight_scale (
     .block8         (weight_index >= 4'd3),
-    .m              (3'(mb_qp % 6'd6)),
+    .m              (3'(weight_qp % 6'd6)),
     .position_class ((weight_index >= 4'd3) ? 3'(weight_index - 4'd3) : weight_index[2:0]),
     .mf             (scale_mf_unused),
     .level_ssd      (weight_ssd),
@@ -82,8 +82,10 @@ module imd_fwd #(
   logic signed [6:0] weight_shift;
   logic [32:0] weight_shifted;
 
-  assign weight_k = 4'(mb_qp / 6'd6);
-  assign weight_shift = 7'sd10 + $signed({2'b0, mb_lambda[16:12]}) - $signed({2'b0, weight_k, 1'b0});
+  // the walk reads the values it took when it started, which equal mb_qp and mb_lambda unless they
+  // have just changed, and then the walk starts again
+  assign weight_k = 4'(weight_qp / 6'd6);
+  assign weight_shift = 7'sd10 + $signed({2'b0, weight_lambda[16:12]}) - $signed({2'b0, weight_k, 1'b0});
 
   always_comb begin
     if (weight_shift >= 0) begin
@@ -124,7 +126,7 @@ module imd_fwd #(
 
   always_ff @(posedge fwd_clk) begin
     if (weight_busy) begin
-      weight_product <= weight_ssd * mb_lambda[11:0];
+      weight_product <= weight_ssd * weight_lambda[11:0];
       weight_store <= weight_index;
     end
     if (weight_product_valid) begin

@@ -72,8 +72,12 @@ module imd_recon_slice #(
   logic [3:0] qp_k;
   logic       block8;
 
-  assign qp_m = 3'(mb_qp % 6'd6);
-  assign qp_k = 4'(mb_qp / 6'd6);
+  // local copy of mb_qp
+  // mb_qp fans out across the core. It holds while a candidate runs, which makes a copy one cycle late safe.
+  always_ff @(posedge clk) begin
+    qp_m <= 3'(mb_qp % 6'd6);
+    qp_k <= 4'(mb_qp / 6'd6);
+  end
 
   always_ff @(posedge slice_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -356,10 +360,11 @@ module imd_recon_slice #(
 
     // the row and column passes never overlap, so they share one transform
     logic [7:0][18:0] pass8_in;
+    (* keep *) logic  columns8_select;
 
     for (genvar v = 0; v < 8; v++) begin : g_pick
       assign column8_in[v] = buffer8[v][0];
-      assign pass8_in[v] = columns8_busy ? column8_in[v] : 19'($signed(dequant8[v]));
+      assign pass8_in[v] = columns8_select ? column8_in[v] : 19'($signed(dequant8[v]));
       assign rows8_next[v] = column8_out[v][18:0];
     end
 
@@ -367,6 +372,17 @@ module imd_recon_slice #(
       .x (pass8_in),
       .y (column8_out)
     );
+
+    // copy of columns8_busy for the transform input, apart from the buffer enables
+    always_ff @(posedge slice_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        columns8_select <= 1'b0;
+      end else if (row8_valid && row8_written == 3'd7) begin
+        columns8_select <= 1'b1;
+      end else if (columns8_busy && column8 == 3'd7) begin
+        columns8_select <= 1'b0;
+      end
+    end
 
     always_ff @(posedge slice_clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -46,6 +46,16 @@ module imd_trellis #(
   logic [4:0][15:0]          p8_first_pair;
   logic [15:0]               p8_cbf_pair;
 
+  // rate table copy for the walker
+  // The table is written only while the engine is disabled and idle, and enabling it takes another
+  // register write, so every copy is current before a record can start. Copies run on the free clock
+  // because a gated clock could miss the write.
+  logic [127:0][7:0]         table_rates;
+
+  always_ff @(posedge clk) begin
+    table_rates <= rate_table;
+  end
+
   // one table walker for both paths, P4 first
   logic                      table_clk;
   logic [1:0]                table_ready;
@@ -69,7 +79,7 @@ module imd_trellis #(
     .fill       ({p8_ctx_valid, p4_ctx_valid}),
     .level_ctx  ({p8_ctx[33:24], p4_ctx[39:30]}),
     .cbf_ctx    ({7'd0, p4_ctx[40]}),
-    .rate_table (rate_table),
+    .rate_table (table_rates),
     .ready      (table_ready),
     .run_cost   (table_run_cost),
     .run_end    (table_run_end),
@@ -121,6 +131,37 @@ module imd_trellis #(
       logic [6:0]                cbf_out;
       logic                      lane_clk;
       logic                      active;
+      logic [127:0][7:0]         lane_rates;
+      logic [14:0][6:0]          lane_sig_ctx;
+      logic [14:0][6:0]          lane_last_ctx;
+      logic [9:0][6:0]           lane_level_ctx;
+      logic [6:0]                lane_cbf_ctx;
+      logic [4:0][13:0][11:0]    lane_run_cost;
+      logic [3:0][13:0][6:0]     lane_run_end;
+      logic [4:0][15:0]          lane_first_pair;
+      logic [15:0]               lane_cbf_pair;
+
+      // local rate table and block-start contexts
+      // The lane first reads a context at its first coefficient, many cycles after the valid pulse,
+      // which leaves time for a copy that is one cycle late.
+      always_ff @(posedge clk) begin
+        lane_rates <= rate_table;
+        lane_sig_ctx <= sig_ctx;
+        lane_last_ctx <= last_ctx;
+        lane_level_ctx <= level_ctx;
+        lane_cbf_ctx <= p4_ctx[40];
+      end
+
+      // pricing table copy
+      // The walker writes its last run costs and first-bin pairs a cycle before it raises ready, so the
+      // copy is complete when the lane sees ready. The coded_block_flag pair follows a cycle after ready
+      // and is read only when the block settles.
+      always_ff @(posedge clk) begin
+        lane_run_cost <= run_cost;
+        lane_run_end <= run_end;
+        lane_first_pair <= first_pair;
+        lane_cbf_pair <= cbf_pair;
+      end
 
       imd_clock_gate u_gate (
         .clk       (clk),
@@ -144,15 +185,15 @@ module imd_trellis #(
         .rst_n         (rst_n),
         .block8        (block8),
         .tables_ready  (ready),
-        .sig_ctx       (sig_ctx),
-        .last_ctx      (last_ctx),
-        .level_ctx     (level_ctx),
-        .cbf_ctx       (p4_ctx[40]),
-        .run_cost      (run_cost),
-        .run_end       (run_end),
-        .first_pair    (first_pair),
-        .cbf_pair      (cbf_pair),
-        .rate_table    (rate_table),
+        .sig_ctx       (lane_sig_ctx),
+        .last_ctx      (lane_last_ctx),
+        .level_ctx     (lane_level_ctx),
+        .cbf_ctx       (lane_cbf_ctx),
+        .run_cost      (lane_run_cost),
+        .run_end       (lane_run_end),
+        .first_pair    (lane_first_pair),
+        .cbf_pair      (lane_cbf_pair),
+        .rate_table    (lane_rates),
         .in_valid      (coef_valid[l]),
         .in_ready      (coef_ready[l]),
         .in_last       (coef_last[l]),

@@ -68,37 +68,6 @@ module imd_trellis_lane #(
     end
   end
 
-  // level store, two banks, because a released lane is read while its next candidate streams in
-  logic [1:0][POSITIONS-1:0][11:0] q_bank;
-  logic [1:0][POSITIONS-1:0]       sign_bank;
-  logic                            write_bank;
-  logic                            read_bank;
-  logic                            final_step;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_bank <= 1'b0;
-      read_bank <= 1'b0;
-    end else begin
-      if (accept && in_last) begin
-        write_bank <= ~write_bank;
-      end
-      if (final_step) begin
-        read_bank <= ~write_bank;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      q_bank[write_bank][in_position[PBITS-1:0]] <= in_q;
-      sign_bank[write_bank][in_position[PBITS-1:0]] <= in_sign;
-    end
-  end
-
-  assign q_store = q_bank[read_bank];
-  assign sign_store = sign_bank[read_bank];
-
   // first pricing stage: flag rates and prefix-run costs
   logic [5:0] final_position;
   logic       is_first;
@@ -106,8 +75,6 @@ module imd_trellis_lane #(
   logic [3:0] last_index;
   logic [6:0] sig_state;
   logic [6:0] last_state;
-  logic [15:0] sig_pair;
-  logic [15:0] last_pair;
   logic [3:0] k_q;
   logic [3:0] k_q1;
   logic [3:0] map_sig8;
@@ -126,8 +93,6 @@ module imd_trellis_lane #(
   assign last_index = block8 ? map_last8 : in_position[3:0];
   assign sig_state = sig_ctx[sig_index];
   assign last_state = last_ctx[last_index];
-  assign sig_pair = pair_of(rate_table, sig_state);
-  assign last_pair = pair_of(rate_table, last_state);
   assign k_q = (in_q >= 12'd15) ? 4'd13 : in_q[3:0] - 4'd2;
   assign k_q1 = (in_q >= 12'd16) ? 4'd13 : in_q[3:0] - 4'd3;
 
@@ -135,8 +100,12 @@ module imd_trellis_lane #(
   logic                  p1_last;
   logic [PBITS-1:0]      p1_position;
   logic [11:0]           p1_q;
+  logic                  p1_sign;
   logic [15:0]           p1_dd1;
   logic [15:0]           p1_dd0;
+  logic                  p1_first;
+  logic [6:0]            p1_sig_state;
+  logic [6:0]            p1_last_state;
   logic [7:0]            p1_sig0;
   logic [7:0]            p1_sig1;
   logic [7:0]            p1_last0;
@@ -159,25 +128,62 @@ module imd_trellis_lane #(
       p1_last <= in_last;
       p1_position <= in_position[PBITS-1:0];
       p1_q <= in_q;
+      p1_sign <= in_sign;
       p1_dd1 <= in_dd1;
       p1_dd0 <= in_dd0;
       p1_k_q <= k_q;
       p1_k_q1 <= k_q1;
-      if (is_first) begin
-        p1_sig0 <= 8'd0;
-        p1_sig1 <= 8'd0;
-        p1_last0 <= 8'd0;
-        p1_last1 <= 8'd0;
-      end else begin
-        {p1_sig1, p1_sig0} <= sig_pair;
-        {p1_last1, p1_last0} <= last_pair;
-      end
+      p1_first <= is_first;
+      p1_sig_state <= sig_state;
+      p1_last_state <= last_state;
       for (int g = 0; g < 5; g++) begin
         p1_run_q[g] <= run_cost[g][k_q];
         p1_run_q1[g] <= run_cost[g][k_q1];
       end
     end
   end
+
+  // level store, two banks, because a released lane is read while its next candidate streams in
+  // It is written from the first pricing stage to keep the fanout of the coefficient input small.
+  logic [1:0][POSITIONS-1:0][11:0] q_bank;
+  logic [1:0][POSITIONS-1:0]       sign_bank;
+  logic                            write_bank;
+  logic                            final_step;
+
+  // one read bank select per eight positions, because the reconstruction reads the whole store
+  (* keep *) logic [POSITIONS/8-1:0] read_bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_bank <= 1'b0;
+      read_bank <= '0;
+    end else begin
+      if (p1_valid && p1_last) begin
+        write_bank <= ~write_bank;
+      end
+      if (final_step) begin
+        read_bank <= {(POSITIONS / 8){~write_bank}};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p1_valid) begin
+      q_bank[write_bank][p1_position] <= p1_q;
+      sign_bank[write_bank][p1_position] <= p1_sign;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < POSITIONS; p++) begin
+      q_store[p] = q_bank[read_bank[p / 8]][p];
+      sign_store[p] = sign_bank[read_bank[p / 8]][p];
+    end
+  end
+
+  // flag rates, read a stage after the context pick to keep the coefficient path short
+  assign {p1_sig1, p1_sig0} = p1_first ? 16'd0 : pair_of(rate_table, p1_sig_state);
+  assign {p1_last1, p1_last0} = p1_first ? 16'd0 : pair_of(rate_table, p1_last_state);
 
   // second pricing stage: static part of every edge
   logic [9:0] suffix_q;
@@ -298,36 +304,52 @@ module imd_trellis_lane #(
   choice_t           node_choice [1:7];
 
   // next states and their rate pairs for the following position
+  // The states after a 0 and a 1 bin are registers, written with every node_ctx4[3] and node_ctx0 write,
+  // so that the rate pair lookups start from flops. Their own next states are formed beside them.
   logic [6:0] ctx4_after_one;
   logic [6:0] ctx4_after_gt;
   logic [7:4][6:0] ctx0_after_one;
   logic [7:4][6:0] ctx0_after_gt;
   logic [6:0] ctx9_after_gt;
 
-  imd_ctx_next u_ctx4_one (
-    .state (node_ctx4[3]),
-    .bin   (1'b0),
-    .next  (ctx4_after_one)
-  );
+  logic [1:0][6:0] start4_after;
+  logic [1:0][6:0] start0_after;
+  logic [1:0][6:0] ctx4_one_after;
+  logic [7:4][1:0][6:0] ctx0_one_after;
+  logic [7:4][1:0][6:0] ctx0_gt_after;
 
-  imd_ctx_next u_ctx4_gt (
-    .state (node_ctx4[3]),
-    .bin   (1'b1),
-    .next  (ctx4_after_gt)
-  );
-
-  for (genvar n = 4; n < 8; n++) begin : g_ctx0
-    imd_ctx_next u_one (
-      .state (node_ctx0[n]),
-      .bin   (1'b0),
-      .next  (ctx0_after_one[n])
+  for (genvar b = 0; b < 2; b++) begin : g_after
+    imd_ctx_next u_start4 (
+      .state (level_ctx[4]),
+      .bin   (b[0]),
+      .next  (start4_after[b])
     );
 
-    imd_ctx_next u_gt (
-      .state (node_ctx0[n]),
-      .bin   (1'b1),
-      .next  (ctx0_after_gt[n])
+    imd_ctx_next u_start0 (
+      .state (level_ctx[0]),
+      .bin   (b[0]),
+      .next  (start0_after[b])
     );
+
+    imd_ctx_next u_ctx4_one (
+      .state (ctx4_after_one),
+      .bin   (b[0]),
+      .next  (ctx4_one_after[b])
+    );
+
+    for (genvar n = 4; n < 8; n++) begin : g_ctx0
+      imd_ctx_next u_one (
+        .state (ctx0_after_one[n]),
+        .bin   (b[0]),
+        .next  (ctx0_one_after[n][b])
+      );
+
+      imd_ctx_next u_gt (
+        .state (ctx0_after_gt[n]),
+        .bin   (b[0]),
+        .next  (ctx0_gt_after[n][b])
+      );
+    end
   end
 
   imd_trellis_run_end u_ctx9_run (
@@ -336,9 +358,11 @@ module imd_trellis_lane #(
     .next  (ctx9_after_gt)
   );
 
-  logic [15:0] pair4_one;
-  logic [7:4][15:0] pair0_one;
-  logic [7:4][15:0] pair0_gt;
+  // The pairs are kept as nets so that synthesis cannot share one lookup behind the edge
+  // selection, which would put the table read inside the node loop.
+  (* keep *) logic [15:0] pair4_one;
+  (* keep *) logic [7:4][15:0] pair0_one;
+  (* keep *) logic [7:4][15:0] pair0_gt;
 
   assign pair4_one = pair_of(rate_table, ctx4_after_one);
 
@@ -466,7 +490,7 @@ module imd_trellis_lane #(
 
   // node update, one position a cycle
   always_ff @(posedge clk) begin
-    if (accept && is_first) begin
+    if (p1_valid && p1_first) begin
       node_cost[0] <= 20'd0;
       node_rate[0] <= 19'd0;
       for (int n = 1; n < 8; n++) begin
@@ -477,10 +501,12 @@ module imd_trellis_lane #(
       for (int n = 3; n < 8; n++) begin
         node_ctx4[n] <= level_ctx[4];
       end
+      {ctx4_after_gt, ctx4_after_one} <= start4_after;
       node_pair[3] <= first_pair[4];
       for (int n = 4; n < 8; n++) begin
         node_pair[n] <= first_pair[0];
         node_ctx0[n] <= level_ctx[0];
+        {ctx0_after_gt[n], ctx0_after_one[n]} <= start0_after;
       end
       node7_ctx9 <= level_ctx[9];
       for (int n = 1; n < 8; n++) begin
@@ -512,6 +538,7 @@ module imd_trellis_lane #(
         node_rate[3] <= rate3[0];
         node_choice[3] <= with_choice(node_choice[2], p2_position, p2_one_choice);
         node_ctx4[3] <= level_ctx[4];
+        {ctx4_after_gt, ctx4_after_one} <= start4_after;
         node_pair[3] <= first_pair[4];
       end else if (pick3[1]) begin
         node_cost[3] <= cost3[1];
@@ -521,6 +548,7 @@ module imd_trellis_lane #(
         node_rate[3] <= rate3[2];
         node_choice[3] <= with_choice(node_choice[3], p2_position, p2_one_choice);
         node_ctx4[3] <= ctx4_after_one;
+        {ctx4_after_gt, ctx4_after_one} <= ctx4_one_after;
         node_pair[3] <= pair4_one;
       end
 
@@ -532,9 +560,11 @@ module imd_trellis_lane #(
         node_rate[4] <= rate4[5];
         node_choice[4] <= with_choice(node_choice[4], p2_position, p2_one_choice);
         node_ctx0[4] <= ctx0_after_one[4];
+        {ctx0_after_gt[4], ctx0_after_one[4]} <= ctx0_one_after[4];
         node_pair[4] <= pair0_one[4];
       end else begin
         node_ctx0[4] <= level_ctx[0];
+        {ctx0_after_gt[4], ctx0_after_one[4]} <= start0_after;
         node_pair[4] <= first_pair[0];
         node_k5[4] <= p2_gt_k[0];
         if (pick4[0]) begin
@@ -573,6 +603,7 @@ module imd_trellis_lane #(
         node_k5[5] <= node_k5[4];
         node_k6[5] <= p2_gt_k[1];
         node_ctx0[5] <= ctx0_after_gt[4];
+        {ctx0_after_gt[5], ctx0_after_one[5]} <= ctx0_gt_after[4];
         node_pair[5] <= pair0_gt[4];
       end else if (pick5[1]) begin
         node_cost[5] <= cost5[1];
@@ -582,6 +613,7 @@ module imd_trellis_lane #(
         node_rate[5] <= rate5[2];
         node_choice[5] <= with_choice(node_choice[5], p2_position, p2_one_choice);
         node_ctx0[5] <= ctx0_after_one[5];
+        {ctx0_after_gt[5], ctx0_after_one[5]} <= ctx0_one_after[5];
         node_pair[5] <= pair0_one[5];
       end
 
@@ -595,6 +627,7 @@ module imd_trellis_lane #(
         node_k6[6] <= node_k6[5];
         node_k7[6] <= p2_gt_k[2];
         node_ctx0[6] <= ctx0_after_gt[5];
+        {ctx0_after_gt[6], ctx0_after_one[6]} <= ctx0_gt_after[5];
         node_pair[6] <= pair0_gt[5];
       end else if (pick6[1]) begin
         node_cost[6] <= cost6[1];
@@ -604,6 +637,7 @@ module imd_trellis_lane #(
         node_rate[6] <= rate6[2];
         node_choice[6] <= with_choice(node_choice[6], p2_position, p2_one_choice);
         node_ctx0[6] <= ctx0_after_one[6];
+        {ctx0_after_gt[6], ctx0_after_one[6]} <= ctx0_one_after[6];
         node_pair[6] <= pair0_one[6];
       end
 
@@ -619,6 +653,7 @@ module imd_trellis_lane #(
         node7_k8 <= p2_gt_k[3];
         node7_ctx9 <= level_ctx[9];
         node_ctx0[7] <= ctx0_after_gt[6];
+        {ctx0_after_gt[7], ctx0_after_one[7]} <= ctx0_gt_after[6];
         node_pair[7] <= pair0_gt[6];
       end else if (pick7[1]) begin
         node_cost[7] <= cost7[1];
@@ -628,6 +663,7 @@ module imd_trellis_lane #(
         node_rate[7] <= rate7[2];
         node_choice[7] <= with_choice(node_choice[7], p2_position, p2_one_choice);
         node_ctx0[7] <= ctx0_after_one[7];
+        {ctx0_after_gt[7], ctx0_after_one[7]} <= ctx0_one_after[7];
         node_pair[7] <= pair0_one[7];
       end else begin
         node_cost[7] <= cost7[3];
@@ -635,6 +671,7 @@ module imd_trellis_lane #(
         node_choice[7] <= with_choice(node_choice[7], p2_position, p2_gt_choice[4]);
         node7_ctx9 <= ctx9_after_gt;
         node_ctx0[7] <= ctx0_after_gt[7];
+        {ctx0_after_gt[7], ctx0_after_one[7]} <= ctx0_gt_after[7];
         node_pair[7] <= pair0_gt[7];
       end
     end
@@ -645,6 +682,10 @@ module imd_trellis_lane #(
   logic [7:0]      pick_end;
   logic [7:0][7:0] end_bin_cost;
   logic [2:0]      winner;
+
+  // The rate and final states are taken a cycle after the choices, from the registered winner, because
+  // the context engine needs five cycles and the node registers hold until the next candidate.
+  logic [2:0]      settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -706,7 +747,7 @@ module imd_trellis_lane #(
     k6_final = node_k6[5];
     k7_final = node_k7[6];
     for (int n = 4; n < 8; n++) begin
-      if (winner == n[2:0]) begin
+      if (settled == n[2:0]) begin
         ctx4_final = node_ctx4[n];
         ctx0_final = node_ctx0[n];
         from_final = node_from[n];
@@ -714,7 +755,7 @@ module imd_trellis_lane #(
       end
     end
     for (int n = 6; n < 8; n++) begin
-      if (winner == n[2:0]) begin
+      if (settled == n[2:0]) begin
         k6_final = node_k6[n];
         k7_final = node_k7[n];
       end
@@ -724,30 +765,30 @@ module imd_trellis_lane #(
   always_comb begin
     level_ctx_final = level_ctx;
     for (int j = 1; j < 4; j++) begin
-      if (winner >= 3'd4) begin
+      if (settled >= 3'd4) begin
         if (j <= from_final) begin
           level_ctx_final[j] = ctx_start_zero[j];
         end else if (j == {30'd0, from_final} + 1) begin
           level_ctx_final[j] = ctx_start_one[j];
         end
-      end else if (j <= winner) begin
+      end else if (j <= settled) begin
         level_ctx_final[j] = ctx_start_zero[j];
       end
     end
-    if (winner >= 3'd3) begin
+    if (settled >= 3'd3) begin
       level_ctx_final[4] = ctx4_final;
     end
-    if (winner >= 3'd4) begin
+    if (settled >= 3'd4) begin
       level_ctx_final[0] = ctx0_final;
       level_ctx_final[5] = run_end[0][k5_final];
     end
-    if (winner >= 3'd5) begin
+    if (settled >= 3'd5) begin
       level_ctx_final[6] = run_end[1][k6_final];
     end
-    if (winner >= 3'd6) begin
+    if (settled >= 3'd6) begin
       level_ctx_final[7] = run_end[2][k7_final];
     end
-    if (winner == 3'd7) begin
+    if (settled == 3'd7) begin
       level_ctx_final[8] = run_end[3][node7_k8];
       level_ctx_final[9] = node7_ctx9;
     end
@@ -779,10 +820,13 @@ module imd_trellis_lane #(
   always_ff @(posedge clk) begin
     if (final_step) begin
       choice <= (winner == 3'd0) ? '0 : node_choice[winner];
-      rate <= add_rate(node_rate[winner], 13'd0, end_bin_cost[winner]);
-      nonzero <= winner != 3'd0;
+      settled <= winner;
+    end
+    if (choice_valid) begin
+      rate <= add_rate(node_rate[settled], 13'd0, end_bin_cost[settled]);
+      nonzero <= settled != 3'd0;
       level_ctx_out <= level_ctx_final;
-      cbf_ctx_out <= (winner == 3'd0) ? cbf_after_zero : cbf_after_one;
+      cbf_ctx_out <= (settled == 3'd0) ? cbf_after_zero : cbf_after_one;
     end
   end
 

@@ -32,6 +32,8 @@ module imd_trellis_table #(
   logic [4:0][6:0]   state_after_zero;
   logic [4:0][6:0]   lookup_state;
   logic [4:0][15:0]  lookup_pair;
+  logic [4:0][6:0]   first_state;
+  logic [6:0]        cbf_state;
 
   // one walker for every path: a fill of path 0 starts at once and restarts any other walk, the others wait
   always_comb begin
@@ -49,9 +51,9 @@ module imd_trellis_table #(
   always_comb begin
     for (int g = 0; g < 5; g++) begin
       if (step == 4'd13) begin
-        lookup_state[g] = level_ctx[path][g];
+        lookup_state[g] = first_state[g];
       end else if (step == 4'd14) begin
-        lookup_state[g] = cbf_ctx[path];
+        lookup_state[g] = cbf_state;
       end else begin
         lookup_state[g] = walk_state[g];
       end
@@ -110,12 +112,16 @@ module imd_trellis_table #(
   end
 
   // walk of contexts 5..9 from their block-start states
+  // The first-bin and coded_block_flag states are taken at the launch too, to keep the decision's
+  // context multiplexers out of the lookups.
   always_ff @(posedge clk) begin
     if (launch) begin
       for (int g = 0; g < 5; g++) begin
         walk_state[g] <= level_ctx[launch_path][g + 5];
         walk_cost[g] <= 12'd0;
+        first_state[g] <= level_ctx[launch_path][g];
       end
+      cbf_state <= cbf_ctx[launch_path];
     end else if (busy && step <= 4'd12) begin
       for (int g = 0; g < 5; g++) begin
         walk_state[g] <= state_after_one[g];
