@@ -40,3 +40,13 @@ and hold is not yet meaningful.
      - not run
      - 402,593 synthesized
      - core 10.99 mm2, 59.0 % placed
+   * - 03
+     - Register stages for the rate table and lane inputs (:doc:`03_rtl_timing`)
+     - placement
+     - -1.44
+     - -663
+     - -0.67 (ideal clocks)
+     - not run
+     - not run
+     - 418,337 synthesized
+     - 60 % placed
