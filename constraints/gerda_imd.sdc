@@ -100,8 +100,10 @@ port_budget input $fabric_outside 0.5 $fabric_period [get_ports "scan_in\[$last_
 port_budget output $fabric_outside 0.5 $fabric_period [get_ports "scan_out\[$last_chain\]"]
 
 # scan_en reaches the hclk chain as well, where the crossing bound below covers it
+# scan_en only changes between shift and capture, under the shift clock, and is timed here only to keep
+# both inputs of every scan flop live for hold repair, so its tree gets the whole functional period
 if {$mode eq "implementation"} {
-    port_budget input $core_outside 0.5 $core_period [get_ports scan_en]
+    port_budget input $core_outside 0.0 $core_period [get_ports scan_en]
 }
 
 # core_rst_n is timed only by its bound below

@@ -20,10 +20,14 @@ The core is sized once from the synthesized netlist, before scan insertion:
    A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.52},
    \qquad W = \sqrt{1.6\,A_\mathrm{core}}, \qquad H = W / 1.6
 
-The nine macros cover :math:`A_\mathrm{macros} = 0.494\ \mathrm{mm^2}`. For
-0.70 mm² of cells the core is 2.30 mm², 1,917 by 1,198 um. The die adds
-4.8 um on every side for the pins, and the core edges snap to the 0.48 um
-site and the 3.78 um row. There is no power ring.
+The nine macros cover :math:`A_\mathrm{macros} = 0.494\ \mathrm{mm^2}`. The
+synthesized netlist has about 400,000 cells on 5.5 mm², so the core is
+about 11.4 mm², 4,280 by 2,670 um, and follows the netlist as the RTL
+changes. The die adds 4.8 um on every side for the pins,
+and the core edges snap to the 0.48 um site and the 3.78 um row. There is no
+power ring. The macro rules below were drawn up for a reference core of
+2.30 mm² (0.70 mm² of cells) and hold unchanged in the larger one, where
+the macros take a smaller share of each edge.
 
 Scan flops, buffers and the clock tree are added after the core is fixed,
 so the placed utilization is higher than 52 %. The checker reports both
@@ -148,6 +152,94 @@ Metal5 straps at 2 um every 30.24 um take 6.6 % of that signal layer. The rail
 current at a via stack is 21 uA against the 0.44 mA that Metal1's current
 density allows.
 
+Placement
+---------
+
+Placement keeps the stock order: a first global placement without the pins,
+on which the scan chains are stitched, pin placement, the timing-driven and
+routability-driven global placement, repair of slew, load and fan-out, and
+detailed placement. Two hooks of the project run on either side of the main
+global placement.
+
+Flops at the macros and the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro's read data reaches its pins about 5.4 ns after the clock at the
+slow corner. The hold multiplexer in front of the capture flop, its setup
+time and the clock uncertainty leave about 0.8 ns for the wire, so the
+capture flop must stand at the pins. The flops that drive the macro inputs
+and the flops of the ports are kept at their pins too, so that the long
+wires fall on paths that have a whole cycle.
+
+Before the main global placement ``flow/flop_regions.tcl`` puts these flops
+into exclusive regions:
+
+- the flops of each SRAM wrapper (every flop named under its instance, such
+  as ``u_out.u_coef_out.read_data``) in a strip along the macro's pin edge,
+  just outside the 40 um keep-out (``MACRO_KEEPOUT``);
+- the flop behind each output port and the flops that an input port reaches
+  through at most three gates, in a strip along the edge of its interface.
+
+Clock, reset and test ports are left out. Every strip is 40 um deep and
+long enough for its flops at 50 % density. A port strip is centred on its
+pins and kept within the stretch between the macros. Where two strips meet,
+the one that loses less of its length is cut back. The regions are exclusive
+because neighbouring logic filled inclusive ones and left the flops without
+room, and they are 40 um deep because a narrower upright strip at about
+half use still left flops without a place.
+
+===================  =======  =========================================
+Region               Flops    Place
+===================  =======  =========================================
+each 64x64 wrapper   153-201  along the pin edge of its macro
+u_line_buf           203      south of the macro
+u_nbr_info           98       east of the macro
+u_coef_cand          107      west of the macro
+u_coef_out           107      west of the macro
+source port          140      west edge, above u_nbr_info
+coder link port      74       east edge, between the coefficient buffers
+AHB port             73       south edge, between the south macros
+===================  =======  =========================================
+
+Reset and scan enable trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset leaves ``u_core_reset_sync`` through its scan bypass
+multiplexer and reaches about 1,000 flops. Every other flop has its reset
+pin tied off. ``scan_en`` reaches every scan flop and clock gate, over
+40,000 loads. Timing-driven placement buffers such nets as long chains
+(42 buffers deep on the reset), so ``flow/fanout_trees.tcl`` rebuilds both
+after global placement. It takes out every buffer and inverter below the
+net, moves the reset synchroniser to the middle of its loads, and builds a
+tree from the driver. Each net of the tree drives as few buffers as keep the
+levels below it full, at most eight, the library's fan-out limit. The loads
+are split by halving across the longer side of their box, and each part gets
+a buffer at its centre. This gives the reset three levels and ``scan_en``
+five. The buffers are ``sg13g2_buf_16`` near the root and down to
+``sg13g2_buf_2`` at the leaves. Loads that sat behind an odd number of
+inverters (the SRAM enables on ``scan_en``) get an inverter of their own
+beside them, fed from the tree. The repair step after global placement
+sizes the buffers and puts repeaters on the long upper nets, and detailed
+placement legalises them.
+
+Settings
+~~~~~~~~
+
+==========================  ======  =====================================================
+Setting                     Value   Reason
+==========================  ======  =====================================================
+``CORE_UTILIZATION``        52      the outline of the synthesized netlist (52.1 %)
+``PLACE_DENSITY``           0.62    a few points over the 57 % that cells fill before repair
+``GPL_TIMING_DRIVEN``       1       weights late nets and repairs during placement
+``GPL_ROUTABILITY_DRIVEN``  1       the most crowded 1 % of the die is estimated at 14 %
+                                    over capacity even so
+``MACRO_KEEPOUT``           40      halo of the macros, and the offset of the flop strips
+==========================  ======  =====================================================
+
+The routing layer adjustments of ``flow/fastroute.tcl`` are set with the
+floorplan, so placement sees them as well as the router. Placement without
+them gave 2 % shorter wires but more total negative slack, so they stay.
+
 Scan
 ----
 
@@ -164,8 +256,8 @@ chain each, and the hclk domain forms chain 9. Inside a chain the flops are
 taken in 20 um bands from south to north, alternately west to east and east
 to west. A chain never ends on the first stage of a synchroniser, so such a
 flop is moved back from the end. The scan outputs, tied low in the RTL, are
-driven from the last flop through a buffer. The repair step builds the
-buffer tree of ``scan_en``.
+driven from the last flop through a buffer. The buffer tree of ``scan_en``
+is built after global placement (see Placement).
 
 Clock tree
 ----------
