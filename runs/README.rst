@@ -50,3 +50,13 @@ and hold is not yet meaningful.
      - not run
      - 418,337 synthesized
      - 60 % placed
+   * - 04
+     - Capture and port flops at their pins, reset and scan-enable trees (:doc:`04_pin_side_flops`)
+     - placement
+     - -1.48
+     - -397
+     - -0.66 (ideal clocks, SRAM inputs)
+     - not run
+     - not run
+     - 418,337 synthesized
+     - core 4,280 x 2,670 um at 52.1 %
