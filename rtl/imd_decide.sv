@@ -582,7 +582,7 @@ module imd_decide #(
     end
   end
 
-  // Copy the best P8 candidate here, because its lane is reused before the block ends.
+  // copy the best P8 candidate here, because its lane is reused before the block ends.
   imd_clock_gate u_best_gate (
     .clk       (clk),
     .enable    (cost_valid && cost_p8 && p8_better),
@@ -918,7 +918,7 @@ module imd_decide #(
     .word_data          (p8_word)
   );
 
-  // The line buffer's output register holds the above-right word for the whole macroblock and feeds the
+  // the line buffer's output register holds the above-right word for the whole macroblock and feeds the
   // predictor directly.
   assign nbr_p4_top = {line_read_data, p4_top};
   assign nbr_p8_top = {line_read_data, p8_top};

@@ -41,7 +41,7 @@ module imd_decide_cost (
     end
   end
 
-  // The chosen lane's figures are registered first, because they come from across the core. mb_lambda
+  // the chosen lane's figures are registered first, because they come from across the core. mb_lambda
   // holds while any candidate of the macroblock is priced, which leaves time for its copy here.
   always_ff @(posedge clk) begin
     scale_m <= lambda_m;

@@ -48,8 +48,8 @@ module imd_decide_nbr #(
   endgenerate
 
   always_ff @(posedge gated_clk) begin
-    // Fixed halves, because a variable part-select write here turns into a negative shift offset in the netlist,
-    // which the netlist simulation gets wrong.
+    // fixed halves: a variable part-select write here becomes a shift with a negative offset in the netlist,
+    // which its simulation gets wrong
     if (load_top) begin
       if (load_half) begin
         top[15:8] <= top_in;

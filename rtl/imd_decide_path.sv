@@ -393,7 +393,7 @@ module imd_decide_path #(
     end
   end
 
-  // Register the terms first to keep the block comparison out of the adder path.
+  // register the terms first to keep the block comparison out of the adder path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       add_pending <= 1'b0;

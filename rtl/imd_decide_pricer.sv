@@ -33,7 +33,7 @@ module imd_decide_pricer (
   logic [127:0][7:0] rates;
 
   // local copy of the rate table
-  // The table changes only while the engine is disabled and idle, and enabling it takes another
+  // the table changes only while the engine is disabled and idle, and enabling it takes another
   // register write, so the copy is always current by the time a job starts.
   always_ff @(posedge clk) begin
     rates <= rate_table;

@@ -291,7 +291,7 @@ module imd_pred (
   // 8x8 prediction
 
   // every 8x8 mode is a window of 8 samples that moves along a mode-specific sequence by 0, 1 or 2 places a row.
-  // The sequence is loaded into a shift register at row 0, so that a row needs only the window and no mux per
+  // the sequence is loaded into a shift register at row 0, so that a row needs only the window and no mux per
   // mode and row. Modes whose window moves right are loaded back to front and read out reversed, and vertical-left
   // and vertical-right interleave their even-row and odd-row samples, read with a stride of 2.
   logic [21:0][7:0] p8_sequence_next;

@@ -47,7 +47,7 @@ module imd_trellis #(
   logic [15:0]               p8_cbf_pair;
 
   // rate table copy for the walker
-  // The table is written only while the engine is disabled and idle, and enabling it takes another
+  // the table is written only while the engine is disabled and idle, and enabling it takes another
   // register write, so every copy is current before a record can start. Copies run on the free clock
   // because a gated clock could miss the write.
   logic [127:0][7:0]         table_rates;
@@ -142,7 +142,7 @@ module imd_trellis #(
       logic [15:0]               lane_cbf_pair;
 
       // local rate table and block-start contexts
-      // The lane first reads a context at its first coefficient, many cycles after the valid pulse,
+      // the lane first reads a context at its first coefficient, many cycles after the valid pulse,
       // which leaves time for a copy that is one cycle late.
       always_ff @(posedge clk) begin
         lane_rates <= rate_table;
@@ -153,7 +153,7 @@ module imd_trellis #(
       end
 
       // pricing table copy
-      // The walker writes its last run costs and first-bin pairs a cycle before it raises ready, so the
+      // the walker writes its last run costs and first-bin pairs a cycle before it raises ready, so the
       // copy is complete when the lane sees ready. The coded_block_flag pair follows a cycle after ready
       // and is read only when the block settles.
       always_ff @(posedge clk) begin

@@ -144,7 +144,7 @@ module imd_trellis_lane #(
   end
 
   // level store, two banks, because a released lane is read while its next candidate streams in
-  // It is written from the first pricing stage to keep the fanout of the coefficient input small.
+  // it is written from the first pricing stage to keep the fanout of the coefficient input small.
   logic [1:0][POSITIONS-1:0][11:0] q_bank;
   logic [1:0][POSITIONS-1:0]       sign_bank;
   logic                            write_bank;
@@ -304,7 +304,7 @@ module imd_trellis_lane #(
   choice_t           node_choice [1:7];
 
   // next states and their rate pairs for the following position
-  // The states after a 0 and a 1 bin are registers, written with every node_ctx4[3] and node_ctx0 write,
+  // the states after a 0 and a 1 bin are registers, written with every node_ctx4[3] and node_ctx0 write,
   // so that the rate pair lookups start from flops. Their own next states are formed beside them.
   logic [6:0] ctx4_after_one;
   logic [6:0] ctx4_after_gt;
@@ -358,7 +358,7 @@ module imd_trellis_lane #(
     .next  (ctx9_after_gt)
   );
 
-  // The pairs are kept as nets so that synthesis cannot share one lookup behind the edge
+  // the pairs are kept as nets so that synthesis cannot share one lookup behind the edge
   // selection, which would put the table read inside the node loop.
   (* keep *) logic [15:0] pair4_one;
   (* keep *) logic [7:4][15:0] pair0_one;
@@ -683,7 +683,7 @@ module imd_trellis_lane #(
   logic [7:0][7:0] end_bin_cost;
   logic [2:0]      winner;
 
-  // The rate and final states are taken a cycle after the choices, from the registered winner, because
+  // the rate and final states are taken a cycle after the choices, from the registered winner, because
   // the context engine needs five cycles and the node registers hold until the next candidate.
   logic [2:0]      settled;
 

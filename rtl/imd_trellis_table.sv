@@ -112,7 +112,7 @@ module imd_trellis_table #(
   end
 
   // walk of contexts 5..9 from their block-start states
-  // The first-bin and coded_block_flag states are taken at the launch too, to keep the decision's
+  // the first-bin and coded_block_flag states are taken at the launch too, to keep the decision's
   // context multiplexers out of the lookups.
   always_ff @(posedge clk) begin
     if (launch) begin
