@@ -112,3 +112,77 @@ later, while the design was built, follow the review's findings in the second ta
      - moderate
      - u_recon_p4 40 um east of u_line_buf, the snapshot pair under it, a stated minimum width and fallback.
      - The floorplan of the trial netlist and ``make check-floorplan`` in CI
+
+Changes made while the design was built were reviewed in the same way, by a reviewer who had no part in them and
+read only the requirements, the plan and the changed sections. Its findings stand below. Those marked open were
+found at the end of this work and are not fixed yet.
+
+.. list-table:: Review of the changes
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The specification's size went from the requirement's 32,000 cells to about 420,000, so six engines need about
+       72 mm2 of core instead of about 14.
+     - serious
+     - Open. The size needs the customer's decision before RTL freeze, with the split by unit (runs, run 01), and
+       every figure that rests on it re-derived.
+     - runs 01 and 03; size stands in signoff/pending
+   * - C2
+     - A core reset pulse of about 15 ns lets the core perform a request that the bridge already ended with ERROR,
+       and its late acknowledge then completes the next transfer, a read returning old data with OKAY.
+     - moderate
+     - Open. The core must act on a request only after it has seen the request low since reset, and the interface
+       description must state a minimum core_rst_n low time; a short pulse mid-transfer must be tested.
+     - not yet covered
+   * - C3
+     - At the release of a core reset the interface table calls transfers at hclk edges 3 and 4 ERROR, but at some
+       clock phases they are accepted.
+     - moderate
+     - Open. Edges 1 and 2 always ERROR, 3 and 4 either outcome, 5 on accepted; the testbench's core_reset run
+       must accept either outcome in that window.
+     - ``+test=core_reset`` after the change
+   * - C4
+     - At about 45,000 registers the ten scan chains hold about 4,500 flops each, against one chain per 1,000 flops.
+     - moderate
+     - Open. About 45 chains fit the south edge; the port list changes before RTL freeze.
+     - the scan target of ``make check-floorplan`` after the change
+   * - C5
+     - The flop strips along the two south-corner macros run into the neighbouring macro's keep-out, since only
+       strip against strip is cut back.
+     - moderate
+     - Open. Clip each strip at neighbouring macros and keep-outs, and check regions against blocked areas.
+     - placement checks after the change
+   * - C6
+     - In the real core u_recon_p8 sits about 1,900 um east of the snapshot pair, so the P8 lanes no longer lie
+       between them and the snapshot broadcast spans about 3 mm.
+     - moderate
+     - Open. Re-derive the macro positions for the real core, or give the P8 lanes a region.
+     - floorplan of the frozen netlist
+   * - C7
+     - Read literally, "every transfer ends with ERROR" during a core reset includes IDLE transfers, which AHB-Lite
+       answers with a zero-wait OKAY.
+     - minor
+     - Open. Restrict the rule to selected NONSEQ transfers in the interface description; the bench's port checks
+       already require a zero-wait OKAY for idle transfers.
+     - port checks in every run
+   * - C8
+     - The SRAM capture strips keep out the hold multiplexer in front of each capture flop, so read data crosses
+       the strip twice.
+     - minor
+     - Open. Put the multiplexer in the flop's region, or use enable flops.
+     - run 04 shows positive read slack meanwhile
+   * - C9
+     - The outline quoted for the corrected size (11.4 mm2, 4,280 by 2,670 um) is slightly below (5.5 + 0.494) / 0.52.
+     - minor
+     - The core is quoted for the netlist frozen at RTL freeze.
+     - floorplan of the frozen netlist
+
+The review found the cycle counts (1,141 cycles a decide record at COEF_LANES = 4, 1,389 at 3), the 14-cycle 4x4
+loop, the two-cycle ERROR responses, the reset and scan-enable tree depths and the IR-drop estimate at the new size
+sound.
