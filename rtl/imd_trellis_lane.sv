@@ -93,8 +93,9 @@ module imd_trellis_lane #(
   assign last_index = block8 ? map_last8 : in_position[3:0];
   assign sig_state = sig_ctx[sig_index];
   assign last_state = last_ctx[last_index];
-  assign k_q = (in_q >= 12'd15) ? 4'd13 : in_q[3:0] - 4'd2;
-  assign k_q1 = (in_q >= 12'd16) ? 4'd13 : in_q[3:0] - 4'd3;
+  // levels below 2 have no prefix run, so their index only has to stay inside the table
+  assign k_q = (in_q >= 12'd15) ? 4'd13 : (in_q < 12'd2) ? 4'd0 : in_q[3:0] - 4'd2;
+  assign k_q1 = (in_q >= 12'd16) ? 4'd13 : (in_q < 12'd3) ? 4'd0 : in_q[3:0] - 4'd3;
 
   logic                  p1_valid;
   logic                  p1_last;
