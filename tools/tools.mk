@@ -11,3 +11,6 @@ EQUIVALENCE = tools/eqcheck.sh
 
 # simulation
 SIMULATE = poppy sim
+
+# one model case through the testbench in the four-state simulator
+BENCH_CASE = tools/bench_case.sh
