@@ -18,7 +18,7 @@ export PROJECT_SDC := $(PROJECT)/$(SDC)
 ORFS := taskset -c $(THREADS) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
 	WORK_HOME=$(ORFS_HOME) SYNTH_DIR=$(SYNTH_DIR)
 
-.PHONY: all synth floorplan place check-place check-floorplan picture timing signoff-early eqcheck model ci \
+.PHONY: bench-case all synth floorplan place check-place check-floorplan picture timing signoff-early eqcheck model ci \
 	cts route finish signoff views clean FORCE
 all: place
 
@@ -79,11 +79,18 @@ check-floorplan: $(BUILD)/placed.def
 signoff-early: $(BUILD)/placed.def
 	signoff run signoff/gerda_imd.toml --early $(BUILD)/placed.def
 
-eqcheck: $(BUILD)/placed.v
-	$(EQUIVALENCE) $(BUILD)/placed.v $(SYNTH_DIR)/stages $(BUILD)/eqcheck $(RTL)
+EQUIVALENCE_NETLIST ?= $(BUILD)/placed.v
+EQUIVALENCE_WORK ?= $(BUILD)/eqcheck
+eqcheck: $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/gerda_imd.v
+	$(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(SYNTH_DIR) $(EQUIVALENCE_WORK) $(RTL)
 
 model:
 	python3 model/check_model.py
+
+# one model case through the testbench, CASE=name from tests/cases
+BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+bench-case:
+	$(BENCH_CASE) $(BUILD)/bench-case/$(CASE) $(CASE) $(RTL) $(BENCH)
 
 # later stages
 cts: $(RESULTS)/4_cts.odb

@@ -372,9 +372,101 @@ def case_reset():
     return case
 
 
+def case_mix():
+    case = Case("mix", "eight slices at QP 0 to 51 on alternating banks over four rows of width 8")
+    case.configure(0, 0, default_rate_table())
+    case.configure(1, 6)
+    generator = random.Random(23)
+    layout = Layout(8)
+    qps = [0, 6, 14, 22, 30, 38, 46, 51]
+    styles = ["noise", "textured", "smooth", "edges", "extreme", "gradient", "flat", "checker"]
+    for slice_id in range(8):
+        row = slice_id // 2
+        half = slice_id % 2
+        bank = slice_id % 2
+        case.part = slice_id
+        if slice_id >= 2:
+            case.configure(bank, qps[slice_id])
+        if styles[slice_id] == "textured":
+            pixels = textured(8, 4, 7 + slice_id)
+        else:
+            pixels = picture(8, 4, styles[slice_id], 7 + slice_id)
+        for x in range(4 * half, 4 * half + 4):
+            start = 1 if x == 4 * half else 0
+            if generator.random() < 0.2:
+                flags, cbp = i16_flags(generator)
+                update_at(case, layout, pixels, x, row, slice_id, start, bank, flags, cbp, generator.randint(0, 1))
+            else:
+                decide_at(case, layout, pixels, x, row, slice_id, start, bank, rotating_codes(generator))
+    return case
+
+
+def case_sweep(name, seed, half_mantissa=False):
+    case = Case(name, "eight slices at random QPs, styles and candidate counts, seed %d" % seed)
+    generator = random.Random(seed)
+    qps = [generator.randint(0, 51) for _ in range(8)]
+    case.configure(0, qps[0], default_rate_table())
+    case.configure(1, qps[1])
+    layout = Layout(8)
+    styles = ["noise", "textured", "smooth", "edges", "extreme", "gradient", "flat", "checker", "mixed"]
+    for slice_id in range(8):
+        bank = slice_id % 2
+        case.part = slice_id
+        if slice_id >= 2:
+            case.configure(bank, qps[slice_id])
+
+        # a lambda factor with half the usual mantissa puts every trellis weight below 2048
+        if half_mantissa:
+            word = lambda_word(qps[slice_id])
+            case.write(BANK_LAMBDA[bank], (word & ~0xFFF) | ((word & 0xFFF) >> 1))
+
+        row = slice_id // 2
+        half = slice_id % 2
+        for x in range(4 * half, 4 * half + 4):
+            style = generator.choice(styles)
+            if style == "textured":
+                pixels = textured(8, 4, generator.randint(0, 999))
+            else:
+                pixels = picture(8, 4, style, generator.randint(0, 999))
+            start = 1 if x == 4 * half else 0
+            if generator.random() < 0.25:
+                flags = generator.getrandbits(16)
+                update_at(case, layout, pixels, x, row, slice_id, start, bank, flags, generator.randint(0, 15),
+                          generator.randint(0, 1))
+            else:
+                count4 = generator.choice([1, 2, 3, 3])
+                count8 = generator.choice([1, 2, 2])
+                decide_at(case, layout, pixels, x, row, slice_id, start, bank,
+                          rotating_codes(generator, count4, count8))
+    return case
+
+
+def case_left_only():
+    # the first two records of sweep seed 103, where the testbench and the model disagree (a known miss)
+    full = case_sweep("sweep103", 103)
+    case = Case("left_only", "two records of sweep seed 103 with only the left neighbour available")
+    for part, op, response, address, data in full.ahb:
+        if part == 0:
+            case.ahb.append((part, op, response, address, data))
+            if op == WRITE and response == OKAY:
+                case.engine.write_register(address, data)
+    records = []
+    for part, first, beat in full.src:
+        if part != 0:
+            break
+        if first:
+            records.append([])
+        records[-1].append(beat)
+    for beats in records[:2]:
+        case.send(beats)
+    return case
+
+
 def main():
     os.makedirs(OUTPUT, exist_ok=True)
-    builders = [case_workload, case_r1, case_r2, case_r3, case_r5, case_r10, case_config, case_reset]
+    builders = [case_workload, case_r1, case_r2, case_r3, case_r5, case_r10, case_config, case_reset, case_mix,
+                lambda: case_sweep("sweep1", 121), lambda: case_sweep("sweep2", 312),
+                lambda: case_sweep("sweep3", 207, True), case_left_only]
     for build in builders:
         case = build()
         case.save()

@@ -42,7 +42,7 @@ def main():
     rng = random.Random(args.seed)
     os.makedirs(args.out, exist_ok=True)
 
-    # block 0 takes every flag from the header; 4x4 block 5 and 8x8 block 1 take the above-right one
+    # block 0 takes every flag from the header, while 4x4 block 5 and 8x8 block 1 take the above-right one
     lines4 = []
     lines8 = []
     for number in range(args.count):
@@ -56,13 +56,11 @@ def main():
         for block in (0, 5):
             if block == 0:
                 x0, have_top, have_left, have_corner, have_right = 0, have_above, have_left_mb, have_above_left, have_above
-                row = 0
             else:
                 x0, have_top, have_left, have_corner, have_right = 12, have_above, True, have_above, have_above_right
-                row = 0
             refs_top = top[x0:x0 + 4] + (top[x0 + 4:x0 + 8] if have_right else [top[x0 + 3]] * 4)
-            refs_left = left[4 * row:4 * row + 4]
-            refs_corner = corner[row]
+            refs_left = left[0:4]
+            refs_corner = corner[0]
             for mode in range(9):
                 if not legal(mode, have_top, have_left, have_corner):
                     continue
