@@ -855,8 +855,10 @@ Macroblock cycle count
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A decide record takes 11 cycles from mb_start to mb_loaded (slot and neighbour reads), then both paths, then about 26
-cycles from the last block to mb_done (commit, neighbour writes, left-column read-back). A slice start adds 93
-cycles before mb_loaded, one slot field a cycle for the initial states and the pipeline.
+cycles from the last block to mb_done (commit, neighbour writes, left-column read-back). The left-column read-back
+must start after the last winner's rows are in the reconstruction memory, which for an 8x8 winner is eight cycles
+after its win, so the commit waits seven cycles from the last win. A slice start adds 93 cycles before mb_loaded,
+one slot field a cycle for the initial states and the pipeline.
 
 .. list-table:: Cycles per decide record, every candidate used
    :header-rows: 1

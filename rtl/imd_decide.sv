@@ -1233,7 +1233,9 @@ module imd_decide #(
         end
         FINISH: begin
           step <= 6'd0;
-          if (!p4_busy && !p8_busy && !pricer_busy && !copy_active && win_age >= 4'd5) begin
+          // imd_recon writes an 8x8 winner in the eight cycles after win_valid, and the left-column
+          // read-back must not pass those writes
+          if (!p4_busy && !p8_busy && !pricer_busy && !copy_active && win_age >= 4'd7) begin
             winner_p8 <= p8_total < p4_total;
             phase <= COMMIT;
           end
