@@ -19,7 +19,7 @@ ORFS := taskset -c $(THREADS) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIG
 	WORK_HOME=$(ORFS_HOME) SYNTH_DIR=$(SYNTH_DIR)
 
 .PHONY: bench-case all synth floorplan place check-place check-floorplan picture timing signoff-early eqcheck model ci \
-	cts route finish signoff views clean FORCE
+	cts route finish signoff views clean scan-sim scan-sim-bad reset-check reset-check-bad FORCE
 all: place
 
 # a stage reruns when the text of its inputs changes, not when a file is touched
@@ -86,6 +86,40 @@ eqcheck: $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/gerda_imd.v
 
 model:
 	python3 model/check_model.py
+
+# scan shift through every chain of the placed netlist, with one capture cycle
+CELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SCAN_NETLIST ?= $(BUILD)/placed.v
+SCAN_REPORT ?= $(ORFS_HOME)/logs/ihp-sg13g2/gerda_imd/base/3_1_place_gp_skip_io.log
+SCAN_WORK ?= $(BUILD)/scan
+scan-sim:
+	taskset -c $(THREADS) python3 scripts/scan_shift.py plan --netlist $(SCAN_NETLIST) --liberty $(CELL_LIBERTY) \
+		--chain-report $(SCAN_REPORT) --work $(SCAN_WORK)
+	taskset -c $(THREADS) $(SCAN_SIM) $(SCAN_WORK) $(SCAN_NETLIST) > $(SCAN_WORK)/simulation.out
+	python3 scripts/scan_shift.py check --work $(SCAN_WORK) | tee $(SCAN_WORK)/check.log
+
+# the same on a copy in which one flop of chain 4 skips its predecessor
+scan-sim-bad:
+	taskset -c $(THREADS) python3 scripts/scan_shift.py skip-link --netlist $(SCAN_NETLIST) --liberty $(CELL_LIBERTY) \
+		--chain 4 --position 1000 --out $(BUILD)/scan_bad/placed.v
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/scan_bad/placed.v SCAN_WORK=$(BUILD)/scan_bad
+
+# four-state reset sequence of the RTL: core_rst_n, hresetn, then both
+RESET_SOURCES ?= $(RTL)
+RESET_WORK ?= $(BUILD)/reset
+reset-check:
+	python3 scripts/reset_check.py --top $(filter %/gerda_imd.sv,$(RESET_SOURCES)) --out $(RESET_WORK)/reset_check_internal.svh
+	taskset -c $(THREADS) $(RESET_CHECK) $(RESET_WORK) $(RESET_SOURCES) | grep -v warning | tail -n 25
+
+# the same on a copy of the RTL whose output stage leaves enc_valid out of reset
+reset-check-bad:
+	rm -rf $(BUILD)/reset_bad
+	mkdir -p $(BUILD)/reset_bad/rtl
+	cp $(RTL) $(BUILD)/reset_bad/rtl/
+	sed -i -f tests/cases/reset_bad/imd_out.sed $(BUILD)/reset_bad/rtl/imd_out.sv
+	! cmp -s rtl/imd_out.sv $(BUILD)/reset_bad/rtl/imd_out.sv
+	$(MAKE) --no-print-directory reset-check RESET_SOURCES="$(addprefix $(BUILD)/reset_bad/,$(RTL))" \
+		RESET_WORK=$(BUILD)/reset_bad/work
 
 # one model case through the testbench, CASE=name from tests/cases
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
