@@ -14,7 +14,3 @@ SIMULATE = poppy sim
 
 # one model case through the testbench in the four-state simulator
 BENCH_CASE = tools/bench_case.sh
-
-# scan shift of the placed netlist and reset check of the RTL, both four-state
-SCAN_SIM = tools/scan_sim.sh
-RESET_CHECK = tools/reset_check.sh
