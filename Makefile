@@ -132,7 +132,7 @@ coverage:
 # the threshold on the data of one short run alone
 coverage-bad:
 	python3 scripts/coverage.py report --work $(COVERAGE_WORK) --exclusions scripts/coverage_exclusions.toml \
-		--run "+test=model +case=r1"
+		--run "+test=model +case=r1" --uncovered $(COVERAGE_WORK)/uncovered_r1.txt
 
 # one model case through the testbench, CASE=name from tests/cases
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
