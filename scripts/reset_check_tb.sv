@@ -69,7 +69,9 @@ module reset_check_tb;
   int    fabric_samples = 0;
 
   function automatic void expect_value(string name, logic [71:0] value, logic [71:0] reset_value);
-    if ($isunknown(value) || value !== reset_value) begin
+    if ($isunknown(value)) begin
+      report_unknown(name);
+    end else if (value !== reset_value) begin
       failures++;
       if (failures <= REPORT_LIMIT)
         $display("error: %0t ps, %s: %s is %0h, reset value %0h", $time, phase, name, value, reset_value);
