@@ -96,7 +96,7 @@ SCAN_WORK ?= $(BUILD)/scan
 scan-sim:
 	taskset -c $(THREADS) python3 scripts/scan_shift.py plan --netlist $(SCAN_NETLIST) --liberty $(CELL_LIBERTY) \
 		--chain-report $(SCAN_REPORT) --work $(SCAN_WORK)
-	taskset -c $(THREADS) $(SCAN_SIM) $(SCAN_WORK) $(SCAN_NETLIST) > $(SCAN_WORK)/simulation.out
+	timeout 1800 taskset -c $(THREADS) $(SCAN_SIM) $(SCAN_WORK) $(SCAN_NETLIST) > $(SCAN_WORK)/simulation.out
 	python3 scripts/scan_shift.py check --work $(SCAN_WORK) | tee $(SCAN_WORK)/check.log
 
 # the same on a copy in which one flop of chain 4 skips its predecessor
@@ -110,7 +110,7 @@ RESET_SOURCES ?= $(RTL)
 RESET_WORK ?= $(BUILD)/reset
 reset-check:
 	python3 scripts/reset_check.py --top $(filter %/gerda_imd.sv,$(RESET_SOURCES)) --out $(RESET_WORK)/reset_check_internal.svh
-	taskset -c $(THREADS) $(RESET_CHECK) $(RESET_WORK) $(RESET_SOURCES) | grep -v warning | tail -n 25
+	timeout 600 taskset -c $(THREADS) $(RESET_CHECK) $(RESET_WORK) $(RESET_SOURCES) | grep -v warning | tail -n 25
 
 # the same on a copy of the RTL whose output stage leaves enc_valid out of reset
 reset-check-bad:
