@@ -20,7 +20,7 @@ ORFS := taskset -c $(THREADS) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIG
 	WORK_HOME=$(ORFS_HOME) SYNTH_DIR=$(SYNTH_DIR)
 
 .PHONY: bench-case all synth floorplan place check-place check-floorplan picture timing signoff-early eqcheck model ci \
-	cts route finish signoff views clean scan-sim scan-sim-bad reset-check reset-check-bad coverage coverage-bad FORCE
+	cts route finish signoff views clean scan-sim scan-sim-bad scan-sim-gates-bad reset-check reset-check-bad coverage coverage-bad FORCE
 all: place
 
 # a stage reruns when the text of its inputs changes, not when a file is touched
@@ -104,6 +104,12 @@ scan-sim-bad:
 	taskset -c $(THREADS) python3 scripts/scan_shift.py skip-link --netlist $(SCAN_NETLIST) --liberty $(CELL_LIBERTY) \
 		--chain 4 --position 1000 --out $(BUILD)/scan_bad/placed.v
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/scan_bad/placed.v SCAN_WORK=$(BUILD)/scan_bad
+
+# the same with the clock gates opened by scan_mode instead of scan_en
+scan-sim-gates-bad:
+	taskset -c $(THREADS) python3 scripts/scan_shift.py move-gate-test --netlist $(SCAN_NETLIST) \
+		--liberty $(CELL_LIBERTY) --net scan_mode --out $(BUILD)/scan_gates_bad/placed.v
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/scan_gates_bad/placed.v SCAN_WORK=$(BUILD)/scan_gates_bad
 
 # four-state reset sequence of the RTL: core_rst_n, hresetn, then both
 RESET_SOURCES ?= $(RTL)

@@ -103,7 +103,7 @@ def read_liberty(path):
         if opened:
             kind, name = opened.group(1), opened.group(2).strip().strip('"')
             if depth == 1 and kind == "cell":
-                cell = cells.setdefault(name, {"inputs": [], "outputs": {}, "ff": None, "gate": False})
+                cell = cells.setdefault(name, {"inputs": [], "outputs": {}, "ff": None, "gate": False, "test": []})
             elif depth == 2 and cell is not None and kind == "pin":
                 pin = name
             elif depth == 2 and cell is not None and kind == "ff":
@@ -119,6 +119,8 @@ def read_liberty(path):
                     cell["inputs"].append(pin)
                 else:
                     cell["outputs"].setdefault(pin, None)
+            elif depth == 3 and pin is not None and key == "clock_gate_test_pin" and value == "true":
+                cell["test"].append(pin)
             elif depth == 3 and pin is not None and key == "function":
                 cell["outputs"][pin] = parse_expression(value)
             elif depth == 3 and group is not None and key in ("clear", "preset", "clocked_on", "next_state"):
@@ -359,6 +361,20 @@ def plan(arguments):
     chained = sum(len(chain["flops"]) for chain in chains)
     if chained != len(netlist.flops):
         problems.append(f"{len(netlist.flops) - chained} of {len(netlist.flops)} scan flops are on no traced chain")
+    # shift and the opening of the clock gates must follow scan_en alone
+    strays = []
+    for name, master in netlist.masters.items():
+        cell = cells.get(master)
+        if not cell:
+            continue
+        pins = cell["test"] if cell["gate"] else ["SCE"] if netlist.is_scan_flop(master) else []
+        for pin in pins:
+            source = netlist.source(netlist.pins[name].get(pin, ""))
+            if source != ("port", "scan_en", 0):
+                strays.append(f"{name} {pin} is driven by {source[0]} {source[1]}, not by scan_en")
+    problems += strays[:5]
+    if len(strays) > 5:
+        problems.append(f"{len(strays)} scan enable and gate test pins in all are not driven by scan_en")
     if all(length is None for length in lengths):
         raise SystemExit("no chain could be traced and no chain report was given")
 
@@ -530,6 +546,31 @@ def skip_link(arguments):
     return 0
 
 
+# a copy of the netlist in which every clock gate takes its test input from another net
+def move_gate_test(arguments):
+    cells = {}
+    for path in arguments.liberty:
+        cells.update(read_liberty(path))
+    netlist = Netlist(arguments.netlist, cells)
+    gates = {name: cells[master]["test"] for name, master in netlist.masters.items()
+             if master in cells and cells[master]["gate"]}
+    text = Path(arguments.netlist).read_text()
+    statement = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);\s*$", re.M | re.S)
+
+    def rewire(match):
+        if match.group(2) not in gates:
+            return match.group(0)
+        body = match.group(3)
+        for pin in gates[match.group(2)]:
+            body = re.sub(r"\." + pin + r"\s*\([^()]*\)", f".{pin}({arguments.net})", body)
+        return match.group(0)[:match.start(3) - match.start(0)] + body + match.group(0)[match.end(3) - match.start(0):]
+
+    Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(arguments.out).write_text(statement.sub(rewire, text))
+    print(f"{len(gates)} clock gates take their test input from {arguments.net}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -548,8 +589,14 @@ def main():
     breaker.add_argument("--chain", type=int, required=True)
     breaker.add_argument("--position", type=int, required=True)
     breaker.add_argument("--out", required=True)
+    mover = commands.add_parser("move-gate-test")
+    mover.add_argument("--netlist", required=True)
+    mover.add_argument("--liberty", action="append", required=True)
+    mover.add_argument("--net", required=True)
+    mover.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    return {"plan": plan, "check": check, "skip-link": skip_link}[arguments.command](arguments)
+    commands = {"plan": plan, "check": check, "skip-link": skip_link, "move-gate-test": move_gate_test}
+    return commands[arguments.command](arguments)
 
 
 if __name__ == "__main__":
