@@ -46,7 +46,7 @@ module scan_shift_tb;
     .scan_out   (scan_out)
   );
 
-  // inputs change a quarter period before the rising edge, while the gate latches are open
+  // scan_en changes while both clocks are low, so that the gate latches take it before the edge
   initial begin
     string stimulus_file;
     string samples_file;
