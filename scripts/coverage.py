@@ -178,6 +178,9 @@ def report(arguments):
     print(f"{'design':<24} {totals[1]:>6}/{totals[0]:<6} {percent(totals[1], totals[0]):>6} "
           f"{totals[3]:>6}/{totals[2]:<6} {percent(totals[3], totals[2]):>6} {totals[4]:>9}")
 
+    bare = sorted(Path(path).stem for path in sources if Path(path).stem not in figures)
+    if bare:
+        print(f"without procedural lines or branches, so not counted: {', '.join(bare)}")
     listing = Path(arguments.uncovered or work / "uncovered.txt")
     listing.write_text("\n".join(uncovered) + "\n")
     print(f"{len(expected)} bench runs merged, {len(uncovered)} items not reached, listed in {listing}")
