@@ -170,6 +170,8 @@ class Netlist:
                 net = pins.get(pin)
                 if net:
                     self.driver[net] = (name, pin)
+        self.aliases = {target.strip(): value.strip() for target, value in
+                        re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M)}
         self.flops = [name for name, master in self.masters.items() if self.is_scan_flop(master)]
 
     def is_scan_flop(self, master):
@@ -194,6 +196,9 @@ class Netlist:
         for _ in range(1000):
             if net in self.inputs:
                 return ("port", net, parity)
+            if net in self.aliases:
+                net = self.aliases[net]
+                continue
             if net not in self.driver:
                 return ("undriven", net, parity)
             name, pin = self.driver[net]
@@ -260,6 +265,15 @@ class Capture:
             top = stack[-1]
             if top in self.values:
                 stack.pop()
+                continue
+            alias = self.netlist.aliases.get(top)
+            if alias is not None:
+                if alias in self.values or top in visiting:
+                    self.values[top] = self.values.get(alias, UNKNOWN)
+                    stack.pop()
+                else:
+                    visiting.add(top)
+                    stack.append(alias)
                 continue
             driver = self.netlist.driver.get(top)
             cell = self.netlist.cells[self.netlist.masters[driver[0]]] if driver else None
