@@ -124,5 +124,6 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 # core_rst_n is asynchronous to both clocks and enters through the reset synchronisers, bypassed in shift,
 # so it gets the crossing bound
 set_max_delay 7.25 -ignore_clock_latency -from [get_ports core_rst_n]
-# its assertion is asynchronous and its release is synchronised, so hold is not checked
+# both of its edges are sampled by the synchronisers, and in shift it is held while the clocks run, so hold is not
+# checked
 set_false_path -hold -from [get_ports core_rst_n]

@@ -525,14 +525,15 @@ Requests that meet
    * - u_recon_p4, u_recon_p8
      - Owned by imd_recon, which schedules every access itself. The specification states the order.
    * - Core reset against a source beat
-     - src_ready is low from the cycle in which core_rst_n is asserted. A record cut short is discarded.
+     - Beats can move up to core_clk edge 2 after core_rst_n falls, and src_ready is low after it (section Resets).
+       A record cut short is discarded.
    * - Core reset against the coder link
-     - enc_valid is low from the cycle in which core_rst_n is asserted. The coder drops the partial macroblock at the
-       next header.
+     - Beats can move up to core_clk edge 2 after core_rst_n falls, and enc_valid is low after it. The coder drops
+       the partial macroblock at the next header.
    * - Core reset against an AHB transfer
-     - The transfer ends with ERROR, unless the answer of the core has reached the AHB port before the reset. It
-       then ends with that answer. A write that ends with ERROR may or may not have taken effect.
-       The bank and table registers keep whichever value results.
+     - The transfer ends with ERROR, unless the answer of the core has passed the acknowledge synchronizer by hclk
+       edge 2 (section Resets). It then ends with that answer. A write that ends with ERROR may or may not have taken
+       effect. The bank and table registers keep whichever value results.
    * - hresetn against an outstanding request
      - A request that has reached the core completes with its own address and data. The response is lost. A later
        transfer waits until that handshake has ended.
@@ -542,9 +543,12 @@ Requests that meet
 Resets
 ======
 
-core_rst_n is asserted asynchronously and released through imd_reset_sync in the core domain. A second imd_reset_sync
-gives its copy in the hclk domain. hresetn is released synchronously to hclk, as AHB-Lite requires, and is used
-directly. With scan_mode at 1 both synchronizers pass the raw port.
+core_rst_n is sampled by two flops in each clock domain, by u_core_reset_sync on core_clk and by u_hclk_reset_sync
+on hclk. Both its assertion and its release therefore reach the flops of a domain just after a rising edge of that
+domain's clock, and a core reset changes every port only just after an edge of its own clock. Both clocks must run while core_rst_n is
+low, and core_rst_n must stay low for at least 30 ns (three hclk periods), so that the two domains are in reset
+together. hresetn is released synchronously to hclk, as AHB-Lite requires, and is used directly. With scan_mode at 1
+both synchronizers pass the raw port.
 
 .. list-table::
    :header-rows: 1
@@ -561,16 +565,21 @@ directly. With scan_mode at 1 both synchronizers pass the raw port.
      - 0 during reset. Macroblocks not yet sent are lost.
      - No effect.
    * - AHB-Lite port
-     - Every transfer ends with ERROR, except one whose answer has already reached the AHB port.
+     - Every transfer with hsel, hready and htrans[1] at 1 ends with ERROR, except one whose answer the AHB port
+       has already sampled.
      - hreadyout 1, hresp 0 and hrdata 0 during reset. An outstanding request completes in the core.
    * - Registers
      - enable cleared. Banks and rate table kept.
      - No effect.
 
-The end of a reset is seen at the port where it acts. The AHB port follows the core reset through two synchronizer
-stages of two flops each. Rising hclk edges are counted from the first one after the change of core_rst_n, and a
-transfer completes at the edge at which hreadyout is sampled high. After core_rst_n falls, the outcome of a transfer
-depends on how far it has come.
+Edges of each clock are counted from its first rising edge after the change of core_rst_n. The synchronized copy of
+a domain changes just after edge 2. It changes just after edge 3 instead when the change of core_rst_n falls inside
+the setup and hold window of edge 1, and every edge given below is then one later. A transfer completes at the edge
+at which hreadyout is sampled high.
+
+After core_rst_n falls, src_ready, enc_valid and enc_data keep working up to core_clk edge 2, so a beat can still
+move at edges 1 and 2. They are 0 from just after edge 2 until the end of the reset. At the AHB port the outcome of a
+transfer depends on how far it has come.
 
 .. list-table::
    :header-rows: 1
@@ -579,9 +588,9 @@ depends on how far it has come.
    * - Transfer at the fall of core_rst_n
      - Outcome
      - Completes at edge
-   * - In its data phase, with the answer of the core already through the acknowledge synchronizer
+   * - In its data phase, with the answer of the core through the acknowledge synchronizer at edge 1 or 2
      - the core's own response
-     - 2 (OKAY) or 3 (ERROR) at the latest
+     - 2 or 3 (OKAY), 3 or 4 (ERROR)
    * - In its data phase, otherwise
      - ERROR, with hresp rising at edge 3
      - 5
@@ -592,12 +601,30 @@ depends on how far it has come.
      - ERROR at once
      - k + 2
 
-The core reset clears an answer that is still in the first stage of the acknowledge synchronizer, so a write can end
-with ERROR although the core has performed it. A transfer whose address phase is held by the wait states of
-another is sampled at the edge at which that one completes, so the transfer behind one that ends at edge 5 completes
-at edge 7. After core_rst_n rises, transfers whose address phase is sampled at edges 1 to 4 get ERROR, and a
-transfer sampled at edge 5 is accepted normally. Because core_rst_n is asynchronous to hclk, each of these counts can
-be one edge longer.
+An answer of the core that arrives later is dropped, so a write can end with ERROR although the core has performed
+it. A transfer whose address phase is held by the wait states of another is sampled at the edge at which that one
+completes, so the transfer behind one that ends at edge 5 completes at edge 7.
+
+After core_rst_n rises, the core leaves reset just after core_clk edge 2, and src_ready stays 0 until enable is
+written. At the AHB port the outcome depends on the hclk edge at which the address phase is sampled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 46
+
+   * - Address phase sampled at edge
+     - Outcome
+   * - 1 or 2
+     - ERROR
+   * - 3
+     - accepted, or ERROR when the rise of core_rst_n falls inside the window of edge 1
+   * - 4 and later
+     - accepted
+
+The core takes a request only after it has seen the request line low since its reset began. A request that the
+AHB port has already ended with ERROR is therefore never performed after the reset, and its answer cannot complete a
+later transfer. A pulse of core_rst_n shorter than 30 ns can be seen by one domain only. The AHB port can then keep a
+transfer in wait states until the next core reset.
 
 After hresetn, a transfer whose address phase is in the first cycle after the release is accepted normally, though it
 may be held with wait states until an earlier handshake has ended. After a core reset, the first beat on the source

@@ -1142,27 +1142,32 @@ are those of the register bridge:
      - Crossing
    * - bridge_request
      - imd_ahb to imd_regs
-     - two-flop synchroniser u_request_sync in imd_regs
+     - two-flop synchroniser u_request_sync in imd_regs, without reset
    * - bridge_address, bridge_write, bridge_write_data
      - imd_ahb to imd_regs
      - hclk registers without reset, loaded with the rise of the request and held until the next request, so they
        are stable for two or more core cycles before the synchronised request is seen
    * - bridge_acknowledge
      - imd_regs to imd_ahb
-     - two-flop synchroniser u_acknowledge_sync in imd_ahb
+     - two-flop synchroniser u_acknowledge_sync in imd_ahb, without reset
    * - bridge_read_data, bridge_error
      - imd_regs to imd_ahb
      - core registers, loaded with the rise of the acknowledge and held until the next access, so they are stable
        before the synchronised acknowledge is seen
-   * - core reset
-     - imd_reset_sync u_hclk_reset_sync to imd_ahb
-     - synchronised again by u_core_down_sync before the AHB state machine samples it
+   * - core_rst_n
+     - port to both domains
+     - two-flop synchronisers u_core_reset_sync (core_clk) and u_hclk_reset_sync (hclk), for assertion and release
 
 Every crossing is bounded by one base core period (7.25 ns) without clock latency and has no hold check. No clock
 groups and no other false paths are used.
 
 core_rst_n reaches the core through u_core_reset_sync and the hclk domain through u_hclk_reset_sync, and hresetn is
-used directly in the hclk domain. What a reset of one domain does at each port is given in the interface description.
+used directly in the hclk domain. Each synchroniser samples the port on its own clock, so the reset of each domain
+asserts and releases just after an edge of that clock and is timed as a recovery and removal path from the
+synchroniser. The hclk copy is sampled by the AHB state machine and clears bridge_request in the same edge, so the
+request never changes between hclk edges. imd_regs takes a request only after it has seen u_request_sync low since
+the core reset began, which keeps it from performing a request that the AHB port has already ended with ERROR. What
+a reset of one domain does at each port, and the minimum core_rst_n pulse, are given in the interface description.
 Flops that feed SRAM wrapper inputs have no reset, so that no reset edge can move a macro input between clock edges.
 
 Clock gates are instances of imd_clock_gate, one per lane slice (imd_fwd, the trellis lane, the reconstruction slice),

@@ -1,9 +1,7 @@
 module imd_ahb (
   input  logic        hclk,
   input  logic        hresetn,
-  /* verilator lint_off SYNCASYNCNET */
   input  logic        core_reset_n,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic        hsel,
   input  logic [11:0] haddr,
   input  logic        htrans_active,
@@ -42,36 +40,17 @@ module imd_ahb (
   logic        pending_write;
 
   // acknowledge synchroniser
-  // only the first stage takes the core reset, to drop an answer still on its way. the second stage has no reset,
-  // because the core reset asserts asynchronously to hclk and the state machine samples that stage. hresetn clears
-  // neither, so that a handshake in flight still ends before the next request is raised
-  logic acknowledge_meta;
-
-  always_ff @(posedge hclk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      acknowledge_meta <= 1'b0;
-    end else begin
-      acknowledge_meta <= bridge_acknowledge;
-    end
-  end
-
-  always_ff @(posedge hclk) begin
-    acknowledge <= acknowledge_meta;
-  end
-
-  // core reset as data
-  // the hclk copy asserts asynchronously, so it is synchronised again before the state machine samples it. it is
-  // carried inverted so that hresetn leaves it showing the core as running and the first transfer is not refused
-  logic core_down;
-
-  imd_sync u_core_down_sync (
+  // no reset, so that a handshake in flight is followed to its end across either reset before the next request
+  // is raised
+  imd_sync u_acknowledge_sync (
     .clk   (hclk),
-    .rst_n (hresetn),
-    .d     (~core_reset_n),
-    .q     (core_down)
+    .rst_n (1'b1),
+    .d     (bridge_acknowledge),
+    .q     (acknowledge)
   );
 
-  assign core_up = ~core_down;
+  // the hclk copy of the core reset changes only just after an hclk edge, so the state machine samples it as is
+  assign core_up = core_reset_n;
 
   // address phase decode
   assign transfer = hsel & hready & htrans_active & ((state == IDLE) | (state == ERROR_SECOND));
@@ -164,24 +143,12 @@ module imd_ahb (
 
   // request handshake
   // a new request waits until the previous four-phase handshake has fully ended, because the core samples the
-  // address and data registers while its synchronised request is high. the wait reads a registered copy, because
-  // the core reset clears the request asynchronously to hclk
-  logic request_open;
+  // address and data registers while its synchronised request is high
+  assign launch = (state == LAUNCH) & core_up & ~bridge_request & ~acknowledge;
 
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      request_open <= 1'b0;
-    end else begin
-      request_open <= bridge_request;
-    end
-  end
-
-  assign launch = (state == LAUNCH) & core_up & ~request_open & ~acknowledge;
-
-  always_ff @(posedge hclk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      bridge_request <= 1'b0;
-    end else if (acknowledge) begin
+  // cleared in step with the state machine, so that the request never changes between hclk edges
+  always_ff @(posedge hclk) begin
+    if (!core_up || acknowledge) begin
       bridge_request <= 1'b0;
     end else if (launch) begin
       bridge_request <= 1'b1;

@@ -38,12 +38,28 @@ module imd_regs (
   logic        refused;
   logic [31:0] read_value;
 
+  // request synchroniser and guard
+  // the synchroniser has no reset, so that it shows the request line as it is when a core reset ends. a request
+  // is taken only after the line has been seen low since the core reset began, so that a request which the bridge
+  // has already ended with ERROR is never performed
+  logic reset_previous;
+  logic request_armed;
+
   imd_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (bridge_request),
     .q     (request)
   );
+
+  always_ff @(posedge clk) begin
+    reset_previous <= rst_n;
+    if (!request) begin
+      request_armed <= 1'b1;
+    end else if (reset_previous && !rst_n) begin
+      request_armed <= 1'b0;
+    end
+  end
 
   // bank users
   logic [1:0] bank_added;
@@ -69,7 +85,7 @@ module imd_regs (
   assign idle = ~src_partial & ~bank_busy[0] & ~bank_busy[1];
 
   // access decode
-  assign access = request & ~bridge_acknowledge;
+  assign access = request & request_armed & ~bridge_acknowledge;
 
   always_comb begin
     write_control = 1'b0;

@@ -8,14 +8,11 @@ module imd_reset_sync (
   logic meta;
   logic held;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      meta <= 1'b0;
-      held <= 1'b0;
-    end else begin
-      meta <= 1'b1;
-      held <= meta;
-    end
+  // both edges of the port reset are synchronised, so that the reset of this domain changes only just after an
+  // edge of clk. the clock must run while the port reset is low
+  always_ff @(posedge clk) begin
+    meta <= rst_n;
+    held <= meta;
   end
 
   // in scan the port reset drives the flops directly so that it stays controllable

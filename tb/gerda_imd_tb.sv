@@ -517,11 +517,9 @@ module gerda_imd_tb;
     repeat (12)
       @(posedge core_clk);
 
-    // from the release: a transfer sampled at edge 4 is refused, the next one, at edge 6, is accepted
+    // from the release: a transfer sampled at edge 2 is refused, the next one, at edge 4, is accepted
     release_core_reset();
     edge_zero = ahb.cycle;
-    repeat (2)
-      @(posedge hclk);
     #1;
     tickets.push_back(ahb.issue(1'b0, CONTROL, '0));
     tickets.push_back(ahb.issue(1'b1, scratch, original ^ 32'h0505));
@@ -537,10 +535,10 @@ module gerda_imd_tb;
         first_okay = i;
         $display("first transfer accepted after the core reset was sampled at hclk edge %0d", edge_index);
       end
-      if (edge_index <= 4)
+      if (edge_index <= 2)
         check(ahb.slot_outcome[tickets[i]] == 1, $sformatf("transfer sampled at hclk edge %0d after core_rst_n rose: %s",
                                                            edge_index, outcome_name(ahb.slot_outcome[tickets[i]])));
-      if (edge_index >= 6)
+      if (edge_index >= 4)
         check(ahb.slot_outcome[tickets[i]] == 0, $sformatf("transfer sampled at hclk edge %0d after core_rst_n rose: %s",
                                                            edge_index, outcome_name(ahb.slot_outcome[tickets[i]])));
       if (ahb.slot_outcome[tickets[i]] == 0 && ahb.slot_write[tickets[i]])

@@ -25,6 +25,7 @@ module gerda_imd_tb_checks
 
   // reset values are judged from the third edge in reset, once the synchronizers have passed it on
   int core_reset_edges = 0;
+  int core_low_edges = 0;
   int ahb_reset_edges = 0;
   bit core_was_in_reset = 1;
   logic enc_stalled = 1'b0;
@@ -38,10 +39,13 @@ module gerda_imd_tb_checks
     if (!core_rst_n) begin
       if (core_reset_edges < 3)
         core_reset_edges++;
+      core_low_edges++;
+    end else begin
+      core_low_edges = 0;
     end
     if (!core_rst_n)
       enc_last = '0;
-    if (!core_rst_n && core_reset_edges >= 3) begin
+    if (!core_rst_n && core_low_edges >= 3) begin
       check(src_ready === 1'b0, "src_ready high during core reset");
       check(enc_valid === 1'b0, "enc_valid high during core reset");
       check(enc_data === '0, "enc_data not zero during core reset");
