@@ -463,9 +463,12 @@ undefined after power-up and kept across every later reset. Software must load b
 The rate table has 128 entries of 8 bits, indexed by i = 2 x pStateIdx + (bin is LPS). Entry i is placed in the word
 at 0x100 + 4 x (i / 4), bits 8 x (i mod 4) + 7 to 8 x (i mod 4). The specification gives its default values.
 
-A bank is in use from the cycle in which a record that names it is accepted until that record is finished. A decide
-record is finished when the last beat of its macroblock moves on the coder link. An update record is finished when the
-engine has written its neighbours. A record uses the bank values that are stored when it is accepted.
+A bank is in use from the cycle after the header beat of a record that names it moves on the source port until that
+record is finished. A decide record is finished when the last beat of its macroblock moves on the coder link. An
+update record is finished when the engine has written its neighbours. A record that is discarded holds its bank until
+imd_src has taken in the beat that ends it, which is its last beat or the next header beat. That can be a few cycles
+after the beat moves, while imd_ctrl reads the source buffer. A record uses the bank values that are stored when it is
+accepted.
 
 Error responses
 ---------------
@@ -509,10 +512,10 @@ Requests that meet
      - Outcome
    * - Bank write against a record that names the bank
      - The core evaluates the in-use rule in the cycle in which the request arrives, about three core cycles after the
-       AHB data phase starts. Within eight core cycles of the record's acceptance or finish, either outcome can occur.
-       Outside that window the outcome follows the rule.
+       AHB data phase starts. Within eight core cycles of the record's header beat or of the end of its use, either
+       outcome can occur. Outside that window the outcome follows the rule.
    * - Write to the other bank
-     - Always accepted. Records that name it are not affected until they are accepted.
+     - Always accepted. The record that names the first bank is not affected.
    * - Rate table write against enable or traffic
      - Refused unless enable is 0 and idle is 1 when the request arrives. Clearing enable takes effect at the next
        record boundary, so idle becomes 1 only after the current record has been finished.

@@ -69,6 +69,7 @@ module gerda_imd #(
   logic [16:0]   bank1_lambda;
   logic [1023:0] rate_table;
   logic          src_partial;
+  logic [1:0]    partial_banks;
   logic          src_resync;
   logic          record_accepted;
   logic          record_bank;
@@ -112,6 +113,7 @@ module gerda_imd #(
     .bridge_error       (bridge_error),
     .bridge_read_data   (bridge_read_data),
     .src_partial        (src_partial),
+    .partial_banks      (partial_banks),
     .src_resync         (src_resync),
     .record_accepted    (record_accepted),
     .record_bank        (record_bank),
@@ -152,6 +154,7 @@ module gerda_imd #(
     .src_ready       (src_ready),
     .enable          (enable),
     .src_partial     (src_partial),
+    .partial_banks   (partial_banks),
     .src_resync      (src_resync),
     .record_accepted (record_accepted),
     .record_bank     (record_bank),

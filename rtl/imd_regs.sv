@@ -10,6 +10,7 @@ module imd_regs (
   output logic             bridge_error,
   output logic [31:0]      bridge_read_data,
   input  logic             src_partial,
+  input  logic [1:0]       partial_banks,
   input  logic             src_resync,
   input  logic             record_accepted,
   input  logic             record_bank,
@@ -80,8 +81,9 @@ module imd_regs (
     end
   end
 
-  assign bank_busy[0] = bank0_users != '0;
-  assign bank_busy[1] = bank1_users != '0;
+  // a record that is partly received holds its bank from its header beat
+  assign bank_busy[0] = (bank0_users != '0) | partial_banks[0];
+  assign bank_busy[1] = (bank1_users != '0) | partial_banks[1];
   assign idle = ~src_partial & ~bank_busy[0] & ~bank_busy[1];
 
   // access decode

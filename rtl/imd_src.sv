@@ -8,6 +8,7 @@ module imd_src (
   output logic         src_ready,
   input  logic         enable,
   output logic         src_partial,
+  output logic [1:0]   partial_banks,
   output logic         src_resync,
   output logic         record_accepted,
   output logic         record_bank,
@@ -142,6 +143,18 @@ module imd_src (
   end
 
   assign src_partial = (input_left != 6'd0) | (fill != 2'd0) | receiving;
+
+  // banks of partly received records, from the header beat at the port until the record is accepted or discarded
+  logic header_bank;
+
+  always_ff @(posedge clk) begin
+    if (take && src_first) begin
+      header_bank <= src_data[2];
+    end
+  end
+
+  assign partial_banks[0] = ((input_left != 6'd0) & ~header_bank) | (receiving & ~receive_bank);
+  assign partial_banks[1] = ((input_left != 6'd0) & header_bank) | (receiving & receive_bank);
 
   // header fields
   logic header_clock;

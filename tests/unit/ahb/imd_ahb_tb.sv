@@ -51,7 +51,7 @@ module imd_ahb_tb;
 
   imd_regs dut_regs (
     .clk(core_clk), .rst_n(core_reset_n), .scan_en(1'b0), .bridge_request, .bridge_address, .bridge_write,
-    .bridge_write_data, .bridge_acknowledge, .bridge_error, .bridge_read_data, .src_partial(1'b0),
+    .bridge_write_data, .bridge_acknowledge, .bridge_error, .bridge_read_data, .src_partial(1'b0), .partial_banks(2'b00),
     .src_resync(1'b1), .record_accepted, .record_bank, .update_finished(1'b0), .update_bank(1'b0),
     .output_finished, .output_bank, .enable, .bank0_qp, .bank1_qp, .bank0_lambda, .bank1_lambda, .rate_table
   );

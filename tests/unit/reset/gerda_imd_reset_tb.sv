@@ -238,6 +238,34 @@ module gerda_imd_reset_tb;
     repeat (6) @(posedge hclk);
     configure();
 
+    // a bank is in use from the header beat of a record that names it
+    make_record(1'b1, 1'b1, 1);
+    send(0, 9);
+    repeat (4) @(posedge core_clk);
+    write_word(12'h018, 32'd31, 1'b1);
+    write_word(12'h01C, 32'h000C_0EEE, 1'b1);
+    write_word(12'h010, 32'd26, 1'b0);
+    read_word(12'h004, 32'h6, 32'h4);
+    read_word(12'h018, 32'h3F, 32'd30);
+
+    // a header that cuts the record short frees its bank
+    make_record(1'b1, 1'b0, 2);
+    send(0, 9);
+    repeat (4) @(posedge core_clk);
+    write_word(12'h018, 32'd31, 1'b0);
+    write_word(12'h010, 32'd27, 1'b1);
+    read_word(12'h004, 32'h6, 32'h2);
+    send(10, 36);
+    write_word(12'h010, 32'd27, 1'b1);
+    enc_ready = 1'b1;
+    wait (enc_valid && enc_ready && enc_data[69]);
+    @(posedge core_clk);
+    #1;
+    enc_ready = 1'b0;
+    repeat (20) @(posedge core_clk);
+    read_word(12'h004, 32'h7, 32'h1);
+    write_word(12'h010, 32'd26, 1'b0);
+
     // core reset edges near core_clk and hclk edges
     reset_near_edges(1'b1, 0.2, 10);
     reset_near_edges(1'b0, 0.2, 20);

@@ -10,6 +10,7 @@ module imd_src_tb;
   logic         src_ready;
   logic         enable = 1'b1;
   logic         src_partial;
+  logic [1:0]   partial_banks;
   logic         src_resync;
   logic         record_accepted;
   logic         record_bank;
@@ -32,7 +33,7 @@ module imd_src_tb;
   always #3.625 clk = ~clk;
 
   imd_src dut (
-    .clk, .rst_n, .scan_en(1'b0), .src_valid, .src_first, .src_data, .src_ready, .enable, .src_partial,
+    .clk, .rst_n, .scan_en(1'b0), .src_valid, .src_first, .src_data, .src_ready, .enable, .src_partial, .partial_banks,
     .src_resync, .record_accepted, .record_bank, .rec_valid, .rec_kind, .rec_slice_start, .rec_bank, .rec_avail,
     .rec_mb_x, .rec_mb_y, .rec_cand4, .rec_cand8, .rec_release, .src_read, .src_read_index, .src_read_data
   );
@@ -125,7 +126,11 @@ module imd_src_tb;
   int      gap_percent = 0;
 
   task automatic send(input record_t record, input int stop);
-    for (int beat = 0; beat < length(record) && beat < stop; beat++) begin
+    send_part(record, 0, stop);
+  endtask
+
+  task automatic send_part(input record_t record, input int first, input int stop);
+    for (int beat = first; beat < length(record) && beat < stop; beat++) begin
       while ($urandom_range(99) < gap_percent) begin
         @(posedge clk);
       end
@@ -204,6 +209,7 @@ module imd_src_tb;
 
   record_t a;
   record_t b;
+  record_t c;
 
   initial begin
     repeat (3) @(posedge clk);
@@ -240,6 +246,36 @@ module imd_src_tb;
     send(b, 37);
     wait (checked == 19);
 
+    // a partly received record holds its bank from the header beat until it is accepted or cut short
+    a = make_record(1'b0, 1'b0, 1'b1, 4'b1010, 42);
+    send(a, 5);
+    check("banks of a partial record naming bank 1", 192'(partial_banks), 192'(2'b10));
+    b = make_record(1'b0, 1'b0, 1'b0, 4'b0101, 43);
+    expected.push_back(b);
+    send(b, 1);
+    repeat (3) @(posedge clk);
+    check("banks after a header naming bank 0 cut the record", 192'(partial_banks), 192'(2'b01));
+    send_part(b, 1, 37);
+    wait (checked == 20);
+    check("banks after the record was accepted", 192'(partial_banks), 192'(2'b00));
+
+    // a header waiting in the beat buffer behind a full receive slot holds its bank as well
+    release_delay = 200;
+    a = make_record(1'b0, 1'b0, 1'b0, 4'b0011, 44);
+    b = make_record(1'b0, 1'b0, 1'b0, 4'b0011, 45);
+    c = make_record(1'b0, 1'b0, 1'b1, 4'b0011, 46);
+    expected.push_back(a);
+    expected.push_back(b);
+    expected.push_back(c);
+    send(a, 37);
+    send(b, 37);
+    send(c, 1);
+    repeat (3) @(posedge clk);
+    check("banks with a header behind a full receive slot", 192'(partial_banks), 192'(2'b10));
+    send_part(c, 1, 37);
+    wait (checked == 23);
+    release_delay = 0;
+
     // slow release and random gaps
     release_delay = 60;
     gap_percent = 30;
@@ -248,7 +284,7 @@ module imd_src_tb;
       expected.push_back(a);
       send(a, 37);
     end
-    wait (checked == 25);
+    wait (checked == 29);
     release_delay = 0;
     gap_percent = 0;
 
@@ -269,7 +305,7 @@ module imd_src_tb;
       $display("FAIL src_ready high with enable 0 at a record boundary");
       failures++;
     end
-    wait (checked == 26);
+    wait (checked == 30);
     repeat (3) @(posedge clk);
     if (src_partial) begin
       $display("FAIL src_partial after the last record");
@@ -298,11 +334,11 @@ module imd_src_tb;
     a = make_record(1'b0, 1'b1, 1'b0, 4'b1111, 72);
     expected.push_back(a);
     send(a, 37);
-    wait (checked == 27);
+    wait (checked == 31);
     repeat (5) @(posedge clk);
 
-    if (accepted != 27) begin
-      $display("FAIL %0d records accepted, expected 27", accepted);
+    if (accepted != 31) begin
+      $display("FAIL %0d records accepted, expected 31", accepted);
       failures++;
     end
     if (failures == 0) begin
