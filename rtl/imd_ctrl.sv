@@ -752,6 +752,7 @@ module imd_ctrl #(
   );
 
   // one prediction size a cycle
-  assert property (@(posedge clk) disable iff (!rst_n) !(p8_start && p4_generate));
+  // the core reset is unknown for its first two edges in a four-state run, so only a released reset enables the check
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(p8_start && p4_generate));
 
 endmodule
