@@ -548,10 +548,12 @@ Resets
 
 core_rst_n is sampled by two flops in each clock domain, by u_core_reset_sync on core_clk and by u_hclk_reset_sync
 on hclk. Both its assertion and its release therefore reach the flops of a domain just after a rising edge of that
-domain's clock, and a core reset changes every port only just after an edge of its own clock. Both clocks must run while core_rst_n is
-low, and core_rst_n must stay low for at least 30 ns (three hclk periods), so that the two domains are in reset
-together. hresetn is released synchronously to hclk, as AHB-Lite requires, and is used directly. With scan_mode at 1
-both synchronizers pass the raw port.
+domain's clock, and a core reset changes every port only just after an edge of its own clock. Both clocks must run
+while core_rst_n is low, and core_rst_n must stay low for at least 30 ns, so that the two domains are in reset
+together. The hclk copy can take three hclk periods (30 ns) to assert, and the core copy is released no earlier than
+one core_clk period after the rise, so a 30 ns pulse keeps the core in reset for at least 7 ns after the hclk copy
+has asserted. hresetn is released synchronously to hclk, as AHB-Lite requires, and is used directly. With scan_mode
+at 1 both synchronizers pass the raw port.
 
 .. list-table::
    :header-rows: 1
@@ -568,8 +570,8 @@ both synchronizers pass the raw port.
      - 0 during reset. Macroblocks not yet sent are lost.
      - No effect.
    * - AHB-Lite port
-     - Every transfer with hsel, hready and htrans[1] at 1 ends with ERROR, except one whose answer the AHB port
-       has already sampled.
+     - Every transfer with hsel, hready and htrans[1] at 1 ends with ERROR, except one whose answer has passed the
+       acknowledge synchronizer by hclk edge 2.
      - hreadyout 1, hresp 0 and hrdata 0 during reset. An outstanding request completes in the core.
    * - Registers
      - enable cleared. Banks and rate table kept.
@@ -626,8 +628,8 @@ written. At the AHB port the outcome depends on the hclk edge at which the addre
 
 The core takes a request only after it has seen the request line low since its reset began. A request that the
 AHB port has already ended with ERROR is therefore never performed after the reset, and its answer cannot complete a
-later transfer. A pulse of core_rst_n shorter than 30 ns can be seen by one domain only. The AHB port can then keep a
-transfer in wait states until the next core reset.
+later transfer. A shorter pulse of core_rst_n can reach one domain only, and the AHB port can then keep a transfer
+in wait states until the next core reset.
 
 After hresetn, a transfer whose address phase is in the first cycle after the release is accepted normally, though it
 may be held with wait states until an earlier handshake has ended. After a core reset, the first beat on the source
