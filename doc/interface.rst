@@ -463,9 +463,12 @@ undefined after power-up and kept across every later reset. Software must load b
 The rate table has 128 entries of 8 bits, indexed by i = 2 x pStateIdx + (bin is LPS). Entry i is placed in the word
 at 0x100 + 4 x (i / 4), bits 8 x (i mod 4) + 7 to 8 x (i mod 4). The specification gives its default values.
 
-A bank is in use from the cycle in which a record that names it is accepted until that record is finished. A decide
-record is finished when the last beat of its macroblock moves on the coder link. An update record is finished when the
-engine has written its neighbours. A record uses the bank values that are stored when it is accepted.
+A bank is in use from the cycle after the header beat of a record that names it moves on the source port until that
+record is finished. A decide record is finished when the last beat of its macroblock moves on the coder link. An
+update record is finished when the engine has written its neighbours. A record that is discarded holds its bank until
+imd_src has taken in the beat that ends it, which is its last beat or the next header beat. That can be a few cycles
+after the beat moves, while imd_ctrl reads the source buffer. A record uses the bank values that are stored when it is
+accepted.
 
 Error responses
 ---------------
@@ -509,10 +512,10 @@ Requests that meet
      - Outcome
    * - Bank write against a record that names the bank
      - The core evaluates the in-use rule in the cycle in which the request arrives, about three core cycles after the
-       AHB data phase starts. Within eight core cycles of the record's acceptance or finish, either outcome can occur.
-       Outside that window the outcome follows the rule.
+       AHB data phase starts. Within eight core cycles of the record's header beat or of the end of its use, either
+       outcome can occur. Outside that window the outcome follows the rule.
    * - Write to the other bank
-     - Always accepted. Records that name it are not affected until they are accepted.
+     - Always accepted. The record that names the first bank is not affected.
    * - Rate table write against enable or traffic
      - Refused unless enable is 0 and idle is 1 when the request arrives. Clearing enable takes effect at the next
        record boundary, so idle becomes 1 only after the current record has been finished.
@@ -525,14 +528,15 @@ Requests that meet
    * - u_recon_p4, u_recon_p8
      - Owned by imd_recon, which schedules every access itself. The specification states the order.
    * - Core reset against a source beat
-     - src_ready is low from the cycle in which core_rst_n is asserted. A record cut short is discarded.
+     - Beats can move up to core_clk edge 2 after core_rst_n falls, and src_ready is low after it (section Resets).
+       A record cut short is discarded.
    * - Core reset against the coder link
-     - enc_valid is low from the cycle in which core_rst_n is asserted. The coder drops the partial macroblock at the
-       next header.
+     - Beats can move up to core_clk edge 2 after core_rst_n falls, and enc_valid is low after it. The coder drops
+       the partial macroblock at the next header.
    * - Core reset against an AHB transfer
-     - The transfer ends with ERROR, unless the answer of the core has reached the AHB port before the reset. It
-       then ends with that answer. A write that ends with ERROR may or may not have taken effect.
-       The bank and table registers keep whichever value results.
+     - The transfer ends with ERROR, unless the answer of the core has passed the acknowledge synchronizer by hclk
+       edge 2 (section Resets). It then ends with that answer. A write that ends with ERROR may or may not have taken
+       effect. The bank and table registers keep whichever value results.
    * - hresetn against an outstanding request
      - A request that has reached the core completes with its own address and data. The response is lost. A later
        transfer waits until that handshake has ended.
@@ -542,9 +546,14 @@ Requests that meet
 Resets
 ======
 
-core_rst_n is asserted asynchronously and released through imd_reset_sync in the core domain. A second imd_reset_sync
-gives its copy in the hclk domain. hresetn is released synchronously to hclk, as AHB-Lite requires, and is used
-directly. With scan_mode at 1 both synchronizers pass the raw port.
+core_rst_n is sampled by two flops in each clock domain, by u_core_reset_sync on core_clk and by u_hclk_reset_sync
+on hclk. Both its assertion and its release therefore reach the flops of a domain just after a rising edge of that
+domain's clock, and a core reset changes every port only just after an edge of its own clock. Both clocks must run
+while core_rst_n is low, and core_rst_n must stay low for at least 30 ns, so that the two domains are in reset
+together. The hclk copy can take three hclk periods (30 ns) to assert, and the core copy is released no earlier than
+one core_clk period after the rise, so a 30 ns pulse keeps the core in reset for at least 7 ns after the hclk copy
+has asserted. hresetn is released synchronously to hclk, as AHB-Lite requires, and is used directly. With scan_mode
+at 1 both synchronizers pass the raw port.
 
 .. list-table::
    :header-rows: 1
@@ -561,16 +570,21 @@ directly. With scan_mode at 1 both synchronizers pass the raw port.
      - 0 during reset. Macroblocks not yet sent are lost.
      - No effect.
    * - AHB-Lite port
-     - Every transfer ends with ERROR, except one whose answer has already reached the AHB port.
+     - Every transfer with hsel, hready and htrans[1] at 1 ends with ERROR, except one whose answer has passed the
+       acknowledge synchronizer by hclk edge 2.
      - hreadyout 1, hresp 0 and hrdata 0 during reset. An outstanding request completes in the core.
    * - Registers
      - enable cleared. Banks and rate table kept.
      - No effect.
 
-The end of a reset is seen at the port where it acts. The AHB port follows the core reset through two synchronizer
-stages of two flops each. Rising hclk edges are counted from the first one after the change of core_rst_n, and a
-transfer completes at the edge at which hreadyout is sampled high. After core_rst_n falls, the outcome of a transfer
-depends on how far it has come.
+Edges of each clock are counted from its first rising edge after the change of core_rst_n. The synchronized copy of
+a domain changes just after edge 2. It changes just after edge 3 instead when the change of core_rst_n falls inside
+the setup and hold window of edge 1, and every edge given below is then one later. A transfer completes at the edge
+at which hreadyout is sampled high.
+
+After core_rst_n falls, src_ready, enc_valid and enc_data keep working up to core_clk edge 2, so a beat can still
+move at edges 1 and 2. They are 0 from just after edge 2 until the end of the reset. At the AHB port the outcome of a
+transfer depends on how far it has come.
 
 .. list-table::
    :header-rows: 1
@@ -579,9 +593,9 @@ depends on how far it has come.
    * - Transfer at the fall of core_rst_n
      - Outcome
      - Completes at edge
-   * - In its data phase, with the answer of the core already through the acknowledge synchronizer
+   * - In its data phase, with the answer of the core through the acknowledge synchronizer at edge 1 or 2
      - the core's own response
-     - 2 (OKAY) or 3 (ERROR) at the latest
+     - 2 or 3 (OKAY), 3 or 4 (ERROR)
    * - In its data phase, otherwise
      - ERROR, with hresp rising at edge 3
      - 5
@@ -592,12 +606,30 @@ depends on how far it has come.
      - ERROR at once
      - k + 2
 
-The core reset clears an answer that is still in the first stage of the acknowledge synchronizer, so a write can end
-with ERROR although the core has performed it. A transfer whose address phase is held by the wait states of
-another is sampled at the edge at which that one completes, so the transfer behind one that ends at edge 5 completes
-at edge 7. After core_rst_n rises, transfers whose address phase is sampled at edges 1 to 4 get ERROR, and a
-transfer sampled at edge 5 is accepted normally. Because core_rst_n is asynchronous to hclk, each of these counts can
-be one edge longer.
+An answer of the core that arrives later is dropped, so a write can end with ERROR although the core has performed
+it. A transfer whose address phase is held by the wait states of another is sampled at the edge at which that one
+completes, so the transfer behind one that ends at edge 5 completes at edge 7.
+
+After core_rst_n rises, the core leaves reset just after core_clk edge 2, and src_ready stays 0 until enable is
+written. At the AHB port the outcome depends on the hclk edge at which the address phase is sampled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 46
+
+   * - Address phase sampled at edge
+     - Outcome
+   * - 1 or 2
+     - ERROR
+   * - 3
+     - accepted, or ERROR when the rise of core_rst_n falls inside the window of edge 1
+   * - 4 and later
+     - accepted
+
+The core takes a request only after it has seen the request line low since its reset began. A request that the
+AHB port has already ended with ERROR is therefore never performed after the reset, and its answer cannot complete a
+later transfer. A shorter pulse of core_rst_n can reach one domain only, and the AHB port can then keep a transfer
+in wait states until the next core reset.
 
 After hresetn, a transfer whose address phase is in the first cycle after the release is accepted normally, though it
 may be held with wait states until an earlier handshake has ended. After a core reset, the first beat on the source
