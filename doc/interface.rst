@@ -200,13 +200,20 @@ Header beat
    * - 23:16
      - mb_y
      - macroblock row, 0 to 255
-   * - 63:24
+   * - 29:24
+     - slice_qp
+     - SliceQPY of the slice when slice_start is 1, otherwise reserved. Values above 51 are taken as 51.
+   * - 63:30
      -
      - reserved, 0
 
 The availability flags already include slice and picture boundaries, so the engine needs no picture width. The
 line buffer holds 16 pixels per macroblock column, which limits the frame width to 128 macroblocks (2,048 pixels).
 Reserved bits are ignored.
+
+slice_qp sets only the initial context states of the slice. Quantisation, the link header's QP and the trellis
+weights always use the QP and lambda of the record's bank, so the first macroblock of a slice can be coded at a QP
+other than SliceQPY.
 
 Decide record
 -------------
@@ -291,7 +298,7 @@ unchanged. It produces no output on the coder link.
 
 The engine uses the coded flags and CBP bits as given. An I_PCM macroblock is therefore sent with all 16 coded flags
 and all four CBP bits at 1, and an intra 16x16 macroblock with its CBP as coded (0000 or 1111). An update record that
-starts a slice also starts the slice's context state, computed from its bank's QP.
+starts a slice also starts the slice's context state, computed from the slice_qp field of its header.
 
 Framing
 -------

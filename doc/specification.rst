@@ -654,19 +654,24 @@ A decide record writes its winner's reconstruction edges, modes, coded flags, CB
 store and its winning path's final states into the committed state. An update record writes the edges, coded flags,
 CBP and transform-size flag from its data beats, with DC for all sixteen modes, and leaves the committed state
 unchanged. A record with slice_start = 1, of either kind, first sets the committed state to the initial states of
-its bank's QP. The output levels are the winner's trellis levels, the modes are sent as prev_intra_pred_mode_flag and
+the slice QP in its header. The output levels are the winner's trellis levels, the modes are sent as prev_intra_pred_mode_flag and
 rem_intra_pred_mode against predMode, and the CBP is the winning path's CBP.
 
 Context state
 -------------
 
 The engine tracks 87 contexts, listed below in slot order. At a slice start every one is set from its (m, n) pair of
-the standard's initialisation tables for I slices (Tables 9-12 to 9-33, Values of variables m and n for ctxIdx) with
-SliceQPY equal to the QP of the bank of the slice-start record::
+the standard's initialisation tables for I slices (Tables 9-12 to 9-33, Values of variables m and n for ctxIdx)::
 
     preCtxState = Clip3(1, 126, ((m x SliceQPY) >> 4) + n)
     pStateIdx = 63 - preCtxState,  valMPS = 0     when preCtxState <= 63
     pStateIdx = preCtxState - 64,  valMPS = 1     otherwise
+
+SliceQPY is the slice_qp field of the slice-start record's header, and a value above 51 is taken as 51. It serves
+only this initialisation. Every macroblock is quantised with the QP of its bank, which can differ from SliceQPY
+because the coder sends mb_qp_delta, and no bank QP enters the initial states. For example, with SliceQPY 30 and a
+first macroblock at QP 24, prev_intra4x4_pred_mode_flag (m = 13, n = 41) starts at preCtxState 65 (pStateIdx 1,
+valMPS 1), as in the coder.
 
 .. list-table:: Tracked contexts, slot order and initialisation values (I slices)
    :header-rows: 1
@@ -983,6 +988,9 @@ lane.
    * - rec_kind, rec_slice_start, rec_bank
      - 1, 1, 1
      - header bits 0, 1 and 2
+   * - rec_slice_qp
+     - 6
+     - header bits 29:24, 51 for a value above 51
    * - rec_avail
      - 4
      - left, above, above-right, above-left in bits 0 to 3

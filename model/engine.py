@@ -47,6 +47,7 @@ class Header:
         self.avail_above_left = (word >> 7) & 1
         self.mb_x = (word >> 8) & 0x7F
         self.mb_y = (word >> 16) & 0xFF
+        self.slice_qp = min(51, (word >> 24) & 0x3F)
 
 
 def mode_bins(mode, predicted):
@@ -116,7 +117,7 @@ class Engine:
         header = Header(beats[0])
         bank = self.banks[header.bank]
         if header.slice_start:
-            states = ctx.initial_states(bank.qp)
+            states = ctx.initial_states(header.slice_qp)
             self.slice_start_slot = ctx.pack_slot(states)
             self.committed = states
         if header.kind == 1:

@@ -80,11 +80,11 @@ def block_of(pixels, mb_x, mb_y):
 
 # records
 
-def header(kind, slice_start, bank, avail, mb_x, mb_y):
+def header(kind, slice_start, bank, avail, mb_x, mb_y, slice_qp=0):
     left, above, above_right, above_left = avail
     word = kind | (slice_start << 1) | (bank << 2)
     word |= (left << 4) | (above << 5) | (above_right << 6) | (above_left << 7)
-    return word | (mb_x << 8) | (mb_y << 16)
+    return word | (mb_x << 8) | (mb_y << 16) | (slice_qp << 24)
 
 
 def decide_record(head, pixels, codes4, codes8):
@@ -184,15 +184,22 @@ class Case:
                 handle.write("%020x\n" % ((part << 76) | beat))
 
 
-def decide_at(case, layout, pixels, mb_x, mb_y, slice_id, slice_start, bank, codes):
+# a slice that starts without its own slice QP takes the QP of its bank
+def slice_qp_of(case, slice_start, bank, slice_qp):
+    if not slice_start:
+        return 0
+    return case.engine.banks[bank].qp if slice_qp is None else slice_qp
+
+
+def decide_at(case, layout, pixels, mb_x, mb_y, slice_id, slice_start, bank, codes, slice_qp=None):
     avail = layout.place(mb_x, mb_y, slice_id)
-    head = header(0, slice_start, bank, avail, mb_x, mb_y)
+    head = header(0, slice_start, bank, avail, mb_x, mb_y, slice_qp_of(case, slice_start, bank, slice_qp))
     case.send(decide_record(head, block_of(pixels, mb_x, mb_y), codes[0], codes[1]))
 
 
-def update_at(case, layout, pixels, mb_x, mb_y, slice_id, slice_start, bank, flags, cbp, transform8):
+def update_at(case, layout, pixels, mb_x, mb_y, slice_id, slice_start, bank, flags, cbp, transform8, slice_qp=None):
     avail = layout.place(mb_x, mb_y, slice_id)
-    head = header(1, slice_start, bank, avail, mb_x, mb_y)
+    head = header(1, slice_start, bank, avail, mb_x, mb_y, slice_qp_of(case, slice_start, bank, slice_qp))
     case.send(update_record(head, block_of(pixels, mb_x, mb_y), flags, cbp, transform8))
 
 
@@ -273,7 +280,7 @@ def case_r3():
             saved = dict(layout.slice_of)
             avail = layout.place(x, 0, 0)
             layout.slice_of = saved
-            head = header(0, 1 if x == 0 else 0, 0, avail, x, 0)
+            head = header(0, 1 if x == 0 else 0, 0, avail, x, 0, slice_qp_of(case, x == 0, 0, None))
             beats = decide_record(head, block_of(pixels, x, 0), codes[0], codes[1])
             if winner_size(case, beats) == size:
                 chosen = (pixels, codes)
@@ -462,11 +469,29 @@ def case_left_only():
     return case
 
 
+def case_slice_qp():
+    case = Case("slice_qp", "slice QPs that differ from the bank QP, and one above 51")
+    case.configure(0, 24, default_rate_table())
+    case.configure(1, 20)
+    generator = random.Random(91)
+    layout = Layout(4)
+    pixels = textured(4, 3, 19)
+    for x in range(4):
+        decide_at(case, layout, pixels, x, 0, 0, 1 if x == 0 else 0, 0, rotating_codes(generator), 30)
+    flags, cbp = i16_flags(generator)
+    update_at(case, layout, pixels, 0, 1, 1, 1, 1, flags, cbp, 0, 63)
+    for x in range(1, 4):
+        decide_at(case, layout, pixels, x, 1, 1, 0, 1, rotating_codes(generator))
+    for x in range(4):
+        decide_at(case, layout, pixels, x, 2, 2, 1 if x == 0 else 0, 0, rotating_codes(generator), 0)
+    return case
+
+
 def main():
     os.makedirs(OUTPUT, exist_ok=True)
     builders = [case_workload, case_r1, case_r2, case_r3, case_r5, case_r10, case_config, case_reset, case_mix,
                 lambda: case_sweep("sweep1", 121), lambda: case_sweep("sweep2", 312),
-                lambda: case_sweep("sweep3", 207, True), case_left_only]
+                lambda: case_sweep("sweep3", 207, True), case_left_only, case_slice_qp]
     for build in builders:
         case = build()
         case.save()

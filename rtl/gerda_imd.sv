@@ -132,6 +132,7 @@ module gerda_imd #(
   logic         rec_kind;
   logic         rec_slice_start;
   logic         rec_bank;
+  logic [5:0]   rec_slice_qp;
   logic [3:0]   rec_avail;
   logic [6:0]   rec_mb_x;
   logic [7:0]   rec_mb_y;
@@ -159,6 +160,7 @@ module gerda_imd #(
     .rec_kind        (rec_kind),
     .rec_slice_start (rec_slice_start),
     .rec_bank        (rec_bank),
+    .rec_slice_qp    (rec_slice_qp),
     .rec_avail       (rec_avail),
     .rec_mb_x        (rec_mb_x),
     .rec_mb_y        (rec_mb_y),
@@ -486,6 +488,7 @@ module gerda_imd #(
     .mb_y               (mb_y),
     .mb_qp              (mb_qp),
     .mb_lambda          (mb_lambda),
+    .rec_slice_qp       (rec_slice_qp),
     .mb_loaded          (mb_loaded),
     .update_valid       (update_valid),
     .update_index       (update_index),

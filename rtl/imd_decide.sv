@@ -14,6 +14,7 @@ module imd_decide #(
   input  logic [7:0]                        mb_y,
   input  logic [5:0]                        mb_qp,
   input  logic [16:0]                       mb_lambda,
+  input  logic [5:0]                        rec_slice_qp,
   output logic                              mb_loaded,
   input  logic                              update_valid,
   input  logic [2:0]                        update_index,
@@ -1073,11 +1074,20 @@ module imd_decide #(
   end
 
   // context slots
+  // an update record is released before its initial states are done, so SliceQPY is kept here
+  logic [5:0] slice_qp;
+
+  always_ff @(posedge clk) begin
+    if (mb_start) begin
+      slice_qp <= rec_slice_qp;
+    end
+  end
+
   imd_decide_ctx_init u_ctx_init (
     .clk        (clk),
     .rst_n      (rst_n),
     .start      (init_start),
-    .qp         (mb_qp),
+    .qp         (slice_qp),
     .busy       (init_busy),
     .word_valid (init_word_valid),
     .word_index (init_word_index),

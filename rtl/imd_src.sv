@@ -15,6 +15,7 @@ module imd_src (
   output logic         rec_kind,
   output logic         rec_slice_start,
   output logic         rec_bank,
+  output logic [5:0]   rec_slice_qp,
   output logic [3:0]   rec_avail,
   output logic [6:0]   rec_mb_x,
   output logic [7:0]   rec_mb_y,
@@ -89,6 +90,7 @@ module imd_src (
   logic        receive_kind;
   logic        receive_slice_start;
   logic        receive_bank;
+  logic [5:0]  receive_slice_qp;
   logic [3:0]  receive_avail;
   logic [6:0]  receive_mb_x;
   logic [7:0]  receive_mb_y;
@@ -157,6 +159,7 @@ module imd_src (
     receive_kind <= head_data[0];
     receive_slice_start <= head_data[1];
     receive_bank <= head_data[2];
+    receive_slice_qp <= (head_data[29:24] > 6'd51) ? 6'd51 : head_data[29:24];
     receive_avail <= head_data[7:4];
     receive_mb_x <= head_data[14:8];
     receive_mb_y <= head_data[23:16];
@@ -286,6 +289,7 @@ module imd_src (
     rec_kind <= receive_kind;
     rec_slice_start <= receive_slice_start;
     rec_bank <= receive_bank;
+    rec_slice_qp <= receive_slice_qp;
     rec_avail <= receive_avail;
     rec_mb_x <= receive_mb_x;
     rec_mb_y <= receive_mb_y;
