@@ -154,8 +154,8 @@ Source records
 
 Every record starts with a header beat, which is marked by src_first = 1. The other beats of a record carry
 src_first = 0. A decide record contains 37 beats: the header, four candidate beats and 32 pixel beats. An update
-record contains six beats: the header and five data beats. Records follow each other without gaps in the beat count,
-but src_valid may be low between any two beats.
+record contains six beats, the header and five data beats, or 16 beats when it carries context states. Records follow
+each other without gaps in the beat count, but src_valid may be low between any two beats.
 
 Header beat
 -----------
@@ -177,8 +177,8 @@ Header beat
      - bank
      - configuration bank that the record uses
    * - 3
-     -
-     - reserved, 0
+     - states
+     - update records: ten context-state beats follow the data beats. Reserved in decide records.
    * - 4
      - avail_left
      - macroblock A (left) is available for prediction
@@ -203,7 +203,10 @@ Header beat
    * - 29:24
      - slice_qp
      - SliceQPY of the slice when slice_start is 1, otherwise reserved. Values above 51 are taken as 51.
-   * - 63:30
+   * - 30
+     - states_only
+     - update records with states = 1: the record carries states and no macroblock. Reserved otherwise.
+   * - 63:31
      -
      - reserved, 0
 
@@ -260,9 +263,10 @@ in bits 7:0.
 Update record
 -------------
 
-An update record describes a macroblock that another block codes (intra 16x16 or any type that this engine does not
-decide). The engine writes it into its neighbours with all prediction modes taken as DC and leaves its context state
-unchanged. It produces no output on the coder link.
+An update record describes a macroblock that another block codes (intra 16x16, I_PCM, or any inter type). The engine
+writes it into its neighbours with all prediction modes taken as DC. An update record without states leaves the
+context state unchanged, and one with states = 1 sets the committed context state to the states that it carries. It
+produces no output on the coder link.
 
 .. list-table::
    :header-rows: 1
@@ -295,10 +299,31 @@ unchanged. It produces no output on the coder link.
    * - 5
      - 63:21
      - reserved, 0
+   * - 6 to 15
+     - 62:0
+     - with states = 1, context-state words 0 to 9 in the slot format of the specification (section Context state),
+       which the coder holds after the macroblock
 
 The engine uses the coded flags and CBP bits as given. An I_PCM macroblock is therefore sent with all 16 coded flags
 and all four CBP bits at 1, and an intra 16x16 macroblock with its CBP as coded (0000 or 1111). An update record that
-starts a slice also starts the slice's context state, computed from the slice_qp field of its header.
+starts a slice and carries no states also starts the slice's context state, computed from the slice_qp field of its
+header.
+
+A macroblock must be sent with states = 1 when it codes any context that the engine tracks (coded_block_pattern luma
+bins, transform_size_8x8_flag, or luma residual). This holds for every inter macroblock except P_Skip and B_Skip. An
+intra 16x16, I_PCM or skipped macroblock may be sent without states. Every carried state must have pStateIdx 0 to 62.
+
+Slices of other types
+---------------------
+
+The engine computes initial states only from the initialisation tables of I slices. A P, SP or B slice must therefore
+begin with an update record with slice_start = 1 and states = 1. When the first macroblock of the slice is coded
+elsewhere, that record is its own update record with the states after it. When the first macroblock is intra NxN,
+a states-only record (states_only = 1) comes first with the slice's initial states, and the decide record follows
+with slice_start = 0, so the link header of that macroblock carries slice_start = 0. A states-only record ignores
+mb_x, mb_y, the availability flags, slice_qp and data beats 1 to 5, leaves the neighbour store unchanged and names a
+bank like any record. The engine decides intra NxN macroblocks in these slices as in I slices. Field pictures and
+MBAFF frames are not supported.
 
 Framing
 -------

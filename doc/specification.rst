@@ -652,10 +652,11 @@ flag. Availability is taken only from the header flags, so the store is read onl
 
 A decide record writes its winner's reconstruction edges, modes, coded flags, CBP and transform-size flag into the
 store and its winning path's final states into the committed state. An update record writes the edges, coded flags,
-CBP and transform-size flag from its data beats, with DC for all sixteen modes, and leaves the committed state
-unchanged. A record with slice_start = 1, of either kind, first sets the committed state to the initial states of
-the slice QP in its header. The output levels are the winner's trellis levels, the modes are sent as prev_intra_pred_mode_flag and
-rem_intra_pred_mode against predMode, and the CBP is the winning path's CBP.
+CBP and transform-size flag from its data beats, with DC for all sixteen modes. Without states it leaves the committed
+state unchanged, and with states the carried states become the committed state. A states-only record changes only the
+committed state. A record with slice_start = 1 that carries no states first sets the committed state to the initial
+states of the slice QP in its header. The output levels are the winner's trellis levels, the modes are sent as
+prev_intra_pred_mode_flag and rem_intra_pred_mode against predMode, and the CBP is the winning path's CBP.
 
 Context state
 -------------
@@ -724,6 +725,13 @@ valMPS 1), as in the coder.
      - 399 to 401
      - transform_size_8x8_flag
      - (31, 21), (31, 31), (25, 50)
+
+These tables serve I slices only. A slice of another type starts from the states that an update record carries
+(interface description, section Slices of other types), and inside it every macroblock coded elsewhere that codes a
+tracked context arrives with the states that follow it. The engine then needs nothing else of the slice type,
+because mb_type and the other syntax elements that differ from I slices are the same on both paths and are not
+priced. The 8x8 significance contexts are those of frame coding, so field pictures and MBAFF frames are not
+supported.
 
 A context-state slot holds the 87 states in 10 words of 64 bits, grouped so that no word mixes the contexts of the two
 paths. Words 0 to 4 hold the 4x4 residual contexts (entries 0 to 43), words 5 to 8 the 8x8 residual contexts (entries
@@ -967,7 +975,8 @@ scan position in bits 15:0.
      - {slot, word}, slots 0 and 1 in turn, slot 2 slice start
      - one slot word (section Context state)
      - The committed slot is read at mb_start, the winner's words go to the path's other slot at the commit, and a
-       slice start writes slot 2 before the load.
+       slice start writes slot 2 before the load. An update record with states writes its words to slot 2 as they
+       arrive, and slot 2 becomes the committed slot of both paths.
 
 Unit interfaces
 ~~~~~~~~~~~~~~~
@@ -991,6 +1000,9 @@ lane.
    * - rec_slice_qp
      - 6
      - header bits 29:24, 51 for a value above 51
+   * - rec_states, rec_states_only
+     - 1, 1
+     - header bit 3 of an update record, and bit 30 when bit 3 is set
    * - rec_avail
      - 4
      - left, above, above-right, above-left in bits 0 to 3
@@ -1024,8 +1036,8 @@ or a code above 8, and a block with no legal slot has DC in slot 0.
      - 17
      - {E, M} of the record's bank
    * - update_valid, update_index, update_data
-     - 1, 3, 64
-     - update record data beats 1 to 5, index k in cycle mb_start + 4 + k
+     - 1, 4, 64
+     - update record data beats 1 to 5, or 1 to 15 with states, index k in cycle mb_start + 4 + k
    * - blk4_start, blk4_block, blk4_modes, blk4_used
      - 1, 4, 12, 3
      - pulse with the lane_start of a P4 block, its luma4x4BlkIdx, the mode of slot s in bits 4s + 3:4s, the slots

@@ -184,6 +184,8 @@ def decode_case(case):
         output = engine.process(beats)
         mb_x = header.mb_x
         mb_y = header.mb_y
+        if header.states_only:
+            continue
         if header.kind == 1:
             for i in range(16):
                 picture[(16 * mb_x + 15, 16 * mb_y + i)] = (beats[1 + i // 8] >> (8 * (i % 8))) & 0xFF
@@ -278,7 +280,8 @@ def decode_case(case):
 
 def check_decoding():
     import gen_cases
-    for build in (gen_cases.case_r2, gen_cases.case_r3, gen_cases.case_r5, gen_cases.case_r10):
+    for build in (gen_cases.case_r2, gen_cases.case_r3, gen_cases.case_r5, gen_cases.case_r10, gen_cases.case_slice_qp,
+                  gen_cases.case_inter):
         decode_case(build())
 
 

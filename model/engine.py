@@ -48,6 +48,8 @@ class Header:
         self.mb_x = (word >> 8) & 0x7F
         self.mb_y = (word >> 16) & 0xFF
         self.slice_qp = min(51, (word >> 24) & 0x3F)
+        self.states = self.kind & (word >> 3) & 1
+        self.states_only = self.states & (word >> 30) & 1
 
 
 def mode_bins(mode, predicted):
@@ -116,6 +118,12 @@ class Engine:
     def process(self, beats):
         header = Header(beats[0])
         bank = self.banks[header.bank]
+        if header.states:
+            if not header.states_only:
+                self._apply_update(header, beats[1:6])
+            self.committed = ctx.unpack_slot(beats[6:16])
+            self.slice_start_slot = ctx.pack_slot(self.committed)
+            return []
         if header.slice_start:
             states = ctx.initial_states(header.slice_qp)
             self.slice_start_slot = ctx.pack_slot(states)

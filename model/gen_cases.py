@@ -7,8 +7,10 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cabac import default_rate_table
-from engine import Engine
+import contexts as ctx
+from cabac import default_rate_table, update
+from coder import BinCoder
+from engine import LAST8_MAP, SIG8_MAP, Engine, Header, Path
 
 OUTPUT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 NOTE = "// written by model/gen_cases.py, do not edit"
@@ -98,16 +100,26 @@ def decide_record(head, pixels, codes4, codes8):
     return beats
 
 
-def update_record(head, pixels, flags, cbp, transform8):
+STATES = 1 << 3
+STATES_ONLY = 1 << 30
+
+
+def update_record(head, pixels, flags, cbp, transform8, states=None):
     right = [pixels[y][15] for y in range(16)]
     bottom = list(pixels[15])
-    beats = [head]
+    beats = [head | (STATES if states is not None else 0)]
     beats.append(sum(right[y] << (8 * y) for y in range(8)))
     beats.append(sum(right[8 + y] << (8 * y) for y in range(8)))
     beats.append(sum(bottom[x] << (8 * x) for x in range(8)))
     beats.append(sum(bottom[8 + x] << (8 * x) for x in range(8)))
     beats.append(flags | (cbp << 16) | (transform8 << 20))
+    if states is not None:
+        beats += ctx.pack_slot(states)
     return beats
+
+
+def states_record(slice_start, bank, states):
+    return [1 | (slice_start << 1) | (bank << 2) | STATES | STATES_ONLY] + [0] * 5 + ctx.pack_slot(states)
 
 
 class Layout:
@@ -197,10 +209,38 @@ def decide_at(case, layout, pixels, mb_x, mb_y, slice_id, slice_start, bank, cod
     case.send(decide_record(head, block_of(pixels, mb_x, mb_y), codes[0], codes[1]))
 
 
-def update_at(case, layout, pixels, mb_x, mb_y, slice_id, slice_start, bank, flags, cbp, transform8, slice_qp=None):
+def update_at(case, layout, pixels, mb_x, mb_y, slice_id, slice_start, bank, flags, cbp, transform8, slice_qp=None,
+              states=None):
     avail = layout.place(mb_x, mb_y, slice_id)
     head = header(1, slice_start, bank, avail, mb_x, mb_y, slice_qp_of(case, slice_start, bank, slice_qp))
-    case.send(update_record(head, block_of(pixels, mb_x, mb_y), flags, cbp, transform8))
+    case.send(update_record(head, block_of(pixels, mb_x, mb_y), flags, cbp, transform8, states))
+
+
+# the states that the coder leaves after an inter macroblock with 8x8 transforms, from the engine's committed
+# state and neighbours: luma CBP bins, transform_size_8x8_flag, then the residual of each coded quadrant
+def inter_states(engine, head, cbp, transform8, levels):
+    header = Header(head)
+    coder = BinCoder(engine.rates, engine.committed)
+    path = Path(8, engine.committed)
+    for quadrant in range(4):
+        bit = (cbp >> quadrant) & 1
+        coder.code(engine._cbp_context(header, path, quadrant), bit)
+        path.cbp |= bit << quadrant
+    if cbp:
+        coder.code(engine._transform_context(header), transform8)
+    for quadrant in range(4):
+        if (cbp >> quadrant) & 1:
+            coder.block(levels[quadrant], SIG8_MAP, LAST8_MAP, ctx.LEVEL8)
+    return coder.states
+
+
+def inter_at(case, layout, pixels, mb_x, mb_y, slice_id, bank, cbp, levels):
+    avail = layout.place(mb_x, mb_y, slice_id)
+    head = header(1, 0, bank, avail, mb_x, mb_y)
+    transform8 = 1 if cbp else 0
+    states = inter_states(case.engine, head, cbp, transform8, levels)
+    flags = sum(((cbp >> (b // 4)) & 1) << b for b in range(16))
+    case.send(update_record(head, block_of(pixels, mb_x, mb_y), flags, cbp, transform8, states))
 
 
 def i16_flags(generator):
@@ -487,11 +527,45 @@ def case_slice_qp():
     return case
 
 
+def case_inter(seed=114):
+    case = Case("inter", "P slices started by states records, with inter macroblocks that carry their states")
+    case.configure(0, 28, default_rate_table())
+    generator = random.Random(seed)
+    layout = Layout(4)
+    pixels = textured(4, 2, 23)
+
+    def dense_levels():
+        levels = [0] * 64
+        for position in generator.sample(range(64), generator.randint(24, 56)):
+            levels[position] = generator.choice([1, -1, 2, -2, 3, -4, 6, 9, -14, 17, 40])
+        return levels
+
+    # the first slice starts from the states that its slice QP gives, which an engine without states records
+    # also reaches, so that only the inter macroblocks tell the two apart
+    head = states_record(1, 0, ctx.initial_states(28))
+    case.send([head[0] | (28 << 24)] + head[1:])
+    decide_at(case, layout, pixels, 0, 0, 0, 0, 0, rotating_codes(generator))
+    inter_at(case, layout, pixels, 1, 0, 0, 0, 15, [dense_levels() for _ in range(4)])
+    decide_at(case, layout, pixels, 2, 0, 0, 0, 0, rotating_codes(generator))
+    inter_at(case, layout, pixels, 3, 0, 0, 0, 0, None)
+
+    # any legal state can start a slice
+    case.part = 1
+    initial = [(generator.randint(0, 1) << 6) | generator.randint(0, 62) for _ in range(ctx.COUNT)]
+    case.send(states_record(1, 0, initial))
+    decide_at(case, layout, pixels, 0, 1, 1, 0, 0, rotating_codes(generator))
+    update_at(case, layout, pixels, 1, 1, 1, 0, 0, 0, 15, 0)
+    inter_at(case, layout, pixels, 2, 1, 1, 0, 9, [dense_levels() for _ in range(4)])
+    decide_at(case, layout, pixels, 3, 1, 1, 0, 0, rotating_codes(generator))
+    return case
+
+
 def main():
     os.makedirs(OUTPUT, exist_ok=True)
     builders = [case_workload, case_r1, case_r2, case_r3, case_r5, case_r10, case_config, case_reset, case_mix,
                 lambda: case_sweep("sweep1", 121), lambda: case_sweep("sweep2", 312),
-                lambda: case_sweep("sweep3", 207, True), case_left_only, case_slice_qp]
+                lambda: case_sweep("sweep3", 207, True), case_left_only, case_slice_qp,
+                case_inter]
     for build in builders:
         case = build()
         case.save()

@@ -133,6 +133,8 @@ module gerda_imd #(
   logic         rec_slice_start;
   logic         rec_bank;
   logic [5:0]   rec_slice_qp;
+  logic         rec_states;
+  logic         rec_states_only;
   logic [3:0]   rec_avail;
   logic [6:0]   rec_mb_x;
   logic [7:0]   rec_mb_y;
@@ -161,6 +163,8 @@ module gerda_imd #(
     .rec_slice_start (rec_slice_start),
     .rec_bank        (rec_bank),
     .rec_slice_qp    (rec_slice_qp),
+    .rec_states      (rec_states),
+    .rec_states_only (rec_states_only),
     .rec_avail       (rec_avail),
     .rec_mb_x        (rec_mb_x),
     .rec_mb_y        (rec_mb_y),
@@ -185,7 +189,7 @@ module gerda_imd #(
   logic [7:0]                  mb_y;
   logic                        mb_loaded;
   logic                        update_valid;
-  logic [2:0]                  update_index;
+  logic [3:0]                  update_index;
   logic [63:0]                 update_data;
   logic                        blk4_start;
   logic [3:0]                  blk4_block;
@@ -231,6 +235,7 @@ module gerda_imd #(
     .rec_kind        (rec_kind),
     .rec_slice_start (rec_slice_start),
     .rec_bank        (rec_bank),
+    .rec_states      (rec_states),
     .rec_avail       (rec_avail),
     .rec_mb_x        (rec_mb_x),
     .rec_mb_y        (rec_mb_y),
@@ -489,6 +494,8 @@ module gerda_imd #(
     .mb_qp              (mb_qp),
     .mb_lambda          (mb_lambda),
     .rec_slice_qp       (rec_slice_qp),
+    .rec_states         (rec_states),
+    .rec_states_only    (rec_states_only),
     .mb_loaded          (mb_loaded),
     .update_valid       (update_valid),
     .update_index       (update_index),

@@ -9,6 +9,7 @@ module imd_ctrl #(
   input  logic                    rec_kind,
   input  logic                    rec_slice_start,
   input  logic                    rec_bank,
+  input  logic                    rec_states,
   input  logic [3:0]              rec_avail,
   input  logic [6:0]              rec_mb_x,
   input  logic [7:0]              rec_mb_y,
@@ -36,7 +37,7 @@ module imd_ctrl #(
   output logic [7:0]              mb_y,
   input  logic                    mb_loaded,
   output logic                    update_valid,
-  output logic [2:0]              update_index,
+  output logic [3:0]              update_index,
   output logic [63:0]             update_data,
   output logic                    blk4_start,
   output logic [3:0]              blk4_block,
@@ -122,7 +123,8 @@ module imd_ctrl #(
   assign record_begin = record_state == RECORD_IDLE && rec_valid;
 
   // record sequence
-  logic [2:0] update_issued;
+  logic [3:0] update_issued;
+  logic [3:0] update_word;
   logic       update_issue;
   logic       tag_update_last;
 
@@ -150,7 +152,7 @@ module imd_ctrl #(
 
         RECORD_UPDATE: begin
           if (update_issue) begin
-            update_issued <= update_issued + 3'd1;
+            update_issued <= update_issued + 4'd1;
           end
           if (tag_update_last) begin
             rec_release <= 1'b1;
@@ -251,7 +253,7 @@ module imd_ctrl #(
   logic       p8_job_active;
   logic [2:0] p8_row;
 
-  assign update_issue = record_state == RECORD_UPDATE && update_issued < 3'd5;
+  assign update_issue = record_state == RECORD_UPDATE && update_issued < (rec_states ? 4'd15 : 4'd5);
   assign p4_fetch_issue = !update_issue && p4_fetch_active;
   assign p8_issue = !update_issue && !p4_fetch_active && p8_job_active && !(p8_row == 3'd0 && p4_state == P4_GENERATE);
   assign read_issue = update_issue || p4_fetch_issue || p8_issue;
@@ -259,7 +261,7 @@ module imd_ctrl #(
   always_comb begin
     read_index = p8_index;
     if (update_issue) begin
-      read_index = {2'b00, update_issued};
+      read_index = {1'b0, update_issued};
     end else if (p4_fetch_issue) begin
       read_index = p4_fetch_index;
     end
@@ -300,9 +302,7 @@ module imd_ctrl #(
     tag_issue.update = update_issue;
     tag_issue.p4 = p4_fetch_issue;
     tag_issue.p8 = p8_issue;
-    if (update_issue) begin
-      tag_issue.row = update_issued;
-    end else if (p4_fetch_issue) begin
+    if (p4_fetch_issue) begin
       tag_issue.row = {1'b0, p4_fetch_row};
     end
   end
@@ -321,16 +321,22 @@ module imd_ctrl #(
     end
   end
 
-  assign tag_update_last = tag[3].update && tag[3].row == 3'd4;
+  assign tag_update_last = tag[3].update && update_word == (rec_states ? 4'd14 : 4'd4);
 
-  // update words
+  // update words, which arrive in order
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
       update_index <= '0;
+      update_word <= '0;
     end else begin
       update_valid <= tag[3].update;
-      update_index <= tag[3].row;
+      update_index <= update_word;
+      if (record_begin) begin
+        update_word <= '0;
+      end else if (tag[3].update) begin
+        update_word <= update_word + 4'd1;
+      end
     end
   end
 

@@ -15,9 +15,11 @@ module imd_decide #(
   input  logic [5:0]                        mb_qp,
   input  logic [16:0]                       mb_lambda,
   input  logic [5:0]                        rec_slice_qp,
+  input  logic                              rec_states,
+  input  logic                              rec_states_only,
   output logic                              mb_loaded,
   input  logic                              update_valid,
-  input  logic [2:0]                        update_index,
+  input  logic [3:0]                        update_index,
   input  logic [63:0]                       update_data,
 
   input  logic                              blk4_start,
@@ -295,6 +297,12 @@ module imd_decide #(
   logic                     mb_half;
   logic [3:0]               win_age;
   logic                     update_written;
+  logic [5:0]               slice_qp;
+  logic                     states_record;
+  logic                     states_only;
+  logic                     update_nbr;
+  logic                     update_state;
+  logic [3:0]               state_word;
   logic                     init_start;
   logic                     init_busy;
   logic                     init_word_valid;
@@ -940,7 +948,7 @@ module imd_decide #(
 
   // above pixel 15 is the next above-left
   always_ff @(posedge clk) begin
-    if (start_count == 3'd4) begin
+    if (start_count == 3'd4 && !states_only) begin
       above_left <= line_read_data[63:56];
     end
   end
@@ -953,7 +961,7 @@ module imd_decide #(
     if (mb_start || start_count == 3'd1 || start_count == 3'd2) begin
       line_request = 1'b1;
       line_address = {mb_x, 1'b0} + (mb_start ? 8'd0 : 8'(start_count));
-    end else if (update_valid && (update_index == 3'd2 || update_index == 3'd3)) begin
+    end else if (update_nbr && (update_index == 4'd2 || update_index == 4'd3)) begin
       line_request = 1'b1;
       line_write = 1'b1;
       line_address = {mb_x, update_index[0]};
@@ -986,7 +994,7 @@ module imd_decide #(
     info_write_data = {9'd0, winner_p8, winner_p8 ? p8_cbp[3:2] : p4_cbp[3:2],
                        winner_p8 ? p8_bottom_coded : p4_bottom_coded,
                        winner_p8 ? p8_bottom_modes : p4_bottom_modes};
-    if (update_valid && update_index == 3'd4) begin
+    if (update_nbr && update_index == 4'd4) begin
       info_request = 1'b1;
       info_write = 1'b1;
       info_write_data = {9'd0, update_data[20], update_data[19:18], update_data[15:14], update_data[11:10],
@@ -1020,7 +1028,7 @@ module imd_decide #(
   end
 
   always_ff @(posedge clk) begin
-    if (update_valid && update_index == 3'd4) begin
+    if (update_nbr && update_index == 4'd4) begin
       left_mb_modes <= {4{4'd2}};
       left_mb_coded <= {update_data[15], update_data[13], update_data[7], update_data[5]};
       left_mb_cbp <= {update_data[19], update_data[17]};
@@ -1037,7 +1045,7 @@ module imd_decide #(
   always_comb begin
     left_write = '0;
     left_in = '0;
-    if (update_valid && update_index[2:1] == 2'd0) begin
+    if (update_nbr && update_index[3:1] == 3'd0) begin
       for (int y = 0; y < 8; y++) begin
         left_write[8 * int'(update_index[0]) + y] = 1'b1;
         left_in[8 * int'(update_index[0]) + y] = update_data[8 * y +: 8];
@@ -1074,14 +1082,26 @@ module imd_decide #(
   end
 
   // context slots
-  // an update record is released before its initial states are done, so SliceQPY is kept here
-  logic [5:0] slice_qp;
-
+  // an update record is released before its initial states are done, so its header fields are kept here
   always_ff @(posedge clk) begin
     if (mb_start) begin
       slice_qp <= rec_slice_qp;
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      states_record <= 1'b0;
+      states_only <= 1'b0;
+    end else if (mb_start) begin
+      states_record <= rec_states;
+      states_only <= rec_states_only;
+    end
+  end
+
+  assign update_nbr = update_valid && !states_only;
+  assign update_state = update_valid && update_index >= 4'd5;
+  assign state_word = update_index - 4'd5;
 
   imd_decide_ctx_init u_ctx_init (
     .clk        (clk),
@@ -1094,7 +1114,7 @@ module imd_decide #(
     .word_data  (init_word_data)
   );
 
-  assign init_start = phase == IDLE && mb_start && mb_slice_start;
+  assign init_start = phase == IDLE && mb_start && mb_slice_start && !rec_states;
 
   // winner's words to its free slot
   assign new_slot = ((winner_p8 ? p8_slot : p4_slot) == 2'd0) ? 2'd1 : 2'd0;
@@ -1127,6 +1147,14 @@ module imd_decide #(
           ctx4_address = {shared_slot, 4'd9};
           ctx8_address = {shared_slot, 4'd9};
         end
+      end
+      UPDATE: begin
+        ctx4_request = update_state;
+        ctx8_request = update_state;
+        ctx_write = 1'b1;
+        ctx4_address = {SLOT_START, state_word};
+        ctx8_address = {SLOT_START, state_word};
+        ctx_write_data = {1'b0, update_data[62:0]};
       end
       COMMIT: begin
         ctx4_request = step < 6'd6 && !winner_p8;
@@ -1202,7 +1230,7 @@ module imd_decide #(
       end
       if (mb_start) begin
         update_written <= 1'b0;
-      end else if (update_valid && update_index == 3'd4) begin
+      end else if (update_valid && update_index == (states_record ? 4'd14 : 4'd4)) begin
         update_written <= 1'b1;
       end
       case (phase)
@@ -1210,7 +1238,7 @@ module imd_decide #(
           if (mb_start) begin
             kind_update <= mb_kind;
             step <= 6'd0;
-            if (mb_slice_start) begin
+            if (mb_slice_start && !rec_states) begin
               phase <= INIT;
             end else begin
               phase <= mb_kind ? UPDATE : LOAD;
@@ -1266,6 +1294,12 @@ module imd_decide #(
         end
         UPDATE: begin
           if (update_written) begin
+            if (states_record) begin
+              p4_slot <= SLOT_START;
+              p8_slot <= SLOT_START;
+              shared_p8 <= 1'b0;
+              shared_slot <= SLOT_START;
+            end
             mb_done <= 1'b1;
             phase <= IDLE;
           end

@@ -16,6 +16,8 @@ module imd_src (
   output logic         rec_slice_start,
   output logic         rec_bank,
   output logic [5:0]   rec_slice_qp,
+  output logic         rec_states,
+  output logic         rec_states_only,
   output logic [3:0]   rec_avail,
   output logic [6:0]   rec_mb_x,
   output logic [7:0]   rec_mb_y,
@@ -40,7 +42,7 @@ module imd_src (
   always_comb begin
     input_left_next = input_left;
     if (take && src_first) begin
-      input_left_next = src_data[0] ? 6'd5 : 6'd36;
+      input_left_next = !src_data[0] ? 6'd36 : src_data[3] ? 6'd15 : 6'd5;
     end else if (take && input_left != 6'd0) begin
       input_left_next = input_left - 6'd1;
     end
@@ -91,6 +93,8 @@ module imd_src (
   logic        receive_slice_start;
   logic        receive_bank;
   logic [5:0]  receive_slice_qp;
+  logic        receive_states;
+  logic        receive_states_only;
   logic [3:0]  receive_avail;
   logic [6:0]  receive_mb_x;
   logic [7:0]  receive_mb_y;
@@ -106,7 +110,7 @@ module imd_src (
   logic        start_record;
 
   assign writes_buffer = receiving & ~head_first & (receive_kind | (beat_index >= 6'd5));
-  assign last_beat = receiving & ~head_first & (beat_index == (receive_kind ? 6'd5 : 6'd36));
+  assign last_beat = receiving & ~head_first & (beat_index == (!receive_kind ? 6'd36 : receive_states ? 6'd15 : 6'd5));
   assign pop = (fill != 2'd0) & (head_first ? ~receive_full : ~(writes_buffer & src_read));
   assign take_header = pop & head_first;
   assign start_record = take_header & (head_data[1] | ~src_resync);
@@ -160,6 +164,8 @@ module imd_src (
     receive_slice_start <= head_data[1];
     receive_bank <= head_data[2];
     receive_slice_qp <= (head_data[29:24] > 6'd51) ? 6'd51 : head_data[29:24];
+    receive_states <= head_data[0] & head_data[3];
+    receive_states_only <= head_data[0] & head_data[3] & head_data[30];
     receive_avail <= head_data[7:4];
     receive_mb_x <= head_data[14:8];
     receive_mb_y <= head_data[23:16];
@@ -290,6 +296,8 @@ module imd_src (
     rec_slice_start <= receive_slice_start;
     rec_bank <= receive_bank;
     rec_slice_qp <= receive_slice_qp;
+    rec_states <= receive_states;
+    rec_states_only <= receive_states_only;
     rec_avail <= receive_avail;
     rec_mb_x <= receive_mb_x;
     rec_mb_y <= receive_mb_y;
