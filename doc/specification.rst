@@ -528,8 +528,9 @@ An edge from node p at position i with level L costs, in 1/32 bit:
 The significant and last flags are priced from the block-start states of their contexts. CABAC codes the significance
 map in forward scan order before the levels, so the trellis, which runs backwards, cannot know how a shared context
 has moved by the time a flag is coded. For 4x4 every position has its own contexts, so the price is exact. For 8x8 the
-positions share contexts through the standard's mapping for ctxBlockCat 5 (frame coded), and the price is that of the
-block-start state. The final states are exact in both sizes (section Final context states).
+positions share contexts through the standard's mapping for ctxBlockCat 5 (frame coded), and the trellis uses the
+price of the block-start state. The lane then reprices the winner's map in coding order for the decision, and the
+final states are exact in both sizes (section Final context states).
 
 A single bin b in a context of state (s, valMPS) costs T[s][b != valMPS]. After it, an MPS moves s to min(s + 1, 62),
 and an LPS moves s to transIdxLPS(s) and inverts valMPS when s was 0.
@@ -587,6 +588,15 @@ order. The level contexts come from the winning node. For 4x4 each significant a
 so its final state is its start state advanced by its own bin, if it was coded. For 8x8 the flags that share a context
 must be applied in forward scan order.
 
+The 8x8 replay also gives the map's exact rate. Each coded significant and last bin is priced twice, from the state
+that the replay has reached (the rate in coding order) and from the block-start state of its context (the price
+inside the trellis). The trellis rate of the candidate is corrected by the difference of the two sums, so that R
+contains the map's rate in coding order. For example, with nonzero levels only at scan positions 1 and 2, both last
+flags use one context. At state 20 with valMPS 0 the trellis prices them T[20][0] + T[20][1], and the replay
+T[20][0] + T[21][1], because the first flag moves the state to 21. The second flag, an LPS, leaves state 16. The
+choice of levels inside the trellis still rests on the block-start price, so the winner of the trellis is not always
+the cheapest choice under the exact rate.
+
 Decision
 --------
 
@@ -596,8 +606,12 @@ Block candidates
 The cost of a candidate is J = D + R (section Costs and units). Its rate R is:
 
 - P4: the trellis rate including coded_block_flag, plus the mode bins.
-- P8: the trellis rate, plus the mode bins, plus the coded_block_pattern bin of the block (1 when any level is
-  nonzero).
+- P8: the trellis rate with the map repriced in coding order, plus the mode bins, plus the coded_block_pattern bin
+  of the block (1 when any level is nonzero).
+
+R is then the rate at which CABAC, using the rate table, codes the candidate's chosen levels and modes, except for
+prefix runs in context 9 of coeff_abs_level_minus1. These are priced from the block-start state of the context, so R
+differs from the coded rate in blocks with six or more levels above 1, where context 9 codes two or more prefixes.
 
 The mode bins are priced from the path's current states of contexts 68 and 69. With the predicted mode
 predMode, a mode equal to predMode costs prev_intra_pred_mode_flag = 1. Any other mode costs the flag 0 and then
@@ -859,9 +873,10 @@ P8 candidate schedule
 The rows of an 8x8 candidate reach its lane from 6 cycles after the block's trigger (mb_loaded or blk_done_p8), one
 row a cycle. Counted from the last row, the column transform takes 8 cycles, the first trellis update is in cycle 20
 and the trellis settles in cycle 83. The winner is known at S + 2, and the lane asks for the rows again (lane_replay,
-S + 14) to reconstruct them, because an 8x8 lane does not keep its source and prediction. lane_done comes at S + 36,
-when the final states of the shared significance contexts are done (two positions a cycle), and imd_decide releases
-the lane about four cycles later, before it reads the levels. A P8 candidate thus holds its lane for about 130 cycles
+S + 14) to reconstruct them, because an 8x8 lane does not keep its source and prediction. lane_done comes at S + 38,
+when the final states of the shared significance contexts are done (two positions a cycle) and the map's rate has
+passed its two-stage lookup, and imd_decide releases
+the lane about four cycles later, before it reads the levels. A P8 candidate thus holds its lane for about 132 cycles
 from its first row.
 
 Macroblock cycle count
@@ -883,22 +898,22 @@ one slot field a cycle for the initial states and the pipeline.
      - With slice start
    * - 3
      - 16 x 47 = 752
-     - after P4, 4 x 150 = 600
-     - 1,389
-     - 1,482
+     - after P4, 4 x 152 = 608
+     - 1,397
+     - 1,490
    * - 4
      - 752
-     - beside P4, 4 x 276 = 1,104
-     - 1,141
-     - 1,234
+     - beside P4, 4 x 280 = 1,120
+     - 1,157
+     - 1,250
    * - 5 to 8
      - 752
-     - beside P4, 4 x 150 = 600
+     - beside P4, 4 x 152 = 608
      - 789
      - 882
 
-A P8 block with its two candidates on one lane takes 6 + 2 x 132 + 6 = 276 cycles, and with two lanes 6 + 8 + 132 + 4
-= 150, the second candidate's rows following the first's on the shared bus. Every setting meets the 1,700 cycles of
+A P8 block with its two candidates on one lane takes 6 + 2 x 134 + 6 = 280 cycles, and with two lanes 6 + 8 + 134 + 4
+= 152, the second candidate's rows following the first's on the shared bus. Every setting meets the 1,700 cycles of
 the requirement. The workload case of the testbench measures the figure (FIGURE mb_cycles).
 
 Size
@@ -1104,7 +1119,8 @@ or a code above 8, and a block with no legal slot has DC in slot 0.
      - pulse, the fields below are valid until lane_release
    * - lane_rate
      - 19
-     - trellis rate including the coded_block_flag bin of a 4x4 block
+     - trellis rate including the coded_block_flag bin of a 4x4 block, with the map of an 8x8 block repriced in
+       coding order
    * - lane_ssd
      - 22
      - SSD of the reconstruction

@@ -157,6 +157,52 @@ def check_trellis_exhaustive():
         assert states == result["level_contexts"], trial
 
 
+def check_map_order():
+    # levels at scan positions 1 and 2 only: both last flags use one context at state 20 (valMPS 0), which moves to
+    # 21 after the first and codes the second as an LPS there
+    from engine import LAST8_MAP, SIG8_MAP
+    rates = RateTables(default_rate_table())
+    states = ctx.initial_states(26)
+    states[LAST8_MAP[1]] = 20
+    magnitudes = [0, 1, 1] + [0] * 61
+    start, exact = trellis.map_rates(rates, magnitudes, states, SIG8_MAP, LAST8_MAP)
+    assert LAST8_MAP[1] == LAST8_MAP[2]
+    assert exact - start == rates.entry(21, 1) - rates.entry(20, 1) != 0
+
+
+def check_block_rates():
+    # the decision's rate of a candidate is the bin-by-bin CABAC rate unless context 9 codes two prefixes
+    from coder import BinCoder
+    from engine import LAST4_MAP, LAST8_MAP, SIG4_MAP, SIG8_MAP
+    generator = random.Random(9)
+    rates = RateTables(default_rate_table())
+    for trial in range(400):
+        size = 4 if trial % 2 else 8
+        count = size * size
+        sig_map, last_map, level_base = (SIG4_MAP, LAST4_MAP, ctx.LEVEL4) if size == 4 else (SIG8_MAP, LAST8_MAP,
+                                                                                             ctx.LEVEL8)
+        states = [(generator.randint(0, 1) << 6) | generator.randint(0, 62) for _ in range(ctx.COUNT)]
+        quantised = [(0, 0)] * count
+        for position in generator.sample(range(count), generator.randint(1, count // 2)):
+            quantised[position] = (generator.choice([1, 1, 2, 3, 5, 16]), generator.randint(-128, 127))
+        weights = [generator.choice([40, 200, 900, 4000]) for _ in range(count)]
+        result = trellis.run(rates, size, quantised, weights, [states[i] for i in sig_map[:count - 1]] + [0],
+                             [states[i] for i in last_map[:count - 1]] + [0], states[level_base:level_base + 10])
+        magnitudes = result["magnitudes"]
+        rate = result["rate"]
+        start, exact = trellis.map_rates(rates, magnitudes, states, sig_map, last_map)
+        if size == 4:
+            assert start == exact, trial
+        rate += exact - start
+        coder = BinCoder(rates, states)
+        coder.block(magnitudes, sig_map, last_map, level_base)
+        if sum(1 for magnitude in magnitudes if magnitude > 1) < 6:
+            assert rate == coder.rate, (trial, rate, coder.rate)
+        states = trellis.final_flag_contexts(size, magnitudes, states, sig_map, last_map)
+        states[level_base:level_base + 10] = result["level_contexts"]
+        assert states == coder.states, trial
+
+
 def decode_case(case):
     """decodes the link beats of a generated case from a picture of its own and compares with the model's winners"""
     from engine import BLOCK4_X, BLOCK4_Y, Engine, Header
@@ -281,7 +327,7 @@ def decode_case(case):
 def check_decoding():
     import gen_cases
     for build in (gen_cases.case_r2, gen_cases.case_r3, gen_cases.case_r5, gen_cases.case_r10, gen_cases.case_slice_qp,
-                  gen_cases.case_inter):
+                  gen_cases.case_inter, gen_cases.case_map8):
         decode_case(build())
 
 
@@ -291,6 +337,8 @@ def main():
     check_tables()
     check_runs()
     check_trellis_exhaustive()
+    check_map_order()
+    check_block_rates()
     check_decoding()
     print("model checks passed")
 

@@ -329,6 +329,9 @@ class Engine:
             mode_rate += self.rates.bin_cost(new_states[index], value)
             new_states[index] = update(new_states[index], value)
         rate = result["rate"] + mode_rate
+        if size == 8:
+            start_map, exact_map = trellis.map_rates(self.rates, result["magnitudes"], states, SIG8_MAP, LAST8_MAP)
+            rate += exact_map - start_map
         if size == 4:
             new_states[flag_context] = update(new_states[flag_context], nonzero)
             new_states = trellis.final_flag_contexts(4, result["magnitudes"], new_states, SIG4_MAP, LAST4_MAP)

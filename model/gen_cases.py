@@ -560,12 +560,31 @@ def case_inter(seed=114):
     return case
 
 
+def case_map8():
+    case = Case("map8", "8x8 candidates whose exact significance-map rate changes the decision")
+    case.configure(0, 44, default_rate_table())
+    case.configure(1, 24)
+    layout = Layout(2)
+
+    # found by search: the block-start price of the map picks another P8 mode in (0, 0) and P4 instead of P8 in
+    # (0, 1)
+    pixels = textured(2, 1, 929)
+    generator = random.Random(598)
+    decide_at(case, layout, pixels, 0, 0, 0, 1, 0, rotating_codes(generator))
+    decide_at(case, layout, pixels, 1, 0, 0, 0, 0, rotating_codes(generator))
+    pixels = [[0] * 32 for _ in range(16)] + picture(2, 1, "checker", 985)
+    generator = random.Random(384)
+    decide_at(case, layout, pixels, 0, 1, 1, 1, 1, rotating_codes(generator))
+    decide_at(case, layout, pixels, 1, 1, 1, 0, 1, rotating_codes(generator))
+    return case
+
+
 def main():
     os.makedirs(OUTPUT, exist_ok=True)
     builders = [case_workload, case_r1, case_r2, case_r3, case_r5, case_r10, case_config, case_reset, case_mix,
                 lambda: case_sweep("sweep1", 121), lambda: case_sweep("sweep2", 312),
                 lambda: case_sweep("sweep3", 207, True), case_left_only, case_slice_qp,
-                case_inter]
+                case_inter, case_map8]
     for build in builders:
         case = build()
         case.save()

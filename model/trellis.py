@@ -1,4 +1,5 @@
 from cabac import update, bypass_bits_suffix
+from coder import BinCoder
 from numerics import distortion_increments
 
 SATURATE = (1 << 20) - 1
@@ -135,3 +136,20 @@ def final_flag_contexts(size, magnitudes, sig_contexts_by_index, sig_map, last_m
             index = last_map[position]
             contexts[index] = update(contexts[index], 1 if position == last_position else 0)
     return contexts
+
+
+def map_rates(rates, magnitudes, states, sig_map, last_map):
+    """rate of the significance map of the chosen levels, priced bin by bin from the block-start state of each
+    context (as in the trellis) and in coding order (as in CABAC)"""
+    count = len(magnitudes)
+    nonzero = [i for i in range(count) if magnitudes[i] != 0]
+    start = 0
+    if nonzero:
+        for position in range(min(nonzero[-1] + 1, count - 1)):
+            significant = 1 if magnitudes[position] != 0 else 0
+            start += rates.bin_cost(states[sig_map[position]], significant)
+            if significant:
+                start += rates.bin_cost(states[last_map[position]], 1 if position == nonzero[-1] else 0)
+    coder = BinCoder(rates, states)
+    coder.significance_map(magnitudes, sig_map, last_map)
+    return start, coder.rate

@@ -824,7 +824,6 @@ module imd_trellis_lane #(
       settled <= winner;
     end
     if (choice_valid) begin
-      rate <= add_rate(node_rate[settled], 13'd0, end_bin_cost[settled]);
       nonzero <= settled != 3'd0;
       level_ctx_out <= level_ctx_final;
       cbf_ctx_out <= (settled == 3'd0) ? cbf_after_zero : cbf_after_one;
@@ -842,10 +841,13 @@ module imd_trellis_lane #(
     .choice     (choice),
     .sig_ctx    (sig_ctx),
     .last_ctx   (last_ctx),
+    .rate_table (rate_table),
+    .rate_in    (add_rate(node_rate[settled], 13'd0, end_bin_cost[settled])),
     .done       (done),
     .busy       (flags_busy),
     .sig_out    (sig_ctx_out),
-    .last_out   (last_ctx_out)
+    .last_out   (last_ctx_out),
+    .rate_out   (rate)
   );
 
   // the level port also runs after the release, whenever its address moves
