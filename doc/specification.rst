@@ -611,7 +611,7 @@ The cost of a candidate is J = D + R (section Costs and units). Its rate R is:
 
 R is then the rate at which CABAC, using the rate table, codes the candidate's chosen levels and modes, except for
 prefix runs in context 9 of coeff_abs_level_minus1. These are priced from the block-start state of the context, so R
-differs from the coded rate in blocks with six or more levels above 1, where context 9 codes two or more prefixes.
+can differ from the coded rate in blocks with six or more levels above 1, where context 9 codes two or more prefixes.
 
 The mode bins are priced from the path's current states of contexts 68 and 69. With the predicted mode
 predMode, a mode equal to predMode costs prev_intra_pred_mode_flag = 1. Any other mode costs the flag 0 and then
