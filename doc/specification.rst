@@ -528,8 +528,9 @@ An edge from node p at position i with level L costs, in 1/32 bit:
 The significant and last flags are priced from the block-start states of their contexts. CABAC codes the significance
 map in forward scan order before the levels, so the trellis, which runs backwards, cannot know how a shared context
 has moved by the time a flag is coded. For 4x4 every position has its own contexts, so the price is exact. For 8x8 the
-positions share contexts through the standard's mapping for ctxBlockCat 5 (frame coded), and the price is that of the
-block-start state. The final states are exact in both sizes (section Final context states).
+positions share contexts through the standard's mapping for ctxBlockCat 5 (frame coded), and the trellis uses the
+price of the block-start state. The lane then reprices the winner's map in coding order for the decision, and the
+final states are exact in both sizes (section Final context states).
 
 A single bin b in a context of state (s, valMPS) costs T[s][b != valMPS]. After it, an MPS moves s to min(s + 1, 62),
 and an LPS moves s to transIdxLPS(s) and inverts valMPS when s was 0.
@@ -587,6 +588,15 @@ order. The level contexts come from the winning node. For 4x4 each significant a
 so its final state is its start state advanced by its own bin, if it was coded. For 8x8 the flags that share a context
 must be applied in forward scan order.
 
+The 8x8 replay also gives the map's exact rate. Each coded significant and last bin is priced twice, from the state
+that the replay has reached (the rate in coding order) and from the block-start state of its context (the price
+inside the trellis). The trellis rate of the candidate is corrected by the difference of the two sums, so that R
+contains the map's rate in coding order. For example, with nonzero levels only at scan positions 1 and 2, both last
+flags use one context. At state 20 with valMPS 0 the trellis prices them T[20][0] + T[20][1], and the replay
+T[20][0] + T[21][1], because the first flag moves the state to 21. The second flag, an LPS, leaves state 16. The
+choice of levels inside the trellis still rests on the block-start price, so the winner of the trellis is not always
+the cheapest choice under the exact rate.
+
 Decision
 --------
 
@@ -596,8 +606,12 @@ Block candidates
 The cost of a candidate is J = D + R (section Costs and units). Its rate R is:
 
 - P4: the trellis rate including coded_block_flag, plus the mode bins.
-- P8: the trellis rate, plus the mode bins, plus the coded_block_pattern bin of the block (1 when any level is
-  nonzero).
+- P8: the trellis rate with the map repriced in coding order, plus the mode bins, plus the coded_block_pattern bin
+  of the block (1 when any level is nonzero).
+
+R is then the rate at which CABAC, using the rate table, codes the candidate's chosen levels and modes, except for
+prefix runs in context 9 of coeff_abs_level_minus1. These are priced from the block-start state of the context, so R
+can differ from the coded rate in blocks with six or more levels above 1, where context 9 codes two or more prefixes.
 
 The mode bins are priced from the path's current states of contexts 68 and 69. With the predicted mode
 predMode, a mode equal to predMode costs prev_intra_pred_mode_flag = 1. Any other mode costs the flag 0 and then
@@ -652,21 +666,27 @@ flag. Availability is taken only from the header flags, so the store is read onl
 
 A decide record writes its winner's reconstruction edges, modes, coded flags, CBP and transform-size flag into the
 store and its winning path's final states into the committed state. An update record writes the edges, coded flags,
-CBP and transform-size flag from its data beats, with DC for all sixteen modes, and leaves the committed state
-unchanged. A record with slice_start = 1, of either kind, first sets the committed state to the initial states of
-its bank's QP. The output levels are the winner's trellis levels, the modes are sent as prev_intra_pred_mode_flag and
-rem_intra_pred_mode against predMode, and the CBP is the winning path's CBP.
+CBP and transform-size flag from its data beats, with DC for all sixteen modes. Without states it leaves the committed
+state unchanged, and with states the carried states become the committed state. A states-only record changes only the
+committed state. A record with slice_start = 1 that carries no states first sets the committed state to the initial
+states of the slice QP in its header. The output levels are the winner's trellis levels, the modes are sent as
+prev_intra_pred_mode_flag and rem_intra_pred_mode against predMode, and the CBP is the winning path's CBP.
 
 Context state
 -------------
 
 The engine tracks 87 contexts, listed below in slot order. At a slice start every one is set from its (m, n) pair of
-the standard's initialisation tables for I slices (Tables 9-12 to 9-33, Values of variables m and n for ctxIdx) with
-SliceQPY equal to the QP of the bank of the slice-start record::
+the standard's initialisation tables for I slices (Tables 9-12 to 9-33, Values of variables m and n for ctxIdx)::
 
     preCtxState = Clip3(1, 126, ((m x SliceQPY) >> 4) + n)
     pStateIdx = 63 - preCtxState,  valMPS = 0     when preCtxState <= 63
     pStateIdx = preCtxState - 64,  valMPS = 1     otherwise
+
+SliceQPY is the slice_qp field of the slice-start record's header, and a value above 51 is taken as 51. It serves
+only this initialisation. Every macroblock is quantised with the QP of its bank, which can differ from SliceQPY
+because the coder sends mb_qp_delta, and no bank QP enters the initial states. For example, with SliceQPY 30 and a
+first macroblock at QP 24, prev_intra4x4_pred_mode_flag (m = 13, n = 41) starts at preCtxState 65 (pStateIdx 1,
+valMPS 1), as in the coder.
 
 .. list-table:: Tracked contexts, slot order and initialisation values (I slices)
    :header-rows: 1
@@ -719,6 +739,13 @@ SliceQPY equal to the QP of the bank of the slice-start record::
      - 399 to 401
      - transform_size_8x8_flag
      - (31, 21), (31, 31), (25, 50)
+
+These tables serve I slices only. A slice of another type starts from the states that an update record carries
+(interface description, section Slices of other types), and inside it every macroblock coded elsewhere that codes a
+tracked context arrives with the states that follow it. The engine then needs nothing else of the slice type,
+because mb_type and the other syntax elements that differ from I slices are the same on both paths and are not
+priced. The 8x8 significance contexts are those of frame coding, so field pictures and MBAFF frames are not
+supported.
 
 A context-state slot holds the 87 states in 10 words of 64 bits, grouped so that no word mixes the contexts of the two
 paths. Words 0 to 4 hold the 4x4 residual contexts (entries 0 to 43), words 5 to 8 the 8x8 residual contexts (entries
@@ -846,9 +873,10 @@ P8 candidate schedule
 The rows of an 8x8 candidate reach its lane from 6 cycles after the block's trigger (mb_loaded or blk_done_p8), one
 row a cycle. Counted from the last row, the column transform takes 8 cycles, the first trellis update is in cycle 20
 and the trellis settles in cycle 83. The winner is known at S + 2, and the lane asks for the rows again (lane_replay,
-S + 14) to reconstruct them, because an 8x8 lane does not keep its source and prediction. lane_done comes at S + 36,
-when the final states of the shared significance contexts are done (two positions a cycle), and imd_decide releases
-the lane about four cycles later, before it reads the levels. A P8 candidate thus holds its lane for about 130 cycles
+S + 14) to reconstruct them, because an 8x8 lane does not keep its source and prediction. lane_done comes at S + 38,
+when the final states of the shared significance contexts are done (two positions a cycle) and the map's rate has
+passed its two-stage lookup, and imd_decide releases
+the lane about four cycles later, before it reads the levels. A P8 candidate thus holds its lane for about 132 cycles
 from its first row.
 
 Macroblock cycle count
@@ -870,22 +898,22 @@ one slot field a cycle for the initial states and the pipeline.
      - With slice start
    * - 3
      - 16 x 47 = 752
-     - after P4, 4 x 150 = 600
-     - 1,389
-     - 1,482
+     - after P4, 4 x 152 = 608
+     - 1,397
+     - 1,490
    * - 4
      - 752
-     - beside P4, 4 x 276 = 1,104
-     - 1,141
-     - 1,234
+     - beside P4, 4 x 280 = 1,120
+     - 1,157
+     - 1,250
    * - 5 to 8
      - 752
-     - beside P4, 4 x 150 = 600
+     - beside P4, 4 x 152 = 608
      - 789
      - 882
 
-A P8 block with its two candidates on one lane takes 6 + 2 x 132 + 6 = 276 cycles, and with two lanes 6 + 8 + 132 + 4
-= 150, the second candidate's rows following the first's on the shared bus. Every setting meets the 1,700 cycles of
+A P8 block with its two candidates on one lane takes 6 + 2 x 134 + 6 = 280 cycles, and with two lanes 6 + 8 + 134 + 4
+= 152, the second candidate's rows following the first's on the shared bus. Every setting meets the 1,700 cycles of
 the requirement. The workload case of the testbench measures the figure (FIGURE mb_cycles).
 
 Size
@@ -962,7 +990,8 @@ scan position in bits 15:0.
      - {slot, word}, slots 0 and 1 in turn, slot 2 slice start
      - one slot word (section Context state)
      - The committed slot is read at mb_start, the winner's words go to the path's other slot at the commit, and a
-       slice start writes slot 2 before the load.
+       slice start writes slot 2 before the load. An update record with states writes its words to slot 2 as they
+       arrive, and slot 2 becomes the committed slot of both paths.
 
 Unit interfaces
 ~~~~~~~~~~~~~~~
@@ -983,6 +1012,12 @@ lane.
    * - rec_kind, rec_slice_start, rec_bank
      - 1, 1, 1
      - header bits 0, 1 and 2
+   * - rec_slice_qp
+     - 6
+     - header bits 29:24, 51 for a value above 51
+   * - rec_states, rec_states_only
+     - 1, 1
+     - header bit 3 of an update record, and bit 30 when bit 3 is set
    * - rec_avail
      - 4
      - left, above, above-right, above-left in bits 0 to 3
@@ -1016,8 +1051,8 @@ or a code above 8, and a block with no legal slot has DC in slot 0.
      - 17
      - {E, M} of the record's bank
    * - update_valid, update_index, update_data
-     - 1, 3, 64
-     - update record data beats 1 to 5, index k in cycle mb_start + 4 + k
+     - 1, 4, 64
+     - update record data beats 1 to 5, or 1 to 15 with states, index k in cycle mb_start + 4 + k
    * - blk4_start, blk4_block, blk4_modes, blk4_used
      - 1, 4, 12, 3
      - pulse with the lane_start of a P4 block, its luma4x4BlkIdx, the mode of slot s in bits 4s + 3:4s, the slots
@@ -1084,7 +1119,8 @@ or a code above 8, and a block with no legal slot has DC in slot 0.
      - pulse, the fields below are valid until lane_release
    * - lane_rate
      - 19
-     - trellis rate including the coded_block_flag bin of a 4x4 block
+     - trellis rate including the coded_block_flag bin of a 4x4 block, with the map of an 8x8 block repriced in
+       coding order
    * - lane_ssd
      - 22
      - SSD of the reconstruction

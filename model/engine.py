@@ -47,6 +47,9 @@ class Header:
         self.avail_above_left = (word >> 7) & 1
         self.mb_x = (word >> 8) & 0x7F
         self.mb_y = (word >> 16) & 0xFF
+        self.slice_qp = min(51, (word >> 24) & 0x3F)
+        self.states = self.kind & (word >> 3) & 1
+        self.states_only = self.states & (word >> 30) & 1
 
 
 def mode_bins(mode, predicted):
@@ -115,8 +118,14 @@ class Engine:
     def process(self, beats):
         header = Header(beats[0])
         bank = self.banks[header.bank]
+        if header.states:
+            if not header.states_only:
+                self._apply_update(header, beats[1:6])
+            self.committed = ctx.unpack_slot(beats[6:16])
+            self.slice_start_slot = ctx.pack_slot(self.committed)
+            return []
         if header.slice_start:
-            states = ctx.initial_states(bank.qp)
+            states = ctx.initial_states(header.slice_qp)
             self.slice_start_slot = ctx.pack_slot(states)
             self.committed = states
         if header.kind == 1:
@@ -320,6 +329,9 @@ class Engine:
             mode_rate += self.rates.bin_cost(new_states[index], value)
             new_states[index] = update(new_states[index], value)
         rate = result["rate"] + mode_rate
+        if size == 8:
+            start_map, exact_map = trellis.map_rates(self.rates, result["magnitudes"], states, SIG8_MAP, LAST8_MAP)
+            rate += exact_map - start_map
         if size == 4:
             new_states[flag_context] = update(new_states[flag_context], nonzero)
             new_states = trellis.final_flag_contexts(4, result["magnitudes"], new_states, SIG4_MAP, LAST4_MAP)
