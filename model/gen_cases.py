@@ -372,6 +372,28 @@ def case_reset():
     return case
 
 
+def case_reset_table():
+    case = Case("reset_table", "a changed rate table kept over core resets, then a new slice")
+    changed = default_rate_table()
+    for state in range(64):
+        changed[2 * state + 1] = max(1, changed[2 * state + 1] - 8 * (state % 4))
+        changed[2 * state] = min(255, changed[2 * state] + 6)
+    case.configure(0, 22, changed)
+    generator = random.Random(91)
+    layout = Layout(4)
+    pixels = textured(4, 4, 23)
+    for x in range(4):
+        decide_at(case, layout, pixels, x, 0, 0, 1 if x == 0 else 0, 0, rotating_codes(generator))
+
+    case.part = 1
+    banks = case.engine.banks
+    case.engine = Engine(case.engine.rates.table)
+    case.engine.banks = banks
+    for x in range(3):
+        decide_at(case, layout, pixels, x, 3, 1, 1 if x == 0 else 0, 0, rotating_codes(generator))
+    return case
+
+
 def case_mix():
     case = Case("mix", "eight slices at QP 0 to 51 on alternating banks over four rows of width 8")
     case.configure(0, 0, default_rate_table())
@@ -466,7 +488,8 @@ def main():
     os.makedirs(OUTPUT, exist_ok=True)
     builders = [case_workload, case_r1, case_r2, case_r3, case_r5, case_r10, case_config, case_reset, case_mix,
                 lambda: case_sweep("sweep1", 121), lambda: case_sweep("sweep2", 312),
-                lambda: case_sweep("sweep3", 207, True), case_left_only]
+                lambda: case_sweep("sweep3", 207, True), case_left_only,
+                case_reset_table]
     for build in builders:
         case = build()
         case.save()
