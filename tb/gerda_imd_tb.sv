@@ -123,9 +123,11 @@ module gerda_imd_tb;
   int timeout_us = 3000;
 
   // core_rst_n falls before the first clock edge, so that asynchronous resets act at once in four-state runs
+  realtime core_reset_fall = 0.5;
+
   initial begin
     core_rst_n = 1'b1;
-    #0.5;
+    #(core_reset_fall);
     core_rst_n = 1'b0;
   end
 
@@ -157,16 +159,24 @@ module gerda_imd_tb;
     end
   end
 
-  // a moment at least 1 ns from every rising edge, so that an asynchronous change is never a race
-  task automatic quiet_moment();
-    forever begin
-      realtime now;
-      now = $realtime;
-      if (now - core_edge >= 1.0 && core_edge + core_period - now >= 1.0 && now - ahb_edge >= 1.0
-          && ahb_edge + ahb_period - now >= 1.0)
-        return;
-      #0.25;
+  // core_rst_n edges are placed 0.1 ns before a rising edge of core_clk or hclk, taking turns unless a test
+  // names the clock, so that every synchronizer meets an edge just after the change
+  localparam realtime EDGE_LEAD = 0.1;
+  localparam int CORE_RESET_HCLK_CYCLES = 4;
+  bit reset_on_hclk = 0;
+
+  task automatic before_edge(int on_hclk = -1);
+    realtime period;
+    realtime next;
+    if (on_hclk < 0) begin
+      on_hclk = reset_on_hclk;
+      reset_on_hclk = !reset_on_hclk;
     end
+    period = on_hclk ? ahb_period : core_period;
+    next = (on_hclk ? ahb_edge : core_edge) + period;
+    while (next - EDGE_LEAD <= $realtime)
+      next += period;
+    #(next - EDGE_LEAD - $realtime);
   endtask
 
   // src_ready may rise only once enable has been written
@@ -426,15 +436,25 @@ module gerda_imd_tb;
       @(posedge hclk);
   endtask
 
-  task automatic assert_core_reset();
-    quiet_moment();
+  task automatic assert_core_reset(int on_hclk = -1);
+    before_edge(on_hclk);
     core_rst_n = 1'b0;
+    core_reset_fall = $realtime;
     enable_requested = 0;
     register_value[CONTROL] = '0;
   endtask
 
-  task automatic release_core_reset();
-    quiet_moment();
+  // every pulse lasts at least the minimum low time of core_rst_n
+  task automatic wait_reset_low_time();
+    realtime low_time;
+    low_time = CORE_RESET_HCLK_CYCLES * ahb_period;
+    if ($realtime - core_reset_fall < low_time)
+      #(core_reset_fall + low_time - $realtime);
+  endtask
+
+  task automatic release_core_reset(int on_hclk = -1);
+    wait_reset_low_time();
+    before_edge(on_hclk);
     core_rst_n = 1'b1;
   endtask
 
@@ -475,12 +495,109 @@ module gerda_imd_tb;
     return edge_ended == edge_sampled + 2;
   endfunction
 
+  // the i-th value of a run of writes to a lambda register
+  function automatic logic [31:0] lambda_value(int i);
+    return {11'b0, 5'(i + 3), 4'b0, 12'(12'h5A3 + 12'(i * 37))};
+  endfunction
+
+  // transfers back to back across the release of a core reset, the first sampled at hclk edge 1 or 2
+  task automatic release_under_transfers(int first_edge, logic [11:0] scratch, inout logic [31:0] latest);
+    int tickets [$];
+    bit edge_seen;
+    longint unsigned edge_zero;
+
+    wait_reset_low_time();
+    for (int i = 0; i < 12; i++)
+      case (i % 3)
+        0: tickets.push_back(ahb.issue(1'b1, scratch, lambda_value(i)));
+        1: tickets.push_back(ahb.issue(1'b0, scratch, '0));
+        default: tickets.push_back(ahb.issue(1'b0, CONTROL, '0));
+      endcase
+
+    // refused transfers take two cycles each, so the phase of the stream picks the edge of the first one
+    do begin
+      @(posedge hclk);
+      #1;
+    end while (!(ahb.address_ticket >= 0 && hready === (first_edge == 1)));
+    release_core_reset(1);
+    edge_zero = ahb.cycle;
+    foreach (tickets[i])
+      ahb.wait_done(tickets[i]);
+
+    edge_seen = 0;
+    foreach (tickets[i]) begin
+      int ticket;
+      int outcome;
+      longint edge_index;
+      ticket = tickets[i];
+      outcome = ahb.slot_outcome[ticket];
+      edge_index = longint'(ahb.slot_sampled[ticket]) - longint'(edge_zero);
+      if (edge_index == first_edge)
+        edge_seen = 1;
+      if (edge_index <= 2)
+        check(outcome == 1, $sformatf("transfer sampled at hclk edge %0d after core_rst_n rose: %s, expected ERROR",
+                                      edge_index, outcome_name(outcome)));
+      else if (edge_index >= 6)
+        check(outcome == 0, $sformatf("transfer sampled at hclk edge %0d after core_rst_n rose: %s, expected OKAY",
+                                      edge_index, outcome_name(outcome)));
+      else
+        $display("transfer sampled at hclk edge %0d after core_rst_n rose: %s", edge_index, outcome_name(outcome));
+      if (outcome == 0 && ahb.slot_write[ticket])
+        latest = ahb.slot_data[ticket] & register_mask(scratch);
+      if (outcome == 0 && !ahb.slot_write[ticket])
+        check(ahb.slot_rdata[ticket] == (ahb.slot_address[ticket] == CONTROL ? 32'h0 : latest),
+              $sformatf("read of %h sampled at hclk edge %0d after the release: %h, expected %h",
+                        ahb.slot_address[ticket], edge_index, ahb.slot_rdata[ticket],
+                        ahb.slot_address[ticket] == CONTROL ? 32'h0 : latest));
+    end
+    check(edge_seen, $sformatf("no transfer was sampled at hclk edge %0d after the release", first_edge));
+    register_value[scratch] = latest;
+  endtask
+
+  // a core_rst_n pulse of exactly the minimum low time while a write waits for the core, then transfers that must
+  // each complete with their own data
+  task automatic short_pulse(int position, int fall_on_hclk, logic [11:0] scratch, int index);
+    int ticket;
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] data;
+
+    previous = register_value[scratch];
+    value = lambda_value(index);
+    ticket = ahb.issue(1'b1, scratch, value);
+    while (!(ahb.data_ticket == ticket && ahb.data_waits >= position) && !ahb.slot_done[ticket])
+      @(posedge hclk);
+    check(!ahb.slot_done[ticket], "the write finished before the short core reset could meet it");
+    assert_core_reset(fall_on_hclk);
+    #(CORE_RESET_HCLK_CYCLES * ahb_period);
+    core_rst_n = 1'b1;
+    ahb.wait_done(ticket);
+    check(ahb.slot_outcome[ticket] != 2, "write cut by a short core reset got no response");
+    $display("write cut at wait %0d by a %.1f ns core reset: %s", position, CORE_RESET_HCLK_CYCLES * ahb_period,
+             outcome_name(ahb.slot_outcome[ticket]));
+    repeat (8)
+      @(posedge hclk);
+
+    // a write that ends with ERROR may have taken effect
+    read_expect(scratch, data, 0, "after a short core reset");
+    if (ahb.slot_outcome[ticket] == 0)
+      check(data == value, $sformatf("write acknowledged across a short core reset at wait %0d: reads %h, expected %h",
+                                     position, data, value));
+    else
+      check(data == previous || data == value, $sformatf("after a short core reset at wait %0d: %h reads %h, expected %h or %h",
+                                                       position, scratch, data, previous, value));
+    register_value[scratch] = data;
+    write_register(scratch, ~value & register_mask(scratch));
+    verify_register(scratch, "after a short core reset");
+    verify_register(CONTROL, "after a short core reset");
+    verify_register(BANK0_QP, "after a short core reset");
+  endtask
+
   task automatic run_core_reset();
     int tear;
     int ticket;
     int waits;
     int tickets [$];
-    int first_okay;
     longint unsigned edge_zero;
     logic [11:0] scratch;
     logic [31:0] original;
@@ -514,42 +631,10 @@ module gerda_imd_tb;
     check(refusal_in_time(ahb.slot_sampled[ticket], ahb.slot_end[ticket], edge_zero),
           $sformatf("write waiting for the core ended at hclk edge %0d after core_rst_n fell", ahb.slot_end[ticket] - edge_zero));
     read_expect(STATUS, data, 1, "during core reset");
-    repeat (12)
-      @(posedge core_clk);
 
-    // from the release: a transfer sampled at edge 4 is refused, the next one, at edge 6, is accepted
-    release_core_reset();
-    edge_zero = ahb.cycle;
-    repeat (2)
-      @(posedge hclk);
-    #1;
-    tickets.push_back(ahb.issue(1'b0, CONTROL, '0));
-    tickets.push_back(ahb.issue(1'b1, scratch, original ^ 32'h0505));
-    tickets.push_back(ahb.issue(1'b0, scratch, '0));
-    foreach (tickets[i])
-      ahb.wait_done(tickets[i]);
-    first_okay = -1;
+    // release with a transfer sampled at edge 1
     latest = original;
-    foreach (tickets[i]) begin
-      longint unsigned edge_index;
-      edge_index = ahb.slot_sampled[tickets[i]] - edge_zero;
-      if (ahb.slot_outcome[tickets[i]] == 0 && first_okay < 0) begin
-        first_okay = i;
-        $display("first transfer accepted after the core reset was sampled at hclk edge %0d", edge_index);
-      end
-      if (edge_index <= 4)
-        check(ahb.slot_outcome[tickets[i]] == 1, $sformatf("transfer sampled at hclk edge %0d after core_rst_n rose: %s",
-                                                           edge_index, outcome_name(ahb.slot_outcome[tickets[i]])));
-      if (edge_index >= 6)
-        check(ahb.slot_outcome[tickets[i]] == 0, $sformatf("transfer sampled at hclk edge %0d after core_rst_n rose: %s",
-                                                           edge_index, outcome_name(ahb.slot_outcome[tickets[i]])));
-      if (ahb.slot_outcome[tickets[i]] == 0 && ahb.slot_write[tickets[i]])
-        latest = ahb.slot_data[tickets[i]] & register_mask(scratch);
-      if (ahb.slot_outcome[tickets[i]] == 0 && !ahb.slot_write[tickets[i]] && ahb.slot_address[tickets[i]] == scratch)
-        check(ahb.slot_rdata[tickets[i]] == latest, $sformatf("read-back after core reset: %h, expected %h",
-                                                               ahb.slot_rdata[tickets[i]], latest));
-    end
-    check(first_okay >= 0, "no transfer accepted after core reset");
+    release_under_transfers(1, scratch, latest);
     write_register(scratch, original);
     verify_register(CONTROL, "enable after a core reset");
     for (int address = BANK0_QP; address <= BANK1_LAMBDA; address += 4)
@@ -570,7 +655,6 @@ module gerda_imd_tb;
     ticket = ahb.issue(1'b1, scratch, original);
     ahb.wait_done(ticket);
     waits = ahb.slot_waits[ticket];
-    tickets.delete();
     tickets.push_back(ahb.issue(1'b1, scratch, original));
     tickets.push_back(ahb.issue(1'b0, scratch, '0));
     while (!(ahb.data_ticket == tickets[0] && ahb.data_waits >= waits - 2) && !ahb.slot_done[tickets[0]])
@@ -585,12 +669,47 @@ module gerda_imd_tb;
     check(refusal_in_time(ahb.slot_sampled[tickets[1]], ahb.slot_end[tickets[1]], edge_zero),
           $sformatf("read sampled at hclk edge %0d after core_rst_n fell ended at edge %0d",
                     longint'(ahb.slot_sampled[tickets[1]]) - longint'(edge_zero), ahb.slot_end[tickets[1]] - edge_zero));
-    repeat (6)
+
+    // release with a transfer sampled at edge 2
+    latest = original;
+    release_under_transfers(2, scratch, latest);
+    verify_register(CONTROL, "enable after the second core reset");
+
+    // pulses of the minimum low time at each wait state of a write
+    for (int position = 1; position < waits; position++)
+      short_pulse(position, position % 2, scratch, position);
+
+    run_table_over_resets();
+  endtask
+
+  // core resets right after the last rate table write and inside a record, then a slice priced with that table
+  task automatic run_table_over_resets();
+    int tear;
+    int macroblocks;
+
+    load_case("reset_table");
+    apply_part_transfers(0, 0);
+    assert_core_reset(1);
+    release_core_reset(0);
+    repeat (8)
+      @(posedge hclk);
+    for (int address = BANK0_QP; address <= BANK1_LAMBDA; address += 4)
+      verify_register(12'(address), "banks kept over a core reset");
+
+    set_enable(1'b1);
+    macroblocks = sink.macroblocks;
+    tear = source.record_start(0, 2) + 20;
+    source.send(source.part_first(0), tear - 1);
+    while (sink.macroblocks == macroblocks)
       @(posedge core_clk);
+    assert_core_reset();
+    sink.cut_before(1);
     release_core_reset();
     repeat (8)
       @(posedge hclk);
-    verify_register(CONTROL, "enable after the second core reset");
+    set_enable(1'b1);
+    send_part(1);
+    wait_drained();
   endtask
 
   task automatic run_ahb_reset();
@@ -653,9 +772,43 @@ module gerda_imd_tb;
     wait_drained();
   endtask
 
+  // a bank write that must be refused, with the old value put back if it was taken
+  task automatic bank_write_refused(logic [11:0] address, string what);
+    logic [31:0] original;
+    original = register_value[address];
+    write_expect(address, original ^ 32'h1, 1, what);
+    if (register_value[address] != original)
+      write_register(address, original);
+    verify_register(address, {"after a refused write ", what});
+  endtask
+
+  task automatic bank_write_accepted(logic [11:0] address, string what);
+    logic [31:0] original;
+    original = register_value[address];
+    write_expect(address, original ^ 32'h1, 0, what);
+    verify_register(address, what);
+    write_register(address, original);
+  endtask
+
+  function automatic logic [11:0] qp_register(bit bank);
+    return bank ? BANK1_QP : BANK0_QP;
+  endfunction
+
+  function automatic logic [11:0] lambda_register(bit bank);
+    return bank ? BANK1_LAMBDA : BANK0_LAMBDA;
+  endfunction
+
+  function automatic logic [31:0] busy_bit(bit bank);
+    return bank ? 32'h4 : 32'h2;
+  endfunction
+
   task automatic run_config();
     int first;
     bit bank;
+    bit last_bank;
+    bit cut_bank;
+    int headers;
+    logic [31:0] status;
     int table_index;
     int last_record;
     int control_ticket;
@@ -725,21 +878,34 @@ module gerda_imd_tb;
     // other bank under traffic, then a slice on it
     apply_part_transfers(1, 0);
     last_record = source.record_start(1, source.records_in(1) - 1);
+    last_bank = source.beats[last_record][2];
     source.send(source.part_first(1), last_record + 9);
 
-    // enable cleared inside the last record
-    fork
-      source.send(last_record + 10, source.part_last(1));
-      begin
-        set_enable(1'b0);
-        write_expect(table_address, ~table_data, 1, "while records are unfinished");
-      end
-    join
+    // enable cleared inside the last record, whose bank is in use from its header on
+    set_enable(1'b0);
+    write_expect(table_address, ~table_data, 1, "while records are unfinished");
+    while (sink.next_index < sink.last_header(1))
+      @(posedge core_clk);
+    repeat (10)
+      @(posedge core_clk);
+    check_status(busy_bit(last_bank) | 32'h1, busy_bit(last_bank), "with a record partly received");
+    bank_write_refused(qp_register(last_bank), "to the bank of a record partly received");
+    bank_write_refused(lambda_register(last_bank), "to the bank of a record partly received");
+    wait_status(last_bank ? STATUS_BANK0_BUSY : STATUS_BANK1_BUSY, 1'b0, "before a write to the other bank");
+    bank_write_accepted(qp_register(!last_bank), "to the other bank");
+    bank_write_accepted(lambda_register(!last_bank), "to the other bank");
+
+    // the record is still taken to its end, and idle rises only once its macroblock has left
+    source.send(last_record + 10, source.part_last(1));
     for (int cycle = 0; cycle < 200; cycle++) begin
       @(negedge core_clk);
       check(src_ready === 1'b0, "src_ready high between records while enable is clear");
     end
-    wait_status(STATUS_IDLE, 1'b1, "after clearing enable");
+    status = '0;
+    for (int poll = 0; poll < 2000 && !status[STATUS_IDLE]; poll++)
+      read_status(status);
+    check(status[STATUS_IDLE], "STATUS idle never rose after clearing enable");
+    check(sink.next_index > sink.part_last(1), "STATUS idle rose before the last macroblock left");
     set_enable(1'b1);
     repeat (30)
       @(posedge core_clk);
@@ -759,7 +925,29 @@ module gerda_imd_tb;
     enable_requested = 0;
     register_value[CONTROL] = '0;
     apply_part_transfers(2, 1, table_index);
-    send_part(2);
+
+    // a record partly received on the other bank, cut by the header of part 2, which frees that bank
+    first = source.part_first(2);
+    cut_bank = !source.beats[first][2];
+    source.send_beat(1'b1, {source.beats[first][63:3], cut_bank, 2'b00});
+    for (int i = 1; i <= 5; i++)
+      source.send_beat(1'b0, source.beats[first + i][63:0]);
+    repeat (10)
+      @(posedge core_clk);
+    check_status(busy_bit(cut_bank), busy_bit(cut_bank), "with a record partly received");
+    bank_write_refused(qp_register(cut_bank), "to the bank of a record partly received");
+    headers = source.headers_accepted;
+    fork
+      send_part(2);
+      begin
+        while (source.headers_accepted == headers)
+          @(posedge core_clk);
+        repeat (10)
+          @(posedge core_clk);
+        check_status(busy_bit(cut_bank), 32'h0, "after its partial record was cut by a header");
+        bank_write_accepted(qp_register(cut_bank), "to a bank freed by a header");
+      end
+    join
     wait_drained();
   endtask
 

@@ -109,4 +109,26 @@ module gerda_imd_tb_checks
     end
   end
 
+  // outputs move only just after a rising edge of their own clock, also around core_rst_n edges
+  localparam realtime OUTPUT_DELAY = 0.5;
+  realtime core_rise = -1.0;
+  realtime ahb_rise = -1.0;
+
+  always @(posedge core_clk)
+    core_rise = $realtime;
+
+  always @(posedge hclk)
+    ahb_rise = $realtime;
+
+  always @(src_ready or enc_valid or enc_data)
+    if (core_reset_edges >= 3)
+      check(core_rise >= 0.0 && $realtime - core_rise <= OUTPUT_DELAY,
+            $sformatf("src_ready, enc_valid or enc_data changed %.3f ns after the last rising edge of core_clk",
+                      $realtime - core_rise));
+
+  always @(hreadyout or hresp)
+    if (ahb_reset_edges >= 3)
+      check(ahb_rise >= 0.0 && $realtime - ahb_rise <= OUTPUT_DELAY,
+            $sformatf("hreadyout or hresp changed %.3f ns after the last rising edge of hclk", $realtime - ahb_rise));
+
 endmodule

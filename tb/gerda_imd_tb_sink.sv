@@ -14,6 +14,7 @@ module gerda_imd_tb_sink
   int expected_count = 0;
   int next_index = 0;
   int received = 0;
+  int macroblocks = 0;
   int mismatches = 0;
 
   int ready_percent = 100;
@@ -50,6 +51,16 @@ module gerda_imd_tb_sink
       if (int'(expected[i][79:76]) == part)
         last = i;
     return last;
+  endfunction
+
+  // index of the header beat of the last macroblock of a part
+  function automatic int last_header(int part);
+    int index;
+    index = -1;
+    for (int i = 0; i < expected_count; i++)
+      if (int'(expected[i][79:76]) == part && expected[i][71:70] == BEAT_HEADER)
+        index = i;
+    return index;
   endfunction
 
   // drop what a core reset cut off, up to the first beat of 'part'
@@ -107,6 +118,8 @@ module gerda_imd_tb_sink
       end
       if (enc_data[71:70] == BEAT_HEADER)
         header = enc_data;
+      if (enc_data[69])
+        macroblocks++;
       received++;
     end
   end

@@ -127,6 +127,21 @@ module gerda_imd_tb_source
     watched = 0;
   endtask
 
+  // one beat that is not in the case, held until it moves
+  task automatic send_beat(bit first, logic [63:0] data);
+    watched = 1;
+    @(negedge clk);
+    src_valid = 1'b1;
+    src_first = first;
+    src_data = data;
+    pending = 1;
+    do
+      @(negedge clk);
+    while (pending);
+    release_bus();
+    watched = 0;
+  endtask
+
   // a beat presented earlier, carried on until it moves
   task automatic finish_beat();
     watched = 1;
