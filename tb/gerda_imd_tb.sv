@@ -515,10 +515,12 @@ module gerda_imd_tb;
       endcase
 
     // refused transfers take two cycles each, so the phase of the stream picks the edge of the first one
-    do begin
+    for (int cycle = 0; cycle < 20; cycle++) begin
       @(posedge hclk);
       #1;
-    end while (!(ahb.address_ticket >= 0 && hready === (first_edge == 1)));
+      if (ahb.address_ticket >= 0 && hready === (first_edge == 1))
+        break;
+    end
     release_core_reset(1);
     edge_zero = ahb.cycle;
     foreach (tickets[i])
@@ -584,8 +586,9 @@ module gerda_imd_tb;
       check(data == value, $sformatf("write acknowledged across a short core reset at wait %0d: reads %h, expected %h",
                                      position, data, value));
     else
-      check(data == previous || data == value, $sformatf("after a short core reset at wait %0d: %h reads %h, expected %h or %h",
-                                                       position, scratch, data, previous, value));
+      check(data == previous || data == value,
+            $sformatf("after a short core reset at wait %0d: %h reads %h, expected %h or %h", position, scratch, data,
+                      previous, value));
     register_value[scratch] = data;
     write_register(scratch, ~value & register_mask(scratch));
     verify_register(scratch, "after a short core reset");
