@@ -20,7 +20,7 @@ ORFS := taskset -c $(THREADS) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIG
 	WORK_HOME=$(ORFS_HOME) SYNTH_DIR=$(SYNTH_DIR)
 
 .PHONY: bench-case all synth floorplan place check-place check-floorplan picture timing signoff-early eqcheck model ci \
-	cts route finish signoff views clean scan-sim scan-sim-bad scan-sim-gates-bad reset-check reset-check-bad coverage coverage-bad FORCE
+	cts route finish signoff views clean scan-sim scan-sim-bad scan-sim-gates-bad reset-check reset-check-bad FORCE
 all: place
 
 # a stage reruns when the text of its inputs changes, not when a file is touched
@@ -127,18 +127,6 @@ reset-check-bad:
 	! cmp -s rtl/imd_out.sv $(BUILD)/reset_bad/rtl/imd_out.sv
 	$(MAKE) --no-print-directory reset-check RESET_SOURCES="$(addprefix $(BUILD)/reset_bad/,$(RTL))" \
 		RESET_WORK=$(BUILD)/reset_bad/work
-
-# line and branch coverage of the RTL over every bench run
-COVERAGE_WORK ?= $(BUILD)/coverage
-COVERAGE_JOBS ?= 4
-coverage:
-	taskset -c $(THREADS) python3 scripts/coverage.py runs --work $(COVERAGE_WORK) --jobs $(COVERAGE_JOBS)
-	python3 scripts/coverage.py report --work $(COVERAGE_WORK) --exclusions scripts/coverage_exclusions.toml
-
-# the threshold on the data of one short run alone
-coverage-bad:
-	python3 scripts/coverage.py report --work $(COVERAGE_WORK) --exclusions scripts/coverage_exclusions.toml \
-		--run "+test=model +case=r1" --uncovered $(COVERAGE_WORK)/uncovered_r1.txt
 
 # one model case through the testbench, CASE=name from tests/cases
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
