@@ -89,8 +89,8 @@ later, while the design was built, follow the review's findings in the second ta
      - Clock gates forced open by scan_mode left every gate enable untested in capture.
      - moderate
      - SCE is driven by scan_en; scan_mode only bypasses the reset synchronisers.
-     - The scan shift simulation with a capture cycle. Not yet written; the gate cells are instantiated as fixed
-       here (imd_clock_gate).
+     - ``make scan-sim`` (shift through every chain of the placed netlist and one capture cycle, in which the
+       flops behind closed gates must hold), with ``make scan-sim-gates-bad`` failing on gates opened by scan_mode
    * - R13
      - The rotated SRAMs' Metal4 supply stripes run parallel to the Metal5 straps and were never connected.
      - serious
@@ -113,9 +113,8 @@ later, while the design was built, follow the review's findings in the second ta
      - u_recon_p4 40 um east of u_line_buf, the snapshot pair under it, a stated minimum width and fallback.
      - The floorplan of the trial netlist and ``make check-floorplan`` in CI
 
-Changes made while the design was built were reviewed in the same way, by a reviewer who had no part in them and
-read only the requirements, the plan and the changed sections. Its findings stand below. Those marked open were
-found at the end of this work and are not fixed yet.
+Changes made while the design was built were reviewed in the same way, against the requirements, the plan and the
+changed sections only. The findings stand below. Those marked open are not fixed yet.
 
 .. list-table:: Review of the changes
    :header-rows: 1
@@ -137,16 +136,17 @@ found at the end of this work and are not fixed yet.
      - A core reset pulse of about 15 ns lets the core perform a request that the bridge already ended with ERROR,
        and its late acknowledge then completes the next transfer, a read returning old data with OKAY.
      - moderate
-     - Open. The core must act on a request only after it has seen the request low since reset, and the interface
-       description must state a minimum core_rst_n low time; a short pulse mid-transfer must be tested.
-     - not yet covered
+     - The core takes a request only after it has seen the request line low since its reset began, and core_rst_n
+       must stay low for at least 30 ns with both clocks running (interface description, section Resets).
+     - ``+test=core_reset`` (pulses of the minimum length at each wait state of a write, then transfers that must
+       complete with their own data), the pulse sweep of tests/unit/ahb
    * - C3
      - At the release of a core reset the interface table calls transfers at hclk edges 3 and 4 ERROR, but at some
        clock phases they are accepted.
      - moderate
-     - Open. Edges 1 and 2 always ERROR, 3 and 4 either outcome, 5 on accepted; the testbench's core_reset run
-       must accept either outcome in that window.
-     - ``+test=core_reset`` after the change
+     - The edges were derived again for the synchronizers of S3: edges 1 and 2 ERROR, edge 3 either outcome, edge 4
+       and later accepted.
+     - ``+test=core_reset`` (transfers back to back across the release), the phase sweep of tests/unit/ahb
    * - C4
      - At about 45,000 registers the ten scan chains hold about 4,500 flops each, against one chain per 1,000 flops.
      - moderate
@@ -168,8 +168,8 @@ found at the end of this work and are not fixed yet.
      - Read literally, "every transfer ends with ERROR" during a core reset includes IDLE transfers, which AHB-Lite
        answers with a zero-wait OKAY.
      - minor
-     - Open. Restrict the rule to selected NONSEQ transfers in the interface description; the bench's port checks
-       already require a zero-wait OKAY for idle transfers.
+     - The rule names transfers with hsel, hready and htrans[1] at 1 only (interface description, section Resets).
+       The bench's port checks require a zero-wait OKAY for idle transfers.
      - port checks in every run
    * - C8
      - The SRAM capture strips keep out the hold multiplexer in front of each capture flop, so read data crosses
@@ -186,3 +186,72 @@ found at the end of this work and are not fixed yet.
 The review found the cycle counts (1,141 cycles a decide record at COEF_LANES = 4, 1,389 at 3), the 14-cycle 4x4
 loop, the two-cycle ERROR responses, the reset and scan-enable tree depths and the IR-drop estimate at the new size
 sound.
+
+A second review of the plan against the requirements found the cases below. Each held for the plan as written. The
+last column names the test that shows the case, and each of those tests failed on the design before its fix, except
+S6, for which the design had nothing to fix.
+
+.. list-table:: Second review of the plan
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The 8x8 significance map shares contexts between positions, and CABAC codes it in forward scan order, but the
+       decision priced it from block-start states. Two last flags in one context at state 20 were priced
+       T[20][0] + T[20][1] instead of T[20][0] + T[21][1], which chose another mode and P4 instead of P8.
+     - moderate
+     - The trellis still prices map bins from block-start states. The lane's forward replay of the winner's map
+       prices each bin both ways and corrects the candidate's rate by the difference, and its end states are
+       committed (specification, section Final context states). The only remaining difference from the coded rate
+       lies in the context 9 prefix runs, which the specification states.
+     - ``make bench-case CASE=map8``, ``+test=random`` (both seeds play map8), the model's self-check against
+       bin-by-bin coding
+   * - S2
+     - A QP or lambda write to the bank named by a partly received record got OKAY and changed a macroblock already
+       bound to that bank, because a bank was in use only from the record's last beat. A record cut short by a
+       cleared enable was already taken to its end.
+     - moderate
+     - A bank is in use from the header beat of a record that names it until the record is finished or discarded,
+       and STATUS shows it (interface description, section Register map).
+     - ``+test=config`` (enable cleared after the header and nine beats, writes to both banks, a record cut by a new
+       header), tests/unit/src, tests/unit/reset
+   * - S3
+     - core_rst_n has no timing relation to either clock. Falling just before a core_clk edge, it cleared enc_valid,
+       enc_data and src_ready between clock edges, inside the coder's setup window, and the bridge's handshake lines
+       likewise, with no timed path from that edge.
+     - serious
+     - Both edges of core_rst_n pass two flops in each domain, so every port-facing flop changes only at its own
+       clock's edge. The clocks must run during reset, and core_rst_n must stay low for at least 30 ns.
+     - port checks in every run (outputs change only just after their own clock's edge), ``+test=core_reset``
+       (core_rst_n edges 0.1 ns before clock edges), tests/unit/reset
+   * - S4
+     - Contexts were initialised from the bank QP, not from SliceQPY. With SliceQPY 30 and the first macroblock at
+       QP 24, prev_intra4x4_pred_mode_flag started at preCtxState 60 (state 3, MPS 0) instead of 65 (state 1,
+       MPS 1).
+     - moderate
+     - Every slice-start header carries SliceQPY (values above 51 are taken as 51), used only for the initial
+       states. The bank QP stays for quantisation.
+     - ``make bench-case CASE=slice_qp``, ``+test=random`` (both seeds play slice_qp)
+   * - S5
+     - An inter macroblock (P_L0_16x16 with luma CBP 15 and the 8x8 transform, for example) codes CBP bins,
+       transform_size_8x8_flag and 8x8 residual in contexts that the engine tracks, but its update record left the
+       engine's states unchanged. P and B slices also started from the I-slice tables.
+     - serious
+     - An update record can carry the 87 tracked states after its macroblock, which become the committed state, and a
+       states-only record opens every slice of another type whose first macroblock is intra NxN (interface
+       description, sections Update record and Slices of other types).
+     - ``make bench-case CASE=inter``, ``+test=random`` (both seeds play inter)
+   * - S6
+     - In the plan a core reset in the middle of a rebuild of the derived run-cost tables would leave them half new
+       behind an intact rate table.
+     - moderate
+     - Nothing to fix in this design. It stores no derived table (specification, section Rate table and derived
+       tables): the lanes tabulate each block's prefix costs from the rate table, whose copies reload every cycle,
+       and a core reset clears only the walker of the block that it discards.
+     - ``+test=core_reset`` (case reset_table: core resets after the last table write and inside a record, then
+       enable without reloading, and the next slice exact)
