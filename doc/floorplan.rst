@@ -251,8 +251,9 @@ grid exists.
 
 ``flow/scan_stitch.tcl`` stitches the chains after the first global
 placement. Each flop is assigned to the clock port behind its clock gates.
-The core domain is cut into nine vertical strips of equal flop count, one
-chain each, and the hclk domain forms chain 9. Inside a chain the flops are
+The block has 64 chains (SCAN_CHAINS), about one for every 1,000 of its
+roughly 64,000 flops. The core domain is cut into 63 vertical strips of
+equal flop count, one chain each, and the hclk domain forms chain 63. Inside a chain the flops are
 taken in 20 um bands from south to north, alternately west to east and east
 to west. A chain never ends on the first stage of a synchroniser, so such a
 flop is moved back from the end. The scan outputs, tied low in the RTL, are
@@ -289,7 +290,7 @@ to the targets of this chapter:
 - no standard cell over a macro;
 - pins on their edges, on tracks, and on Metal2 to Metal5, with nothing of
   the grid on TopMetal2;
-- ten chains from ``scan_in`` to ``scan_out``, each in one clock domain,
+- SCAN_CHAINS chains from ``scan_in`` to ``scan_out``, each in one clock domain,
   with the hclk domain in the last, shifting on ``scan_en`` without
   inversion, not ending on a synchroniser's first stage, and covering every
   flop.

@@ -349,7 +349,7 @@ def main():
     boxes = check_macros(checker, design, sizes, core)
     check_keepouts(checker, design, sizes, boxes)
     check_pins(checker, design)
-    check_chains(checker, design, directions, int(settings.get("SCAN_CHAINS", 10)))
+    check_chains(checker, design, directions, int(settings["SCAN_CHAINS"]))
 
     print("%d failed" % checker.failures if checker.failures else "floorplan and scan targets met")
     return 1 if checker.failures else 0
