@@ -142,7 +142,11 @@ proc build_tree {net name {drivers {}}} {
 }
 
 # core reset behind the synchroniser and its scan bypass
-set held [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] {u_core_reset_sync.held*}] 0]
+# the flop itself, since the tie cell of its unused reset pin carries the same name with a suffix
+set held [lindex [lmap inst [$block getInsts] {
+    if {![string match {u_core_reset_sync.held*} [$inst getName]] || [$inst findITerm Q] eq "NULL"} continue
+    $inst getName
+}] 0]
 set reset_net NULL
 set synchroniser [lmap inst [$block getInsts] {
     if {![string match u_core_reset_sync.* [$inst getName]]} continue
