@@ -150,8 +150,7 @@ changed sections only. The findings stand below. Those marked open are not fixed
    * - C4
      - At about 45,000 registers the ten scan chains hold about 4,500 flops each, against one chain per 1,000 flops.
      - moderate
-     - SCAN_CHAINS is 64 (63 core chains and the hclk chain), about one chain per 1,000 of the flops of the
-       current RTL, before RTL freeze.
+     - SCAN_CHAINS is 48 (47 core chains of about 1,000 flops and the hclk chain), set before RTL freeze.
      - the scan target of ``make check-floorplan``, ``make scan-sim``
    * - C5
      - The flop strips along the two south-corner macros run into the neighbouring macro's keep-out, since only

@@ -251,9 +251,9 @@ grid exists.
 
 ``flow/scan_stitch.tcl`` stitches the chains after the first global
 placement. Each flop is assigned to the clock port behind its clock gates.
-The block has 64 chains (SCAN_CHAINS), about one for every 1,000 of its
-roughly 64,000 flops. The core domain is cut into 63 vertical strips of
-equal flop count, one chain each, and the hclk domain forms chain 63. Inside a chain the flops are
+The block has 48 chains (SCAN_CHAINS), about one for every 1,000 of its
+roughly 47,700 flops. The core domain is cut into 47 vertical strips of
+equal flop count, one chain each, and the hclk domain forms chain 47. Inside a chain the flops are
 taken in 20 um bands from south to north, alternately west to east and east
 to west. A chain never ends on the first stage of a synchroniser, so such a
 flop is moved back from the end. The scan outputs, tied low in the RTL, are

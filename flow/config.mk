@@ -37,7 +37,7 @@ export MACRO_KEEPOUT = 40
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export SCAN_CHAINS = 64
+export SCAN_CHAINS = 48
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl

@@ -1,6 +1,6 @@
 module gerda_imd #(
   parameter int COEF_LANES = 4,
-  parameter int SCAN_CHAINS = 64
+  parameter int SCAN_CHAINS = 48
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n,

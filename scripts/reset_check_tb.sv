@@ -19,7 +19,7 @@ module reset_check_tb;
   wire         hreadyout;
   wire         hresp;
   wire  [31:0] hrdata;
-  wire  [63:0] scan_out;
+  wire  [47:0] scan_out;
   realtime     core_rise = 0;
 
   gerda_imd dut (

@@ -26,8 +26,8 @@ module gerda_imd_tb;
   logic [31:0] hrdata;
   logic        scan_en = 1'b0;
   logic        scan_mode = 1'b0;
-  logic [63:0] scan_in = '0;
-  logic [63:0] scan_out;
+  logic [47:0] scan_in = '0;
+  logic [47:0] scan_out;
 
   gerda_imd dut (
     .core_clk,

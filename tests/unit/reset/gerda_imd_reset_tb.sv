@@ -25,7 +25,7 @@ module gerda_imd_reset_tb;
   logic        hreadyout;
   logic        hresp;
   logic [31:0] hrdata;
-  logic [63:0] scan_out;
+  logic [47:0] scan_out;
   int          failures = 0;
 
   gerda_imd dut (
