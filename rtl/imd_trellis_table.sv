@@ -48,15 +48,10 @@ module imd_trellis_table #(
   end
 
   // lookup ports, shared by the walk and the first-bin pairs
+  // the port state is a register of its own, loaded a step ahead, so that the step decode and the
+  // first-bin and coded_block_flag states stay out of the run-cost adders.
   always_comb begin
     for (int g = 0; g < 5; g++) begin
-      if (step == 4'd13) begin
-        lookup_state[g] = first_state[g];
-      end else if (step == 4'd14) begin
-        lookup_state[g] = cbf_state;
-      end else begin
-        lookup_state[g] = walk_state[g];
-      end
       lookup_pair[g] = {rate_table[{lookup_state[g][5:0], ~lookup_state[g][6]}],
                         rate_table[{lookup_state[g][5:0], lookup_state[g][6]}]};
       cost_zero[g] = lookup_pair[g][7:0];
@@ -120,12 +115,24 @@ module imd_trellis_table #(
         walk_state[g] <= level_ctx[launch_path][g + 5];
         walk_cost[g] <= 12'd0;
         first_state[g] <= level_ctx[launch_path][g];
+        lookup_state[g] <= level_ctx[launch_path][g + 5];
       end
       cbf_state <= cbf_ctx[launch_path];
-    end else if (busy && step <= 4'd12) begin
+    end else if (busy) begin
       for (int g = 0; g < 5; g++) begin
-        walk_state[g] <= state_after_one[g];
-        walk_cost[g] <= walk_cost[g] + {4'd0, cost_one[g]};
+        if (step <= 4'd11) begin
+          lookup_state[g] <= state_after_one[g];
+        end else if (step == 4'd12) begin
+          lookup_state[g] <= first_state[g];
+        end else begin
+          lookup_state[g] <= cbf_state;
+        end
+      end
+      if (step <= 4'd12) begin
+        for (int g = 0; g < 5; g++) begin
+          walk_state[g] <= state_after_one[g];
+          walk_cost[g] <= walk_cost[g] + {4'd0, cost_one[g]};
+        end
       end
     end
   end
