@@ -68,7 +68,35 @@ module imd_trellis_lane #(
     end
   end
 
-  // first pricing stage: flag rates and prefix-run costs
+  // input register, so that the lookups below start next to the tables and not at the forward slice
+  logic             p0_valid;
+  logic             p0_last;
+  logic [5:0]       p0_position;
+  logic [11:0]      p0_q;
+  logic             p0_sign;
+  logic [15:0]      p0_dd1;
+  logic [15:0]      p0_dd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p0_valid <= 1'b0;
+    end else begin
+      p0_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      p0_last <= in_last;
+      p0_position <= in_position;
+      p0_q <= in_q;
+      p0_sign <= in_sign;
+      p0_dd1 <= in_dd1;
+      p0_dd0 <= in_dd0;
+    end
+  end
+
+  // first pricing stage: context picks and prefix-run costs
   logic [5:0] final_position;
   logic       is_first;
   logic [3:0] sig_index;
@@ -81,27 +109,28 @@ module imd_trellis_lane #(
   logic [3:0] map_last8;
 
   assign final_position = block8 ? 6'd63 : 6'd15;
-  assign is_first = in_position == final_position;
+  assign is_first = p0_position == final_position;
 
   imd_trellis_map8 u_map8 (
-    .position (in_position),
+    .position (p0_position),
     .sig      (map_sig8),
     .last     (map_last8)
   );
 
-  assign sig_index = block8 ? map_sig8 : in_position[3:0];
-  assign last_index = block8 ? map_last8 : in_position[3:0];
+  assign sig_index = block8 ? map_sig8 : p0_position[3:0];
+  assign last_index = block8 ? map_last8 : p0_position[3:0];
   assign sig_state = sig_ctx[sig_index];
   assign last_state = last_ctx[last_index];
   // levels below 2 have no prefix run, so their index only has to stay inside the table
-  assign k_q = (in_q >= 12'd15) ? 4'd13 : (in_q < 12'd2) ? 4'd0 : in_q[3:0] - 4'd2;
-  assign k_q1 = (in_q >= 12'd16) ? 4'd13 : (in_q < 12'd3) ? 4'd0 : in_q[3:0] - 4'd3;
+  assign k_q = (p0_q >= 12'd15) ? 4'd13 : (p0_q < 12'd2) ? 4'd0 : p0_q[3:0] - 4'd2;
+  assign k_q1 = (p0_q >= 12'd16) ? 4'd13 : (p0_q < 12'd3) ? 4'd0 : p0_q[3:0] - 4'd3;
 
   logic                  p1_valid;
   logic                  p1_last;
   logic [PBITS-1:0]      p1_position;
   logic [11:0]           p1_q;
   logic                  p1_sign;
+  logic [11:0]           p1_store_q;
   logic [15:0]           p1_dd1;
   logic [15:0]           p1_dd0;
   logic                  p1_first;
@@ -120,18 +149,19 @@ module imd_trellis_lane #(
     if (!rst_n) begin
       p1_valid <= 1'b0;
     end else begin
-      p1_valid <= accept;
+      p1_valid <= p0_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      p1_last <= in_last;
-      p1_position <= in_position[PBITS-1:0];
-      p1_q <= in_q;
-      p1_sign <= in_sign;
-      p1_dd1 <= in_dd1;
-      p1_dd0 <= in_dd0;
+    if (p0_valid) begin
+      p1_last <= p0_last;
+      p1_position <= p0_position[PBITS-1:0];
+      p1_q <= p0_q;
+      p1_store_q <= p0_q;
+      p1_sign <= p0_sign;
+      p1_dd1 <= p0_dd1;
+      p1_dd0 <= p0_dd0;
       p1_k_q <= k_q;
       p1_k_q1 <= k_q1;
       p1_first <= is_first;
@@ -145,7 +175,7 @@ module imd_trellis_lane #(
   end
 
   // level store, two banks, because a released lane is read while its next candidate streams in
-  // it is written from the first pricing stage to keep the fanout of the coefficient input small.
+  // it is written from a copy of the level in the first pricing stage, to keep the level's fanout small.
   logic [1:0][POSITIONS-1:0][11:0] q_bank;
   logic [1:0][POSITIONS-1:0]       sign_bank;
   logic                            write_bank;
@@ -170,7 +200,7 @@ module imd_trellis_lane #(
 
   always_ff @(posedge clk) begin
     if (p1_valid) begin
-      q_bank[write_bank][p1_position] <= p1_q;
+      q_bank[write_bank][p1_position] <= p1_store_q;
       sign_bank[write_bank][p1_position] <= p1_sign;
     end
   end
@@ -186,7 +216,7 @@ module imd_trellis_lane #(
   assign {p1_sig1, p1_sig0} = p1_first ? 16'd0 : pair_of(rate_table, p1_sig_state);
   assign {p1_last1, p1_last0} = p1_first ? 16'd0 : pair_of(rate_table, p1_last_state);
 
-  // second pricing stage: static part of every edge
+  // second pricing stage: best level above 1 per prefix context
   logic [9:0] suffix_q;
   logic [9:0] suffix_q1;
 
@@ -216,7 +246,7 @@ module imd_trellis_lane #(
   assign one_choice = (p1_q == 12'd1) ? 2'd2 : 2'd1;
   assign one_dd = (p1_q == 12'd2) ? p1_dd1 : 16'd0;
 
-  // best level above 1 per prefix context, the smaller level winning a tie
+  // the smaller level wins a tie
   always_comb begin
     for (int g = 0; g < 5; g++) begin
       logic [16:0] cost_q;
@@ -239,21 +269,19 @@ module imd_trellis_lane #(
 
   logic                  p2_valid;
   logic                  p2_last;
+  logic                  p2_first;
   logic [PBITS-1:0]      p2_position;
   logic                  p2_has_one;
   logic                  p2_has_gt;
   logic [1:0]            p2_one_choice;
-  logic [16:0]           p2_zero_cost;
-  logic [12:0]           p2_zero_rate;
-  logic [16:0]           p2_zero0_cost;
-  logic [16:0]           p2_one_cost;
-  logic [12:0]           p2_one_rate;
-  logic [16:0]           p2_one0_cost;
-  logic [12:0]           p2_one0_rate;
+  logic [15:0]           p2_one_dd;
+  logic [15:0]           p2_dd0;
+  logic [7:0]            p2_sig0;
+  logic [7:0]            p2_sig1;
+  logic [7:0]            p2_last0;
+  logic [7:0]            p2_last1;
   logic [4:0][16:0]      p2_gt_cost;
   logic [4:0][12:0]      p2_gt_rate;
-  logic [16:0]           p2_gt0_cost;
-  logic [12:0]           p2_gt0_rate;
   logic [4:0][1:0]       p2_gt_choice;
   logic [4:0][3:0]       p2_gt_k;
 
@@ -268,74 +296,100 @@ module imd_trellis_lane #(
   always_ff @(posedge clk) begin
     if (p1_valid) begin
       p2_last <= p1_last;
+      p2_first <= p1_first;
       p2_position <= p1_position;
       p2_has_one <= has_one;
       p2_has_gt <= has_gt;
       p2_one_choice <= one_choice;
-      p2_zero_cost <= {1'b0, p1_dd0} + {9'd0, p1_sig0};
-      p2_zero_rate <= {5'd0, p1_sig0};
-      p2_zero0_cost <= {1'b0, p1_dd0};
-      p2_one_cost <= {1'b0, one_dd} + 17'd32 + {9'd0, p1_sig1} + {9'd0, p1_last0};
-      p2_one_rate <= 13'd32 + {5'd0, p1_sig1} + {5'd0, p1_last0};
-      p2_one0_cost <= {1'b0, one_dd} + 17'd32 + {9'd0, p1_sig1} + {9'd0, p1_last1};
-      p2_one0_rate <= 13'd32 + {5'd0, p1_sig1} + {5'd0, p1_last1};
-      for (int g = 0; g < 5; g++) begin
-        p2_gt_cost[g] <= gt_cost[g] + {9'd0, p1_sig1} + {9'd0, p1_last0};
-        p2_gt_rate[g] <= gt_rate[g] + {5'd0, p1_sig1} + {5'd0, p1_last0};
-      end
-      p2_gt0_cost <= gt_cost[0] + {9'd0, p1_sig1} + {9'd0, p1_last1};
-      p2_gt0_rate <= gt_rate[0] + {5'd0, p1_sig1} + {5'd0, p1_last1};
+      p2_one_dd <= one_dd;
+      p2_dd0 <= p1_dd0;
+      p2_sig0 <= p1_sig0;
+      p2_sig1 <= p1_sig1;
+      p2_last0 <= p1_last0;
+      p2_last1 <= p1_last1;
+      p2_gt_cost <= gt_cost;
+      p2_gt_rate <= gt_rate;
       p2_gt_choice <= gt_choice;
       p2_gt_k <= gt_k;
     end
   end
 
-  // node registers
+  // third pricing stage: static part of every edge
+  logic                  p3_valid;
+  logic                  p3_last;
+  logic [PBITS-1:0]      p3_position;
+  logic                  p3_has_one;
+  logic                  p3_has_gt;
+  logic [1:0]            p3_one_choice;
+  logic [16:0]           p3_zero_cost;
+  logic [12:0]           p3_zero_rate;
+  logic [16:0]           p3_zero0_cost;
+  logic [16:0]           p3_one_cost;
+  logic [12:0]           p3_one_rate;
+  logic [16:0]           p3_one0_cost;
+  logic [12:0]           p3_one0_rate;
+  logic [4:0][16:0]      p3_gt_cost;
+  logic [4:0][12:0]      p3_gt_rate;
+  logic [16:0]           p3_gt0_cost;
+  logic [12:0]           p3_gt0_rate;
+  logic [4:0][1:0]       p3_gt_choice;
+  logic [4:0][3:0]       p3_gt_k;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p3_valid <= 1'b0;
+    end else begin
+      p3_valid <= p2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p2_valid) begin
+      p3_last <= p2_last;
+      p3_position <= p2_position;
+      p3_has_one <= p2_has_one;
+      p3_has_gt <= p2_has_gt;
+      p3_one_choice <= p2_one_choice;
+      p3_zero_cost <= {1'b0, p2_dd0} + {9'd0, p2_sig0};
+      p3_zero_rate <= {5'd0, p2_sig0};
+      p3_zero0_cost <= {1'b0, p2_dd0};
+      p3_one_cost <= {1'b0, p2_one_dd} + 17'd32 + {9'd0, p2_sig1} + {9'd0, p2_last0};
+      p3_one_rate <= 13'd32 + {5'd0, p2_sig1} + {5'd0, p2_last0};
+      p3_one0_cost <= {1'b0, p2_one_dd} + 17'd32 + {9'd0, p2_sig1} + {9'd0, p2_last1};
+      p3_one0_rate <= 13'd32 + {5'd0, p2_sig1} + {5'd0, p2_last1};
+      for (int g = 0; g < 5; g++) begin
+        p3_gt_cost[g] <= p2_gt_cost[g] + {9'd0, p2_sig1} + {9'd0, p2_last0};
+        p3_gt_rate[g] <= p2_gt_rate[g] + {5'd0, p2_sig1} + {5'd0, p2_last0};
+      end
+      p3_gt0_cost <= p2_gt_cost[0] + {9'd0, p2_sig1} + {9'd0, p2_last1};
+      p3_gt0_rate <= p2_gt_rate[0] + {5'd0, p2_sig1} + {5'd0, p2_last1};
+      p3_gt_choice <= p2_gt_choice;
+      p3_gt_k <= p2_gt_k;
+    end
+  end
+
+  // node registers of the cost loop
   logic [7:0][19:0]  node_cost;
-  logic [7:0][18:0]  node_rate;
   logic [7:3][15:0]  node_pair;
-  logic [7:3][6:0]   node_ctx4;
-  logic [7:4][6:0]   node_ctx0;
-  logic [7:4][1:0]   node_from;
-  logic [7:4][3:0]   node_k5;
-  logic [7:5][3:0]   node_k6;
-  logic [7:6][3:0]   node_k7;
-  logic [3:0]        node7_k8;
-  logic [6:0]        node7_ctx9;
-  choice_t           node_choice [1:7];
 
   // next states and their rate pairs for the following position
-  // the states after a 0 and a 1 bin are registers, written with every node_ctx4[3] and node_ctx0 write,
-  // so that the rate pair lookups start from flops. Their own next states are formed beside them.
+  // the states after the next bin are registers, written with every node_pair write, so that the rate
+  // pair lookups start from flops. Their own next states are formed beside them.
   logic [6:0] ctx4_after_one;
-  logic [6:0] ctx4_after_gt;
   logic [7:4][6:0] ctx0_after_one;
   logic [7:4][6:0] ctx0_after_gt;
-  logic [6:0] ctx9_after_gt;
 
-  logic [1:0][6:0] start4_after;
+  logic [6:0]      start4_after;
   logic [1:0][6:0] start0_after;
-  logic [1:0][6:0] ctx4_one_after;
+  logic [6:0]      ctx4_one_after;
   logic [7:4][1:0][6:0] ctx0_one_after;
   logic [7:4][1:0][6:0] ctx0_gt_after;
 
   for (genvar b = 0; b < 2; b++) begin : g_after
-    imd_ctx_next u_start4 (
-      .state (level_ctx[4]),
-      .bin   (b[0]),
-      .next  (start4_after[b])
-    );
-
     imd_ctx_next u_start0 (
       .state (level_ctx[0]),
       .bin   (b[0]),
       .next  (start0_after[b])
-    );
-
-    imd_ctx_next u_ctx4_one (
-      .state (ctx4_after_one),
-      .bin   (b[0]),
-      .next  (ctx4_one_after[b])
     );
 
     for (genvar n = 4; n < 8; n++) begin : g_ctx0
@@ -353,10 +407,16 @@ module imd_trellis_lane #(
     end
   end
 
-  imd_trellis_run_end u_ctx9_run (
-    .state (node7_ctx9),
-    .count (p2_gt_k[4]),
-    .next  (ctx9_after_gt)
+  imd_ctx_next u_start4 (
+    .state (level_ctx[4]),
+    .bin   (1'b0),
+    .next  (start4_after)
+  );
+
+  imd_ctx_next u_ctx4_one (
+    .state (ctx4_after_one),
+    .bin   (1'b0),
+    .next  (ctx4_one_after)
   );
 
   // the pairs are kept as nets so that synthesis cannot share one lookup behind the edge
@@ -386,19 +446,12 @@ module imd_trellis_lane #(
   endfunction
 
   logic [1:0][19:0] cost1;
-  logic [1:0][18:0] rate1;
   logic [1:0][19:0] cost2;
-  logic [1:0][18:0] rate2;
   logic [2:0][19:0] cost3;
-  logic [2:0][18:0] rate3;
   logic [5:0][19:0] cost4;
-  logic [5:0][18:0] rate4;
   logic [2:0][19:0] cost5;
-  logic [2:0][18:0] rate5;
   logic [2:0][19:0] cost6;
-  logic [2:0][18:0] rate6;
   logic [3:0][19:0] cost7;
-  logic [3:0][18:0] rate7;
   // the last pick of each node is implied by the others
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0] pick1;
@@ -416,64 +469,41 @@ module imd_trellis_lane #(
 
   always_comb begin
     // node 1: one from node 0, or a zero
-    cost1[0] = p2_has_one ? add_cost(old_cost[0], p2_one0_cost, first_pair[1][7:0]) : COST_MAX;
-    rate1[0] = add_rate(node_rate[0], p2_one0_rate, first_pair[1][7:0]);
-    cost1[1] = add_cost(old_cost[1], p2_zero_cost, 8'd0);
-    rate1[1] = add_rate(node_rate[1], p2_zero_rate, 8'd0);
+    cost1[0] = p3_has_one ? add_cost(old_cost[0], p3_one0_cost, first_pair[1][7:0]) : COST_MAX;
+    cost1[1] = add_cost(old_cost[1], p3_zero_cost, 8'd0);
 
     // node 2
-    cost2[0] = p2_has_one ? add_cost(old_cost[1], p2_one_cost, first_pair[2][7:0]) : COST_MAX;
-    rate2[0] = add_rate(node_rate[1], p2_one_rate, first_pair[2][7:0]);
-    cost2[1] = add_cost(old_cost[2], p2_zero_cost, 8'd0);
-    rate2[1] = add_rate(node_rate[2], p2_zero_rate, 8'd0);
+    cost2[0] = p3_has_one ? add_cost(old_cost[1], p3_one_cost, first_pair[2][7:0]) : COST_MAX;
+    cost2[1] = add_cost(old_cost[2], p3_zero_cost, 8'd0);
 
     // node 3
-    cost3[0] = p2_has_one ? add_cost(old_cost[2], p2_one_cost, first_pair[3][7:0]) : COST_MAX;
-    rate3[0] = add_rate(node_rate[2], p2_one_rate, first_pair[3][7:0]);
-    cost3[1] = add_cost(old_cost[3], p2_zero_cost, 8'd0);
-    rate3[1] = add_rate(node_rate[3], p2_zero_rate, 8'd0);
-    cost3[2] = p2_has_one ? add_cost(old_cost[3], p2_one_cost, node_pair[3][7:0]) : COST_MAX;
-    rate3[2] = add_rate(node_rate[3], p2_one_rate, node_pair[3][7:0]);
+    cost3[0] = p3_has_one ? add_cost(old_cost[2], p3_one_cost, first_pair[3][7:0]) : COST_MAX;
+    cost3[1] = add_cost(old_cost[3], p3_zero_cost, 8'd0);
+    cost3[2] = p3_has_one ? add_cost(old_cost[3], p3_one_cost, node_pair[3][7:0]) : COST_MAX;
 
     // node 4: first level above 1, from any of nodes 0..3
-    cost4[0] = p2_has_gt ? add_cost(old_cost[0], p2_gt0_cost, first_pair[1][15:8]) : COST_MAX;
-    rate4[0] = add_rate(node_rate[0], p2_gt0_rate, first_pair[1][15:8]);
-    cost4[1] = p2_has_gt ? add_cost(old_cost[1], p2_gt_cost[0], first_pair[2][15:8]) : COST_MAX;
-    rate4[1] = add_rate(node_rate[1], p2_gt_rate[0], first_pair[2][15:8]);
-    cost4[2] = p2_has_gt ? add_cost(old_cost[2], p2_gt_cost[0], first_pair[3][15:8]) : COST_MAX;
-    rate4[2] = add_rate(node_rate[2], p2_gt_rate[0], first_pair[3][15:8]);
-    cost4[3] = p2_has_gt ? add_cost(old_cost[3], p2_gt_cost[0], node_pair[3][15:8]) : COST_MAX;
-    rate4[3] = add_rate(node_rate[3], p2_gt_rate[0], node_pair[3][15:8]);
-    cost4[4] = add_cost(old_cost[4], p2_zero_cost, 8'd0);
-    rate4[4] = add_rate(node_rate[4], p2_zero_rate, 8'd0);
-    cost4[5] = p2_has_one ? add_cost(old_cost[4], p2_one_cost, node_pair[4][7:0]) : COST_MAX;
-    rate4[5] = add_rate(node_rate[4], p2_one_rate, node_pair[4][7:0]);
+    cost4[0] = p3_has_gt ? add_cost(old_cost[0], p3_gt0_cost, first_pair[1][15:8]) : COST_MAX;
+    cost4[1] = p3_has_gt ? add_cost(old_cost[1], p3_gt_cost[0], first_pair[2][15:8]) : COST_MAX;
+    cost4[2] = p3_has_gt ? add_cost(old_cost[2], p3_gt_cost[0], first_pair[3][15:8]) : COST_MAX;
+    cost4[3] = p3_has_gt ? add_cost(old_cost[3], p3_gt_cost[0], node_pair[3][15:8]) : COST_MAX;
+    cost4[4] = add_cost(old_cost[4], p3_zero_cost, 8'd0);
+    cost4[5] = p3_has_one ? add_cost(old_cost[4], p3_one_cost, node_pair[4][7:0]) : COST_MAX;
 
     // node 5
-    cost5[0] = p2_has_gt ? add_cost(old_cost[4], p2_gt_cost[1], node_pair[4][15:8]) : COST_MAX;
-    rate5[0] = add_rate(node_rate[4], p2_gt_rate[1], node_pair[4][15:8]);
-    cost5[1] = add_cost(old_cost[5], p2_zero_cost, 8'd0);
-    rate5[1] = add_rate(node_rate[5], p2_zero_rate, 8'd0);
-    cost5[2] = p2_has_one ? add_cost(old_cost[5], p2_one_cost, node_pair[5][7:0]) : COST_MAX;
-    rate5[2] = add_rate(node_rate[5], p2_one_rate, node_pair[5][7:0]);
+    cost5[0] = p3_has_gt ? add_cost(old_cost[4], p3_gt_cost[1], node_pair[4][15:8]) : COST_MAX;
+    cost5[1] = add_cost(old_cost[5], p3_zero_cost, 8'd0);
+    cost5[2] = p3_has_one ? add_cost(old_cost[5], p3_one_cost, node_pair[5][7:0]) : COST_MAX;
 
     // node 6
-    cost6[0] = p2_has_gt ? add_cost(old_cost[5], p2_gt_cost[2], node_pair[5][15:8]) : COST_MAX;
-    rate6[0] = add_rate(node_rate[5], p2_gt_rate[2], node_pair[5][15:8]);
-    cost6[1] = add_cost(old_cost[6], p2_zero_cost, 8'd0);
-    rate6[1] = add_rate(node_rate[6], p2_zero_rate, 8'd0);
-    cost6[2] = p2_has_one ? add_cost(old_cost[6], p2_one_cost, node_pair[6][7:0]) : COST_MAX;
-    rate6[2] = add_rate(node_rate[6], p2_one_rate, node_pair[6][7:0]);
+    cost6[0] = p3_has_gt ? add_cost(old_cost[5], p3_gt_cost[2], node_pair[5][15:8]) : COST_MAX;
+    cost6[1] = add_cost(old_cost[6], p3_zero_cost, 8'd0);
+    cost6[2] = p3_has_one ? add_cost(old_cost[6], p3_one_cost, node_pair[6][7:0]) : COST_MAX;
 
     // node 7
-    cost7[0] = p2_has_gt ? add_cost(old_cost[6], p2_gt_cost[3], node_pair[6][15:8]) : COST_MAX;
-    rate7[0] = add_rate(node_rate[6], p2_gt_rate[3], node_pair[6][15:8]);
-    cost7[1] = add_cost(old_cost[7], p2_zero_cost, 8'd0);
-    rate7[1] = add_rate(node_rate[7], p2_zero_rate, 8'd0);
-    cost7[2] = p2_has_one ? add_cost(old_cost[7], p2_one_cost, node_pair[7][7:0]) : COST_MAX;
-    rate7[2] = add_rate(node_rate[7], p2_one_rate, node_pair[7][7:0]);
-    cost7[3] = p2_has_gt ? add_cost(old_cost[7], p2_gt_cost[4], node_pair[7][15:8]) : COST_MAX;
-    rate7[3] = add_rate(node_rate[7], p2_gt_rate[4], node_pair[7][15:8]);
+    cost7[0] = p3_has_gt ? add_cost(old_cost[6], p3_gt_cost[3], node_pair[6][15:8]) : COST_MAX;
+    cost7[1] = add_cost(old_cost[7], p3_zero_cost, 8'd0);
+    cost7[2] = p3_has_one ? add_cost(old_cost[7], p3_one_cost, node_pair[7][7:0]) : COST_MAX;
+    cost7[3] = p3_has_gt ? add_cost(old_cost[7], p3_gt_cost[4], node_pair[7][15:8]) : COST_MAX;
   end
 
   imd_trellis_min #(.COUNT(2)) u_min1 (.value(cost1), .pick(pick1));
@@ -484,196 +514,368 @@ module imd_trellis_lane #(
   imd_trellis_min #(.COUNT(3)) u_min6 (.value(cost6), .pick(pick6));
   imd_trellis_min #(.COUNT(4)) u_min7 (.value(cost7), .pick(pick7));
 
-  function automatic choice_t with_choice(input choice_t base, input logic [PBITS-1:0] position, input logic [1:0] code);
-    with_choice = base;
-    with_choice[position] = code;
-  endfunction
-
-  // node update, one position a cycle
+  // cost loop, one position a cycle
   always_ff @(posedge clk) begin
-    if (p1_valid && p1_first) begin
+    if (p2_valid && p2_first) begin
       node_cost[0] <= 20'd0;
-      node_rate[0] <= 19'd0;
       for (int n = 1; n < 8; n++) begin
         node_cost[n] <= COST_MAX;
-        node_rate[n] <= 19'd0;
       end
-      // unreachable nodes get defined state too, so that a four-state simulation sees no unknown cost
-      for (int n = 3; n < 8; n++) begin
-        node_ctx4[n] <= level_ctx[4];
-      end
-      {ctx4_after_gt, ctx4_after_one} <= start4_after;
+      ctx4_after_one <= start4_after;
       node_pair[3] <= first_pair[4];
       for (int n = 4; n < 8; n++) begin
         node_pair[n] <= first_pair[0];
-        node_ctx0[n] <= level_ctx[0];
         {ctx0_after_gt[n], ctx0_after_one[n]} <= start0_after;
       end
-      node7_ctx9 <= level_ctx[9];
-      for (int n = 1; n < 8; n++) begin
-        node_choice[n] <= '0;
-      end
-    end else if (p2_valid) begin
-      node_cost[0] <= add_cost(old_cost[0], p2_zero0_cost, 8'd0);
-
-      if (pick1[0]) begin
-        node_cost[1] <= cost1[0];
-        node_rate[1] <= rate1[0];
-        node_choice[1] <= with_choice('0, p2_position, p2_one_choice);
-      end else begin
-        node_cost[1] <= cost1[1];
-        node_rate[1] <= rate1[1];
-      end
-
-      if (pick2[0]) begin
-        node_cost[2] <= cost2[0];
-        node_rate[2] <= rate2[0];
-        node_choice[2] <= with_choice(node_choice[1], p2_position, p2_one_choice);
-      end else begin
-        node_cost[2] <= cost2[1];
-        node_rate[2] <= rate2[1];
-      end
+    end else if (p3_valid) begin
+      node_cost[0] <= add_cost(old_cost[0], p3_zero0_cost, 8'd0);
+      node_cost[1] <= pick1[0] ? cost1[0] : cost1[1];
+      node_cost[2] <= pick2[0] ? cost2[0] : cost2[1];
 
       if (pick3[0]) begin
         node_cost[3] <= cost3[0];
-        node_rate[3] <= rate3[0];
-        node_choice[3] <= with_choice(node_choice[2], p2_position, p2_one_choice);
-        node_ctx4[3] <= level_ctx[4];
-        {ctx4_after_gt, ctx4_after_one} <= start4_after;
+        ctx4_after_one <= start4_after;
         node_pair[3] <= first_pair[4];
       end else if (pick3[1]) begin
         node_cost[3] <= cost3[1];
-        node_rate[3] <= rate3[1];
       end else begin
         node_cost[3] <= cost3[2];
-        node_rate[3] <= rate3[2];
-        node_choice[3] <= with_choice(node_choice[3], p2_position, p2_one_choice);
-        node_ctx4[3] <= ctx4_after_one;
-        {ctx4_after_gt, ctx4_after_one} <= ctx4_one_after;
+        ctx4_after_one <= ctx4_one_after;
         node_pair[3] <= pair4_one;
       end
 
       if (pick4[4]) begin
         node_cost[4] <= cost4[4];
-        node_rate[4] <= rate4[4];
       end else if (pick4[5]) begin
         node_cost[4] <= cost4[5];
-        node_rate[4] <= rate4[5];
-        node_choice[4] <= with_choice(node_choice[4], p2_position, p2_one_choice);
-        node_ctx0[4] <= ctx0_after_one[4];
         {ctx0_after_gt[4], ctx0_after_one[4]} <= ctx0_one_after[4];
         node_pair[4] <= pair0_one[4];
       end else begin
-        node_ctx0[4] <= level_ctx[0];
         {ctx0_after_gt[4], ctx0_after_one[4]} <= start0_after;
         node_pair[4] <= first_pair[0];
-        node_k5[4] <= p2_gt_k[0];
         if (pick4[0]) begin
           node_cost[4] <= cost4[0];
-          node_rate[4] <= rate4[0];
-          node_choice[4] <= with_choice('0, p2_position, p2_gt_choice[0]);
-          node_from[4] <= 2'd0;
-          node_ctx4[4] <= level_ctx[4];
         end else if (pick4[1]) begin
           node_cost[4] <= cost4[1];
-          node_rate[4] <= rate4[1];
-          node_choice[4] <= with_choice(node_choice[1], p2_position, p2_gt_choice[0]);
-          node_from[4] <= 2'd1;
-          node_ctx4[4] <= level_ctx[4];
         end else if (pick4[2]) begin
           node_cost[4] <= cost4[2];
-          node_rate[4] <= rate4[2];
-          node_choice[4] <= with_choice(node_choice[2], p2_position, p2_gt_choice[0]);
-          node_from[4] <= 2'd2;
-          node_ctx4[4] <= level_ctx[4];
         end else begin
           node_cost[4] <= cost4[3];
-          node_rate[4] <= rate4[3];
-          node_choice[4] <= with_choice(node_choice[3], p2_position, p2_gt_choice[0]);
-          node_from[4] <= 2'd3;
-          node_ctx4[4] <= ctx4_after_gt;
         end
       end
 
       if (pick5[0]) begin
         node_cost[5] <= cost5[0];
-        node_rate[5] <= rate5[0];
-        node_choice[5] <= with_choice(node_choice[4], p2_position, p2_gt_choice[1]);
-        node_ctx4[5] <= node_ctx4[4];
-        node_from[5] <= node_from[4];
-        node_k5[5] <= node_k5[4];
-        node_k6[5] <= p2_gt_k[1];
-        node_ctx0[5] <= ctx0_after_gt[4];
         {ctx0_after_gt[5], ctx0_after_one[5]} <= ctx0_gt_after[4];
         node_pair[5] <= pair0_gt[4];
       end else if (pick5[1]) begin
         node_cost[5] <= cost5[1];
-        node_rate[5] <= rate5[1];
       end else begin
         node_cost[5] <= cost5[2];
-        node_rate[5] <= rate5[2];
-        node_choice[5] <= with_choice(node_choice[5], p2_position, p2_one_choice);
-        node_ctx0[5] <= ctx0_after_one[5];
         {ctx0_after_gt[5], ctx0_after_one[5]} <= ctx0_one_after[5];
         node_pair[5] <= pair0_one[5];
       end
 
       if (pick6[0]) begin
         node_cost[6] <= cost6[0];
-        node_rate[6] <= rate6[0];
-        node_choice[6] <= with_choice(node_choice[5], p2_position, p2_gt_choice[2]);
-        node_ctx4[6] <= node_ctx4[5];
-        node_from[6] <= node_from[5];
-        node_k5[6] <= node_k5[5];
-        node_k6[6] <= node_k6[5];
-        node_k7[6] <= p2_gt_k[2];
-        node_ctx0[6] <= ctx0_after_gt[5];
         {ctx0_after_gt[6], ctx0_after_one[6]} <= ctx0_gt_after[5];
         node_pair[6] <= pair0_gt[5];
       end else if (pick6[1]) begin
         node_cost[6] <= cost6[1];
-        node_rate[6] <= rate6[1];
       end else begin
         node_cost[6] <= cost6[2];
-        node_rate[6] <= rate6[2];
-        node_choice[6] <= with_choice(node_choice[6], p2_position, p2_one_choice);
-        node_ctx0[6] <= ctx0_after_one[6];
         {ctx0_after_gt[6], ctx0_after_one[6]} <= ctx0_one_after[6];
         node_pair[6] <= pair0_one[6];
       end
 
       if (pick7[0]) begin
         node_cost[7] <= cost7[0];
-        node_rate[7] <= rate7[0];
-        node_choice[7] <= with_choice(node_choice[6], p2_position, p2_gt_choice[3]);
+        {ctx0_after_gt[7], ctx0_after_one[7]} <= ctx0_gt_after[6];
+        node_pair[7] <= pair0_gt[6];
+      end else if (pick7[1]) begin
+        node_cost[7] <= cost7[1];
+      end else if (pick7[2]) begin
+        node_cost[7] <= cost7[2];
+        {ctx0_after_gt[7], ctx0_after_one[7]} <= ctx0_one_after[7];
+        node_pair[7] <= pair0_one[7];
+      end else begin
+        node_cost[7] <= cost7[3];
+        {ctx0_after_gt[7], ctx0_after_one[7]} <= ctx0_gt_after[7];
+        node_pair[7] <= pair0_gt[7];
+      end
+    end
+  end
+
+  // trail of the cost loop
+  // rates, choices and the context states behind them never feed a cost, so they follow the picks a
+  // cycle later from registered copies. This keeps the picks' fanout inside the loop small.
+  logic              trail_valid;
+  logic [PBITS-1:0]  trail_position;
+  logic [1:0]        trail_one_choice;
+  logic [4:0][1:0]   trail_gt_choice;
+  logic [4:0][3:0]   trail_gt_k;
+  logic [12:0]       trail_zero_rate;
+  logic [12:0]       trail_one_rate;
+  logic [12:0]       trail_one0_rate;
+  logic [4:0][12:0]  trail_gt_rate;
+  logic [12:0]       trail_gt0_rate;
+  logic [7:3][15:0]  trail_pair;
+  logic              trail_pick1;
+  logic              trail_pick2;
+  logic [1:0]        trail_pick3;
+  logic [2:0]        trail_pick4_from;
+  logic [1:0]        trail_pick4_stay;
+  logic [1:0]        trail_pick5;
+  logic [1:0]        trail_pick6;
+  logic [2:0]        trail_pick7;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trail_valid <= 1'b0;
+    end else begin
+      trail_valid <= p3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p3_valid) begin
+      trail_position <= p3_position;
+      trail_one_choice <= p3_one_choice;
+      trail_gt_choice <= p3_gt_choice;
+      trail_gt_k <= p3_gt_k;
+      trail_zero_rate <= p3_zero_rate;
+      trail_one_rate <= p3_one_rate;
+      trail_one0_rate <= p3_one0_rate;
+      trail_gt_rate <= p3_gt_rate;
+      trail_gt0_rate <= p3_gt0_rate;
+      trail_pair <= node_pair;
+      trail_pick1 <= pick1[0];
+      trail_pick2 <= pick2[0];
+      trail_pick3 <= pick3[1:0];
+      trail_pick4_from <= pick4[2:0];
+      trail_pick4_stay <= pick4[5:4];
+      trail_pick5 <= pick5[1:0];
+      trail_pick6 <= pick6[1:0];
+      trail_pick7 <= pick7[2:0];
+    end
+  end
+
+  logic [7:0][18:0]  node_rate;
+  logic [7:3][6:0]   node_ctx4;
+  logic [7:4][6:0]   node_ctx0;
+  logic [7:4][1:0]   node_from;
+  logic [7:4][3:0]   node_k5;
+  logic [7:5][3:0]   node_k6;
+  logic [7:6][3:0]   node_k7;
+  logic [3:0]        node7_k8;
+  logic [6:0]        node7_ctx9;
+  choice_t           node_choice [1:7];
+  choice_t           choice_next [1:7];
+
+  // the states after a 0 and a 1 bin, formed again from the trail's own states
+  logic [1:0][6:0]      ctx4_next;
+  logic [7:4][1:0][6:0] ctx0_next;
+  logic [6:0]           ctx9_after_gt;
+
+  for (genvar b = 0; b < 2; b++) begin : g_trail_next
+    imd_ctx_next u_ctx4 (
+      .state (node_ctx4[3]),
+      .bin   (b[0]),
+      .next  (ctx4_next[b])
+    );
+
+    for (genvar n = 4; n < 8; n++) begin : g_ctx0
+      imd_ctx_next u_ctx0 (
+        .state (node_ctx0[n]),
+        .bin   (b[0]),
+        .next  (ctx0_next[n][b])
+      );
+    end
+  end
+
+  imd_trellis_run_end u_ctx9_run (
+    .state (node7_ctx9),
+    .count (trail_gt_k[4]),
+    .next  (ctx9_after_gt)
+  );
+
+  function automatic choice_t with_choice(input choice_t base, input logic [PBITS-1:0] position, input logic [1:0] code);
+    with_choice = base;
+    with_choice[position] = code;
+  endfunction
+
+  // register exchange, also read by the winner selection before it is written
+  always_comb begin
+    choice_next[1] = trail_pick1 ? with_choice('0, trail_position, trail_one_choice) : node_choice[1];
+    choice_next[2] = trail_pick2 ? with_choice(node_choice[1], trail_position, trail_one_choice) : node_choice[2];
+
+    if (trail_pick3[0]) begin
+      choice_next[3] = with_choice(node_choice[2], trail_position, trail_one_choice);
+    end else if (trail_pick3[1]) begin
+      choice_next[3] = node_choice[3];
+    end else begin
+      choice_next[3] = with_choice(node_choice[3], trail_position, trail_one_choice);
+    end
+
+    if (trail_pick4_stay[0]) begin
+      choice_next[4] = node_choice[4];
+    end else if (trail_pick4_stay[1]) begin
+      choice_next[4] = with_choice(node_choice[4], trail_position, trail_one_choice);
+    end else if (trail_pick4_from[0]) begin
+      choice_next[4] = with_choice('0, trail_position, trail_gt_choice[0]);
+    end else if (trail_pick4_from[1]) begin
+      choice_next[4] = with_choice(node_choice[1], trail_position, trail_gt_choice[0]);
+    end else if (trail_pick4_from[2]) begin
+      choice_next[4] = with_choice(node_choice[2], trail_position, trail_gt_choice[0]);
+    end else begin
+      choice_next[4] = with_choice(node_choice[3], trail_position, trail_gt_choice[0]);
+    end
+
+    if (trail_pick5[0]) begin
+      choice_next[5] = with_choice(node_choice[4], trail_position, trail_gt_choice[1]);
+    end else if (trail_pick5[1]) begin
+      choice_next[5] = node_choice[5];
+    end else begin
+      choice_next[5] = with_choice(node_choice[5], trail_position, trail_one_choice);
+    end
+
+    if (trail_pick6[0]) begin
+      choice_next[6] = with_choice(node_choice[5], trail_position, trail_gt_choice[2]);
+    end else if (trail_pick6[1]) begin
+      choice_next[6] = node_choice[6];
+    end else begin
+      choice_next[6] = with_choice(node_choice[6], trail_position, trail_one_choice);
+    end
+
+    if (trail_pick7[0]) begin
+      choice_next[7] = with_choice(node_choice[6], trail_position, trail_gt_choice[3]);
+    end else if (trail_pick7[1]) begin
+      choice_next[7] = node_choice[7];
+    end else if (trail_pick7[2]) begin
+      choice_next[7] = with_choice(node_choice[7], trail_position, trail_one_choice);
+    end else begin
+      choice_next[7] = with_choice(node_choice[7], trail_position, trail_gt_choice[4]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p2_valid && p2_first) begin
+      for (int n = 0; n < 8; n++) begin
+        node_rate[n] <= 19'd0;
+      end
+      // unreachable nodes get defined state too, so that a four-state simulation sees no unknown cost
+      for (int n = 3; n < 8; n++) begin
+        node_ctx4[n] <= level_ctx[4];
+      end
+      for (int n = 4; n < 8; n++) begin
+        node_ctx0[n] <= level_ctx[0];
+      end
+      node7_ctx9 <= level_ctx[9];
+      for (int n = 1; n < 8; n++) begin
+        node_choice[n] <= '0;
+      end
+    end else if (trail_valid) begin
+      for (int n = 1; n < 8; n++) begin
+        node_choice[n] <= choice_next[n];
+      end
+
+      if (trail_pick1) begin
+        node_rate[1] <= add_rate(node_rate[0], trail_one0_rate, first_pair[1][7:0]);
+      end else begin
+        node_rate[1] <= add_rate(node_rate[1], trail_zero_rate, 8'd0);
+      end
+
+      if (trail_pick2) begin
+        node_rate[2] <= add_rate(node_rate[1], trail_one_rate, first_pair[2][7:0]);
+      end else begin
+        node_rate[2] <= add_rate(node_rate[2], trail_zero_rate, 8'd0);
+      end
+
+      if (trail_pick3[0]) begin
+        node_rate[3] <= add_rate(node_rate[2], trail_one_rate, first_pair[3][7:0]);
+        node_ctx4[3] <= level_ctx[4];
+      end else if (trail_pick3[1]) begin
+        node_rate[3] <= add_rate(node_rate[3], trail_zero_rate, 8'd0);
+      end else begin
+        node_rate[3] <= add_rate(node_rate[3], trail_one_rate, trail_pair[3][7:0]);
+        node_ctx4[3] <= ctx4_next[0];
+      end
+
+      if (trail_pick4_stay[0]) begin
+        node_rate[4] <= add_rate(node_rate[4], trail_zero_rate, 8'd0);
+      end else if (trail_pick4_stay[1]) begin
+        node_rate[4] <= add_rate(node_rate[4], trail_one_rate, trail_pair[4][7:0]);
+        node_ctx0[4] <= ctx0_next[4][0];
+      end else begin
+        node_ctx0[4] <= level_ctx[0];
+        node_k5[4] <= trail_gt_k[0];
+        if (trail_pick4_from[0]) begin
+          node_rate[4] <= add_rate(node_rate[0], trail_gt0_rate, first_pair[1][15:8]);
+          node_from[4] <= 2'd0;
+          node_ctx4[4] <= level_ctx[4];
+        end else if (trail_pick4_from[1]) begin
+          node_rate[4] <= add_rate(node_rate[1], trail_gt_rate[0], first_pair[2][15:8]);
+          node_from[4] <= 2'd1;
+          node_ctx4[4] <= level_ctx[4];
+        end else if (trail_pick4_from[2]) begin
+          node_rate[4] <= add_rate(node_rate[2], trail_gt_rate[0], first_pair[3][15:8]);
+          node_from[4] <= 2'd2;
+          node_ctx4[4] <= level_ctx[4];
+        end else begin
+          node_rate[4] <= add_rate(node_rate[3], trail_gt_rate[0], trail_pair[3][15:8]);
+          node_from[4] <= 2'd3;
+          node_ctx4[4] <= ctx4_next[1];
+        end
+      end
+
+      if (trail_pick5[0]) begin
+        node_rate[5] <= add_rate(node_rate[4], trail_gt_rate[1], trail_pair[4][15:8]);
+        node_ctx4[5] <= node_ctx4[4];
+        node_from[5] <= node_from[4];
+        node_k5[5] <= node_k5[4];
+        node_k6[5] <= trail_gt_k[1];
+        node_ctx0[5] <= ctx0_next[4][1];
+      end else if (trail_pick5[1]) begin
+        node_rate[5] <= add_rate(node_rate[5], trail_zero_rate, 8'd0);
+      end else begin
+        node_rate[5] <= add_rate(node_rate[5], trail_one_rate, trail_pair[5][7:0]);
+        node_ctx0[5] <= ctx0_next[5][0];
+      end
+
+      if (trail_pick6[0]) begin
+        node_rate[6] <= add_rate(node_rate[5], trail_gt_rate[2], trail_pair[5][15:8]);
+        node_ctx4[6] <= node_ctx4[5];
+        node_from[6] <= node_from[5];
+        node_k5[6] <= node_k5[5];
+        node_k6[6] <= node_k6[5];
+        node_k7[6] <= trail_gt_k[2];
+        node_ctx0[6] <= ctx0_next[5][1];
+      end else if (trail_pick6[1]) begin
+        node_rate[6] <= add_rate(node_rate[6], trail_zero_rate, 8'd0);
+      end else begin
+        node_rate[6] <= add_rate(node_rate[6], trail_one_rate, trail_pair[6][7:0]);
+        node_ctx0[6] <= ctx0_next[6][0];
+      end
+
+      if (trail_pick7[0]) begin
+        node_rate[7] <= add_rate(node_rate[6], trail_gt_rate[3], trail_pair[6][15:8]);
         node_ctx4[7] <= node_ctx4[6];
         node_from[7] <= node_from[6];
         node_k5[7] <= node_k5[6];
         node_k6[7] <= node_k6[6];
         node_k7[7] <= node_k7[6];
-        node7_k8 <= p2_gt_k[3];
+        node7_k8 <= trail_gt_k[3];
         node7_ctx9 <= level_ctx[9];
-        node_ctx0[7] <= ctx0_after_gt[6];
-        {ctx0_after_gt[7], ctx0_after_one[7]} <= ctx0_gt_after[6];
-        node_pair[7] <= pair0_gt[6];
-      end else if (pick7[1]) begin
-        node_cost[7] <= cost7[1];
-        node_rate[7] <= rate7[1];
-      end else if (pick7[2]) begin
-        node_cost[7] <= cost7[2];
-        node_rate[7] <= rate7[2];
-        node_choice[7] <= with_choice(node_choice[7], p2_position, p2_one_choice);
-        node_ctx0[7] <= ctx0_after_one[7];
-        {ctx0_after_gt[7], ctx0_after_one[7]} <= ctx0_one_after[7];
-        node_pair[7] <= pair0_one[7];
+        node_ctx0[7] <= ctx0_next[6][1];
+      end else if (trail_pick7[1]) begin
+        node_rate[7] <= add_rate(node_rate[7], trail_zero_rate, 8'd0);
+      end else if (trail_pick7[2]) begin
+        node_rate[7] <= add_rate(node_rate[7], trail_one_rate, trail_pair[7][7:0]);
+        node_ctx0[7] <= ctx0_next[7][0];
       end else begin
-        node_cost[7] <= cost7[3];
-        node_rate[7] <= rate7[3];
-        node_choice[7] <= with_choice(node_choice[7], p2_position, p2_gt_choice[4]);
+        node_rate[7] <= add_rate(node_rate[7], trail_gt_rate[4], trail_pair[7][15:8]);
         node7_ctx9 <= ctx9_after_gt;
-        node_ctx0[7] <= ctx0_after_gt[7];
-        {ctx0_after_gt[7], ctx0_after_one[7]} <= ctx0_gt_after[7];
-        node_pair[7] <= pair0_gt[7];
+        node_ctx0[7] <= ctx0_next[7][1];
       end
     end
   end
@@ -692,7 +894,7 @@ module imd_trellis_lane #(
     if (!rst_n) begin
       final_step <= 1'b0;
     end else begin
-      final_step <= p2_valid && p2_last;
+      final_step <= p3_valid && p3_last;
     end
   end
 
@@ -820,7 +1022,7 @@ module imd_trellis_lane #(
 
   always_ff @(posedge clk) begin
     if (final_step) begin
-      choice <= (winner == 3'd0) ? '0 : node_choice[winner];
+      choice <= (winner == 3'd0) ? '0 : choice_next[winner];
       settled <= winner;
     end
     if (choice_valid) begin
@@ -851,8 +1053,8 @@ module imd_trellis_lane #(
   // the level port also runs after the release, whenever its address moves
   logic [PBITS-1:0] level_address;
 
-  assign active = in_valid || held || p1_valid || p2_valid || final_step || choice_valid || flags_busy || done
-                  || level_read != level_address;
+  assign active = in_valid || held || p0_valid || p1_valid || p2_valid || p3_valid || trail_valid || final_step
+                  || choice_valid || flags_busy || done || level_read != level_address;
 
   // level read port; the address is always even, so each level comes from one half of the store
   always_ff @(posedge clk) begin
