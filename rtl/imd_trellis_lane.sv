@@ -376,20 +376,33 @@ module imd_trellis_lane #(
   // the states after the next bin are registers, written with every node_pair write, so that the rate
   // pair lookups start from flops. Their own next states are formed beside them.
   logic [6:0] ctx4_after_one;
+  logic [6:0] ctx4_after_gt;
   logic [7:4][6:0] ctx0_after_one;
   logic [7:4][6:0] ctx0_after_gt;
 
-  logic [6:0]      start4_after;
+  logic [1:0][6:0] start4_after;
   logic [1:0][6:0] start0_after;
-  logic [6:0]      ctx4_one_after;
+  logic [1:0][6:0] ctx4_one_after;
   logic [7:4][1:0][6:0] ctx0_one_after;
   logic [7:4][1:0][6:0] ctx0_gt_after;
 
   for (genvar b = 0; b < 2; b++) begin : g_after
+    imd_ctx_next u_start4 (
+      .state (level_ctx[4]),
+      .bin   (b[0]),
+      .next  (start4_after[b])
+    );
+
     imd_ctx_next u_start0 (
       .state (level_ctx[0]),
       .bin   (b[0]),
       .next  (start0_after[b])
+    );
+
+    imd_ctx_next u_ctx4_one (
+      .state (ctx4_after_one),
+      .bin   (b[0]),
+      .next  (ctx4_one_after[b])
     );
 
     for (genvar n = 4; n < 8; n++) begin : g_ctx0
@@ -406,18 +419,6 @@ module imd_trellis_lane #(
       );
     end
   end
-
-  imd_ctx_next u_start4 (
-    .state (level_ctx[4]),
-    .bin   (1'b0),
-    .next  (start4_after)
-  );
-
-  imd_ctx_next u_ctx4_one (
-    .state (ctx4_after_one),
-    .bin   (1'b0),
-    .next  (ctx4_one_after)
-  );
 
   // the pairs are kept as nets so that synthesis cannot share one lookup behind the edge
   // selection, which would put the table read inside the node loop.
@@ -521,7 +522,7 @@ module imd_trellis_lane #(
       for (int n = 1; n < 8; n++) begin
         node_cost[n] <= COST_MAX;
       end
-      ctx4_after_one <= start4_after;
+      {ctx4_after_gt, ctx4_after_one} <= start4_after;
       node_pair[3] <= first_pair[4];
       for (int n = 4; n < 8; n++) begin
         node_pair[n] <= first_pair[0];
@@ -534,13 +535,13 @@ module imd_trellis_lane #(
 
       if (pick3[0]) begin
         node_cost[3] <= cost3[0];
-        ctx4_after_one <= start4_after;
+        {ctx4_after_gt, ctx4_after_one} <= start4_after;
         node_pair[3] <= first_pair[4];
       end else if (pick3[1]) begin
         node_cost[3] <= cost3[1];
       end else begin
         node_cost[3] <= cost3[2];
-        ctx4_after_one <= ctx4_one_after;
+        {ctx4_after_gt, ctx4_after_one} <= ctx4_one_after;
         node_pair[3] <= pair4_one;
       end
 
@@ -620,6 +621,8 @@ module imd_trellis_lane #(
   logic [4:0][12:0]  trail_gt_rate;
   logic [12:0]       trail_gt0_rate;
   logic [7:3][15:0]  trail_pair;
+  logic [1:0][6:0]   trail_ctx4_after;
+  logic [7:4][1:0][6:0] trail_ctx0_after;
   logic              trail_pick1;
   logic              trail_pick2;
   logic [1:0]        trail_pick3;
@@ -649,6 +652,10 @@ module imd_trellis_lane #(
       trail_gt_rate <= p3_gt_rate;
       trail_gt0_rate <= p3_gt0_rate;
       trail_pair <= node_pair;
+      trail_ctx4_after <= {ctx4_after_gt, ctx4_after_one};
+      for (int n = 4; n < 8; n++) begin
+        trail_ctx0_after[n] <= {ctx0_after_gt[n], ctx0_after_one[n]};
+      end
       trail_pick1 <= pick1[0];
       trail_pick2 <= pick2[0];
       trail_pick3 <= pick3[1:0];
@@ -672,26 +679,7 @@ module imd_trellis_lane #(
   choice_t           node_choice [1:7];
   choice_t           choice_next [1:7];
 
-  // the states after a 0 and a 1 bin, formed again from the trail's own states
-  logic [1:0][6:0]      ctx4_next;
-  logic [7:4][1:0][6:0] ctx0_next;
-  logic [6:0]           ctx9_after_gt;
-
-  for (genvar b = 0; b < 2; b++) begin : g_trail_next
-    imd_ctx_next u_ctx4 (
-      .state (node_ctx4[3]),
-      .bin   (b[0]),
-      .next  (ctx4_next[b])
-    );
-
-    for (genvar n = 4; n < 8; n++) begin : g_ctx0
-      imd_ctx_next u_ctx0 (
-        .state (node_ctx0[n]),
-        .bin   (b[0]),
-        .next  (ctx0_next[n][b])
-      );
-    end
-  end
+  logic [6:0]        ctx9_after_gt;
 
   imd_trellis_run_end u_ctx9_run (
     .state (node7_ctx9),
@@ -798,14 +786,14 @@ module imd_trellis_lane #(
         node_rate[3] <= add_rate(node_rate[3], trail_zero_rate, 8'd0);
       end else begin
         node_rate[3] <= add_rate(node_rate[3], trail_one_rate, trail_pair[3][7:0]);
-        node_ctx4[3] <= ctx4_next[0];
+        node_ctx4[3] <= trail_ctx4_after[0];
       end
 
       if (trail_pick4_stay[0]) begin
         node_rate[4] <= add_rate(node_rate[4], trail_zero_rate, 8'd0);
       end else if (trail_pick4_stay[1]) begin
         node_rate[4] <= add_rate(node_rate[4], trail_one_rate, trail_pair[4][7:0]);
-        node_ctx0[4] <= ctx0_next[4][0];
+        node_ctx0[4] <= trail_ctx0_after[4][0];
       end else begin
         node_ctx0[4] <= level_ctx[0];
         node_k5[4] <= trail_gt_k[0];
@@ -824,7 +812,7 @@ module imd_trellis_lane #(
         end else begin
           node_rate[4] <= add_rate(node_rate[3], trail_gt_rate[0], trail_pair[3][15:8]);
           node_from[4] <= 2'd3;
-          node_ctx4[4] <= ctx4_next[1];
+          node_ctx4[4] <= trail_ctx4_after[1];
         end
       end
 
@@ -834,12 +822,12 @@ module imd_trellis_lane #(
         node_from[5] <= node_from[4];
         node_k5[5] <= node_k5[4];
         node_k6[5] <= trail_gt_k[1];
-        node_ctx0[5] <= ctx0_next[4][1];
+        node_ctx0[5] <= trail_ctx0_after[4][1];
       end else if (trail_pick5[1]) begin
         node_rate[5] <= add_rate(node_rate[5], trail_zero_rate, 8'd0);
       end else begin
         node_rate[5] <= add_rate(node_rate[5], trail_one_rate, trail_pair[5][7:0]);
-        node_ctx0[5] <= ctx0_next[5][0];
+        node_ctx0[5] <= trail_ctx0_after[5][0];
       end
 
       if (trail_pick6[0]) begin
@@ -849,12 +837,12 @@ module imd_trellis_lane #(
         node_k5[6] <= node_k5[5];
         node_k6[6] <= node_k6[5];
         node_k7[6] <= trail_gt_k[2];
-        node_ctx0[6] <= ctx0_next[5][1];
+        node_ctx0[6] <= trail_ctx0_after[5][1];
       end else if (trail_pick6[1]) begin
         node_rate[6] <= add_rate(node_rate[6], trail_zero_rate, 8'd0);
       end else begin
         node_rate[6] <= add_rate(node_rate[6], trail_one_rate, trail_pair[6][7:0]);
-        node_ctx0[6] <= ctx0_next[6][0];
+        node_ctx0[6] <= trail_ctx0_after[6][0];
       end
 
       if (trail_pick7[0]) begin
@@ -866,16 +854,16 @@ module imd_trellis_lane #(
         node_k7[7] <= node_k7[6];
         node7_k8 <= trail_gt_k[3];
         node7_ctx9 <= level_ctx[9];
-        node_ctx0[7] <= ctx0_next[6][1];
+        node_ctx0[7] <= trail_ctx0_after[6][1];
       end else if (trail_pick7[1]) begin
         node_rate[7] <= add_rate(node_rate[7], trail_zero_rate, 8'd0);
       end else if (trail_pick7[2]) begin
         node_rate[7] <= add_rate(node_rate[7], trail_one_rate, trail_pair[7][7:0]);
-        node_ctx0[7] <= ctx0_next[7][0];
+        node_ctx0[7] <= trail_ctx0_after[7][0];
       end else begin
         node_rate[7] <= add_rate(node_rate[7], trail_gt_rate[4], trail_pair[7][15:8]);
         node7_ctx9 <= ctx9_after_gt;
-        node_ctx0[7] <= ctx0_next[7][1];
+        node_ctx0[7] <= trail_ctx0_after[7][1];
       end
     end
   end
@@ -1061,14 +1049,18 @@ module imd_trellis_lane #(
     level_address <= level_read;
     for (int i = 0; i < 2; i++) begin
       logic [PBITS-1:0] position;
-      logic [11:0]      magnitude;
+      logic [15:0]      magnitude;
+      logic [15:0]      decrement;
       position = {level_read[PBITS-1:1], i[0]};
-      case (choice[position])
-        2'd2: magnitude = q_store[position];
-        2'd1: magnitude = q_store[position] - 12'd1;
-        default: magnitude = 12'd0;
+      magnitude = {4'd0, q_store[position]};
+      decrement = {4'd0, q_store[position] - 12'd1};
+      case ({choice[position], sign_store[position]})
+        3'b100: level[i] <= magnitude;
+        3'b101: level[i] <= -magnitude;
+        3'b010: level[i] <= decrement;
+        3'b011: level[i] <= -decrement;
+        default: level[i] <= 16'd0;
       endcase
-      level[i] <= sign_store[position] ? -{4'd0, magnitude} : {4'd0, magnitude};
     end
   end
 
