@@ -105,6 +105,8 @@ module imd_trellis_lane #(
   logic [6:0] last_state;
   logic [3:0] k_q;
   logic [3:0] k_q1;
+  logic [9:0] suffix_q;
+  logic [9:0] suffix_q1;
   logic [3:0] map_sig8;
   logic [3:0] map_last8;
 
@@ -125,6 +127,16 @@ module imd_trellis_lane #(
   assign k_q = (p0_q >= 12'd15) ? 4'd13 : (p0_q < 12'd2) ? 4'd0 : p0_q[3:0] - 4'd2;
   assign k_q1 = (p0_q >= 12'd16) ? 4'd13 : (p0_q < 12'd3) ? 4'd0 : p0_q[3:0] - 4'd3;
 
+  imd_trellis_suffix u_suffix_q (
+    .level  (p0_q),
+    .cost   (suffix_q)
+  );
+
+  imd_trellis_suffix u_suffix_q1 (
+    .level  (p0_q - 12'd1),
+    .cost   (suffix_q1)
+  );
+
   logic                  p1_valid;
   logic                  p1_last;
   logic [PBITS-1:0]      p1_position;
@@ -142,6 +154,8 @@ module imd_trellis_lane #(
   logic [7:0]            p1_last1;
   logic [3:0]            p1_k_q;
   logic [3:0]            p1_k_q1;
+  logic [9:0]            p1_suffix_q;
+  logic [9:0]            p1_suffix_q1;
   logic [4:0][11:0]      p1_run_q;
   logic [4:0][11:0]      p1_run_q1;
 
@@ -164,6 +178,8 @@ module imd_trellis_lane #(
       p1_dd0 <= p0_dd0;
       p1_k_q <= k_q;
       p1_k_q1 <= k_q1;
+      p1_suffix_q <= suffix_q;
+      p1_suffix_q1 <= suffix_q1;
       p1_first <= is_first;
       p1_sig_state <= sig_state;
       p1_last_state <= last_state;
@@ -217,19 +233,6 @@ module imd_trellis_lane #(
   assign {p1_last1, p1_last0} = p1_first ? 16'd0 : pair_of(rate_table, p1_last_state);
 
   // second pricing stage: best level above 1 per prefix context
-  logic [9:0] suffix_q;
-  logic [9:0] suffix_q1;
-
-  imd_trellis_suffix u_suffix_q (
-    .level  (p1_q),
-    .cost   (suffix_q)
-  );
-
-  imd_trellis_suffix u_suffix_q1 (
-    .level  (p1_q - 12'd1),
-    .cost   (suffix_q1)
-  );
-
   logic              has_one;
   logic              has_gt;
   logic              has_gt1;
@@ -251,16 +254,16 @@ module imd_trellis_lane #(
     for (int g = 0; g < 5; g++) begin
       logic [16:0] cost_q;
       logic [16:0] cost_q1;
-      cost_q = {7'd0, suffix_q} + {5'd0, p1_run_q[g]};
-      cost_q1 = {1'b0, p1_dd1} + {7'd0, suffix_q1} + {5'd0, p1_run_q1[g]};
+      cost_q = {7'd0, p1_suffix_q} + {5'd0, p1_run_q[g]};
+      cost_q1 = {1'b0, p1_dd1} + {7'd0, p1_suffix_q1} + {5'd0, p1_run_q1[g]};
       if (has_gt1 && cost_q1 <= cost_q) begin
         gt_cost[g] = cost_q1;
-        gt_rate[g] = {3'd0, suffix_q1} + {1'b0, p1_run_q1[g]};
+        gt_rate[g] = {3'd0, p1_suffix_q1} + {1'b0, p1_run_q1[g]};
         gt_choice[g] = 2'd1;
         gt_k[g] = p1_k_q1;
       end else begin
         gt_cost[g] = cost_q;
-        gt_rate[g] = {3'd0, suffix_q} + {1'b0, p1_run_q[g]};
+        gt_rate[g] = {3'd0, p1_suffix_q} + {1'b0, p1_run_q[g]};
         gt_choice[g] = 2'd2;
         gt_k[g] = p1_k_q;
       end
@@ -869,9 +872,11 @@ module imd_trellis_lane #(
   end
 
   // winning node, with coded_block_flag for 4x4
-  logic [7:0][19:0] end_cost;
-  logic [7:0]      pick_end;
   logic [7:0][7:0] end_bin_cost;
+  logic [7:0]      end_zero_bin;
+  logic [7:0]      end_coded_bin;
+  logic [7:0][7:0] end_less;
+  logic [7:0]      pick_end;
   logic [2:0]      winner;
 
   // the rate and final states are taken a cycle after the choices, from the registered winner, because
@@ -889,11 +894,59 @@ module imd_trellis_lane #(
   always_comb begin
     for (int n = 0; n < 8; n++) begin
       end_bin_cost[n] = block8 ? 8'd0 : (n == 0) ? cbf_pair[7:0] : cbf_pair[15:8];
-      end_cost[n] = add_cost(node_cost[n], 17'd0, end_bin_cost[n]);
     end
   end
 
-  imd_trellis_min #(.COUNT(8)) u_min_end (.value(end_cost), .pick(pick_end));
+  assign end_zero_bin = end_bin_cost[0];
+  assign end_coded_bin = end_bin_cost[1];
+
+  // node 0 with its own bin cost, kept beside the loop so that no end cost is summed after the last update
+  // zero_lead is that sum less the bin cost of the other nodes, and zero_bound the same for the saturated sum.
+  logic [19:0]        zero_next;
+  logic [20:0]        zero_sum;
+  logic [19:0]        zero_end;
+  logic               zero_open;
+  logic signed [21:0] zero_lead;
+  logic signed [21:0] zero_bound;
+
+  assign zero_next = (p2_valid && p2_first) ? 20'd0 : add_cost(old_cost[0], p3_zero0_cost, 8'd0);
+  assign zero_sum = {1'b0, zero_next} + {13'd0, end_zero_bin};
+  assign zero_end = zero_sum[20] ? COST_MAX : zero_sum[19:0];
+
+  always_ff @(posedge clk) begin
+    if ((p2_valid && p2_first) || p3_valid) begin
+      zero_open <= zero_end != COST_MAX;
+      zero_lead <= $signed({1'b0, zero_sum}) - $signed({14'd0, end_coded_bin});
+      zero_bound <= $signed({2'b0, zero_end}) - $signed({14'd0, end_coded_bin});
+    end
+  end
+
+  // the other nodes share one bin cost, so they compare their own costs below the saturation bound
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (i == 0) begin
+          end_less[i][j] = zero_open && zero_lead < $signed({2'b0, node_cost[j]});
+        end else if (j == 0) begin
+          end_less[i][j] = $signed({2'b0, node_cost[i]}) < zero_bound;
+        end else begin
+          end_less[i][j] = node_cost[i] < node_cost[j] && node_cost[i] < {12'hfff, ~end_coded_bin};
+        end
+      end
+    end
+  end
+
+  // lowest node of the cheapest end cost
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      pick_end[i] = 1'b1;
+      for (int j = 0; j < 8; j++) begin
+        if ((j < i && !end_less[i][j]) || (j > i && end_less[j][i])) begin
+          pick_end[i] = 1'b0;
+        end
+      end
+    end
+  end
 
   always_comb begin
     winner = 3'd0;
