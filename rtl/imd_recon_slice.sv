@@ -204,20 +204,29 @@ module imd_recon_slice #(
       end
     end
 
-    // one set of transforms, rows in the choice cycle and columns in the next
+    // rows in the choice cycle and columns in the next, each pass with transforms of its own so that the
+    // choice reaches only the row registers
     for (genvar i = 0; i < 4; i++) begin : g_pass
-      logic [3:0][17:0] pass_in;
-      logic [3:0][19:0] pass_out;
+      logic [3:0][15:0] row_in;
+      logic [3:0][17:0] row_out;
+      logic [3:0][17:0] column_in;
+      logic [3:0][19:0] column_out;
 
       for (genvar j = 0; j < 4; j++) begin : g_pick
-        assign pass_in[j] = stage4_valid[0] ? rows4[j][i] : 18'($signed(coefficient4[i][j]));
-        assign rows4_next[i][j] = pass_out[j][17:0];
-        assign columns4_next[j][i] = pass_out[j];
+        assign row_in[j] = coefficient4[i][j];
+        assign column_in[j] = rows4[j][i];
+        assign rows4_next[i][j] = row_out[j];
+        assign columns4_next[j][i] = column_out[j];
       end
 
-      imd_idct4 #(.IN(18), .OUT(20)) u_pass (
-        .x (pass_in),
-        .y (pass_out)
+      imd_idct4 #(.IN(16), .OUT(18)) u_row (
+        .x (row_in),
+        .y (row_out)
+      );
+
+      imd_idct4 #(.IN(18), .OUT(20)) u_column (
+        .x (column_in),
+        .y (column_out)
       );
     end
 
