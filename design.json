@@ -24,6 +24,7 @@
     "rtl/imd_recon.sv",
     "rtl/imd_recon_slice.sv",
     "rtl/imd_regs.sv",
+    "rtl/imd_reset_stage.sv",
     "rtl/imd_reset_sync.sv",
     "rtl/imd_scan_map.sv",
     "rtl/imd_sram_256x32.sv",

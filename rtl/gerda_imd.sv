@@ -371,6 +371,7 @@ module gerda_imd #(
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
     .rate_table      (rate_table),
     .p4_ctx          (p4_ctx),
     .p4_ctx_valid    (p4_ctx_valid),

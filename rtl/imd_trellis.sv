@@ -4,6 +4,7 @@ module imd_trellis #(
   input  logic                                   clk,
   input  logic                                   rst_n,
   input  logic                                   scan_en,
+  input  logic                                   scan_mode,
 
   input  logic [127:0][7:0]                      rate_table,
   input  logic [40:0][6:0]                       p4_ctx,
@@ -56,6 +57,18 @@ module imd_trellis #(
     table_rates <= rate_table;
   end
 
+  // local reset release
+  // the walker and each lane leave reset a cycle after the core, from a flop of their own, so that the
+  // core reset tree ends at these flops and not at every flop inside them.
+  logic                      table_rst_n;
+
+  imd_reset_stage u_table_reset (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (table_rst_n)
+  );
+
   // one table walker for both paths, P4 first
   logic                      table_clk;
   logic [1:0]                table_ready;
@@ -75,7 +88,7 @@ module imd_trellis #(
 
   imd_trellis_table #(.PATHS(2)) u_table (
     .clk        (table_clk),
-    .rst_n      (rst_n),
+    .rst_n      (table_rst_n),
     .fill       ({p8_ctx_valid, p4_ctx_valid}),
     .level_ctx  ({p8_ctx[33:24], p4_ctx[39:30]}),
     .cbf_ctx    ({7'd0, p4_ctx[40]}),
@@ -130,6 +143,7 @@ module imd_trellis #(
       logic [14:0][6:0]          last_out;
       logic [6:0]                cbf_out;
       logic                      lane_clk;
+      logic                      lane_rst_n;
       logic                      active;
       logic [127:0][7:0]         lane_rates;
       logic [14:0][6:0]          lane_sig_ctx;
@@ -163,6 +177,13 @@ module imd_trellis #(
         lane_cbf_pair <= cbf_pair;
       end
 
+      imd_reset_stage u_reset (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_mode   (scan_mode),
+        .stage_rst_n (lane_rst_n)
+      );
+
       imd_clock_gate u_gate (
         .clk       (clk),
         .enable    (active || coef_valid[l] || lane_release[l]),
@@ -182,7 +203,7 @@ module imd_trellis #(
 
       imd_trellis_lane #(.POSITIONS(POSITIONS)) u_lane (
         .clk           (lane_clk),
-        .rst_n         (rst_n),
+        .rst_n         (lane_rst_n),
         .block8        (block8),
         .tables_ready  (ready),
         .sig_ctx       (lane_sig_ctx),

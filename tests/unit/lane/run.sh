@@ -40,5 +40,5 @@ bench ./obj/Vtb_fwd
 
 cd "$out/lane"
 python3 "$here/gen_lane.py" . 200 0.4 11
-verilator $flags --top-module tb_lane -GCASES=200 -Mdir obj "$here/tb_lane.sv" $fwd $trellis $rtl/imd_trellis.sv $recon $gate $macro > build.log
+verilator $flags --top-module tb_lane -GCASES=200 -Mdir obj "$here/tb_lane.sv" $fwd $trellis $rtl/imd_trellis.sv $rtl/imd_reset_stage.sv $recon $gate $macro > build.log
 bench ./obj/Vtb_lane

@@ -100,6 +100,7 @@ module tb_lane;
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (1'b0),
+    .scan_mode       (1'b0),
     .rate_table      (rate_table),
     .p4_ctx          (p4_ctx),
     .p4_ctx_valid    (p4_ctx_valid),
