@@ -30,7 +30,8 @@ module imd_trellis_table #(
   logic [4:0][7:0]   cost_zero;
   logic [4:0][6:0]   state_after_one;
   logic [4:0][6:0]   state_after_zero;
-  logic [4:0][6:0]   lookup_state;
+  logic [4:0][6:0]   one_index;
+  logic [4:0][6:0]   zero_index;
   logic [4:0][15:0]  lookup_pair;
   logic [4:0][6:0]   first_state;
   logic [6:0]        cbf_state;
@@ -48,16 +49,19 @@ module imd_trellis_table #(
   end
 
   // lookup ports, shared by the walk and the first-bin pairs
-  // the port state is a register of its own, loaded a step ahead, so that the step decode and the
-  // first-bin and coded_block_flag states stay out of the run-cost adders.
+  // each byte has its table index in a register of its own, loaded a step ahead, so that the step decode
+  // and the first-bin and coded_block_flag states stay out of the run-cost adders.
   always_comb begin
     for (int g = 0; g < 5; g++) begin
-      lookup_pair[g] = {rate_table[{lookup_state[g][5:0], ~lookup_state[g][6]}],
-                        rate_table[{lookup_state[g][5:0], lookup_state[g][6]}]};
-      cost_zero[g] = lookup_pair[g][7:0];
-      cost_one[g] = lookup_pair[g][15:8];
+      cost_zero[g] = rate_table[zero_index[g]];
+      cost_one[g] = rate_table[one_index[g]];
+      lookup_pair[g] = {cost_one[g], cost_zero[g]};
     end
   end
+
+  function automatic logic [13:0] indexes_of(input logic [6:0] state);
+    indexes_of = {state[5:0], ~state[6], state[5:0], state[6]};
+  endfunction
 
   for (genvar g = 0; g < 5; g++) begin : g_next
     imd_ctx_next u_next_one (
@@ -115,17 +119,17 @@ module imd_trellis_table #(
         walk_state[g] <= level_ctx[launch_path][g + 5];
         walk_cost[g] <= 12'd0;
         first_state[g] <= level_ctx[launch_path][g];
-        lookup_state[g] <= level_ctx[launch_path][g + 5];
+        {one_index[g], zero_index[g]} <= indexes_of(level_ctx[launch_path][g + 5]);
       end
       cbf_state <= cbf_ctx[launch_path];
     end else if (busy) begin
       for (int g = 0; g < 5; g++) begin
         if (step <= 4'd11) begin
-          lookup_state[g] <= state_after_one[g];
+          {one_index[g], zero_index[g]} <= indexes_of(state_after_one[g]);
         end else if (step == 4'd12) begin
-          lookup_state[g] <= first_state[g];
+          {one_index[g], zero_index[g]} <= indexes_of(first_state[g]);
         end else begin
-          lookup_state[g] <= cbf_state;
+          {one_index[g], zero_index[g]} <= indexes_of(cbf_state);
         end
       end
       if (step <= 4'd12) begin
