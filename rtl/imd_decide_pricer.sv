@@ -28,8 +28,6 @@ module imd_decide_pricer (
   logic        bin;
   logic [6:0]  state_next;
   logic        add_last;
-  logic [6:0]  lookup_state;
-  logic        lookup_bin;
   logic [15:0] pair_q;
   logic        pair_upper;
   logic        pair_valid;
@@ -70,18 +68,6 @@ module imd_decide_pricer (
     end
   end
 
-  // lookup state and bin of the next position, kept in flops beside state_first and state_rest
-  // so that the table read starts from registers and not from the position decode
-  always_ff @(posedge clk) begin
-    if (start && !busy) begin
-      lookup_state <= start_state_first;
-      lookup_bin <= start_bins[0];
-    end else if (remaining != 3'd0) begin
-      lookup_state <= (position == 3'd0) ? state_rest : state_next;
-      lookup_bin <= bin_values[position[1:0] + 2'd1];
-    end
-  end
-
   // pair read, then the byte pick and the sum in the next cycle
   always_ff @(posedge clk) begin
     if (start && !busy) begin
@@ -96,8 +82,8 @@ module imd_decide_pricer (
       cost <= cost + (pair_valid ? {2'd0, pair_upper ? pair_q[15:8] : pair_q[7:0]} : 10'd0);
       pair_valid <= remaining != 3'd0;
     end
-    pair_q <= {rates[{lookup_state[5:0], 1'b1}], rates[{lookup_state[5:0], 1'b0}]};
-    pair_upper <= lookup_bin ^ lookup_state[6];
+    pair_q <= {rates[{state[5:0], 1'b1}], rates[{state[5:0], 1'b0}]};
+    pair_upper <= bin ^ state[6];
     if (!(start && !busy) && remaining != 3'd0) begin
       position <= position + 3'd1;
       if (position == 3'd0) begin
