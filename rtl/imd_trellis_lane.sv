@@ -423,19 +423,30 @@ module imd_trellis_lane #(
     end
   end
 
-  // the pairs are kept as nets so that synthesis cannot share one lookup behind the edge
-  // selection, which would put the table read inside the node loop.
-  (* keep *) logic [15:0] pair4_one;
+  // rate pairs of the next states, from a table copy per node group
+  // each group reads only its own copy, so that the lookups of a node sit beside its registers instead of
+  // around one copy for the whole lane. The copies reload on every lane clock edge, and the lane clock runs
+  // for at least three edges between an accepted coefficient and the first update that reads a pair.
+  // The pairs are kept as nets so that synthesis cannot share one lookup behind the edge selection, which
+  // would put the table read inside the node loop.
+  (* keep *) logic [15:0]      pair4_one;
   (* keep *) logic [7:4][15:0] pair0_one;
   (* keep *) logic [7:4][15:0] pair0_gt;
 
-  assign pair4_one = pair_of(rate_table, ctx4_after_one);
+  imd_trellis_rates #(.READS(3)) u_rates4 (
+    .clk        (clk),
+    .rate_table (rate_table),
+    .state      ({ctx0_after_gt[4], ctx0_after_one[4], ctx4_after_one}),
+    .pair       ({pair0_gt[4], pair0_one[4], pair4_one})
+  );
 
-  always_comb begin
-    for (int n = 4; n < 8; n++) begin
-      pair0_one[n] = pair_of(rate_table, ctx0_after_one[n]);
-      pair0_gt[n] = pair_of(rate_table, ctx0_after_gt[n]);
-    end
+  for (genvar n = 5; n < 8; n++) begin : g_rates
+    imd_trellis_rates #(.READS(2)) u_rates (
+      .clk        (clk),
+      .rate_table (rate_table),
+      .state      ({ctx0_after_gt[n], ctx0_after_one[n]}),
+      .pair       ({pair0_gt[n], pair0_one[n]})
+    );
   end
 
   // candidate edges
