@@ -13,9 +13,9 @@ module imd_trellis_rates #(
     rates <= rate_table;
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int r = 0; r < READS; r++) begin
-      pair[r] = {rates[{state[r][5:0], ~state[r][6]}], rates[{state[r][5:0], state[r][6]}]};
+      pair[r] <= {rates[{state[r][5:0], ~state[r][6]}], rates[{state[r][5:0], state[r][6]}]};
     end
   end
 
