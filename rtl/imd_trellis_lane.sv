@@ -272,7 +272,6 @@ module imd_trellis_lane #(
 
   logic                  p2_valid;
   logic                  p2_last;
-  logic                  p2_first;
   logic [PBITS-1:0]      p2_position;
   logic                  p2_has_one;
   logic                  p2_has_gt;
@@ -299,7 +298,6 @@ module imd_trellis_lane #(
   always_ff @(posedge clk) begin
     if (p1_valid) begin
       p2_last <= p1_last;
-      p2_first <= p1_first;
       p2_position <= p1_position;
       p2_has_one <= has_one;
       p2_has_gt <= has_gt;
@@ -508,9 +506,26 @@ module imd_trellis_lane #(
   imd_trellis_min #(.COUNT(3)) u_min6 (.value(cost6), .pick(pick6));
   imd_trellis_min #(.COUNT(4)) u_min7 (.value(cost7), .pick(pick7));
 
+  // block start, in copies for the loop, the trail and each node's choices, because it clears most of the lane
+  logic       loop_start;
+  logic       trail_start;
+  logic [7:1] choice_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_start <= 1'b0;
+      trail_start <= 1'b0;
+      choice_clear <= '0;
+    end else begin
+      loop_start <= p1_valid && p1_first;
+      trail_start <= p1_valid && p1_first;
+      choice_clear <= {7{p1_valid && p1_first}};
+    end
+  end
+
   // cost loop, one position a cycle
   always_ff @(posedge clk) begin
-    if (p2_valid && p2_first) begin
+    if (loop_start) begin
       node_cost[0] <= 20'd0;
       for (int n = 1; n < 8; n++) begin
         node_cost[n] <= COST_MAX;
@@ -700,7 +715,7 @@ module imd_trellis_lane #(
     if (!rst_n) begin
       start_pending <= 1'b0;
     end else begin
-      start_pending <= p2_valid && p2_first;
+      start_pending <= loop_start;
     end
   end
 
@@ -829,7 +844,17 @@ module imd_trellis_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (p2_valid && p2_first) begin
+    for (int n = 1; n < 8; n++) begin
+      if (choice_clear[n]) begin
+        node_choice[n] <= '0;
+      end else if (trail_valid) begin
+        node_choice[n] <= choice_next[n];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trail_start) begin
       for (int n = 0; n < 8; n++) begin
         node_rate[n] <= 19'd0;
       end
@@ -841,13 +866,7 @@ module imd_trellis_lane #(
         node_ctx0[n] <= level_ctx[0];
       end
       node7_ctx9 <= level_ctx[9];
-      for (int n = 1; n < 8; n++) begin
-        node_choice[n] <= '0;
-      end
     end else if (trail_valid) begin
-      for (int n = 1; n < 8; n++) begin
-        node_choice[n] <= choice_next[n];
-      end
 
       if (trail_pick1) begin
         node_rate[1] <= add_rate(node_rate[0], trail_one0_rate, first_pair[1][7:0]);
@@ -988,12 +1007,12 @@ module imd_trellis_lane #(
   logic signed [21:0] zero_lead;
   logic signed [21:0] zero_bound;
 
-  assign zero_next = (p2_valid && p2_first) ? 20'd0 : add_cost(old_cost[0], p3_zero0_cost, 8'd0);
+  assign zero_next = loop_start ? 20'd0 : add_cost(old_cost[0], p3_zero0_cost, 8'd0);
   assign zero_sum = {1'b0, zero_next} + {13'd0, end_zero_bin};
   assign zero_end = zero_sum[20] ? COST_MAX : zero_sum[19:0];
 
   always_ff @(posedge clk) begin
-    if ((p2_valid && p2_first) || p3_valid) begin
+    if (loop_start || p3_valid) begin
       zero_open <= zero_end != COST_MAX;
       zero_lead <= $signed({1'b0, zero_sum}) - $signed({14'd0, end_coded_bin});
       zero_bound <= $signed({2'b0, zero_end}) - $signed({14'd0, end_coded_bin});
