@@ -406,7 +406,8 @@ module imd_fwd #(
   );
 
   // stage 0: coefficient and its scales
-  logic        [15:0] st0_magnitude;
+  logic        [15:0] st0_magnitude_high;
+  logic        [15:0] st0_magnitude_low;
   logic               st0_sign;
   logic        [5:0]  st0_position;
   logic        [14:0] st0_mf;
@@ -466,7 +467,9 @@ module imd_fwd #(
 
   always_ff @(posedge fwd_clk) begin
     if (advance) begin
-      st0_magnitude <= coefficient_read[15] ? 16'(-coefficient_read) : coefficient_read;
+      // one copy of the magnitude per half product, to halve the fanout ahead of the multipliers
+      st0_magnitude_high <= coefficient_read[15] ? 16'(-coefficient_read) : coefficient_read;
+      st0_magnitude_low <= coefficient_read[15] ? 16'(-coefficient_read) : coefficient_read;
       st0_sign <= coefficient_read[15];
       st0_position <= position;
       st0_mf <= scale_mf;
@@ -474,8 +477,8 @@ module imd_fwd #(
       st0_dequant <= scale_dequant;
       st_block8[0] <= block8;
 
-      st1_high <= st0_magnitude * st0_mf[14:7];
-      st1_low <= st0_magnitude * st0_mf[6:0];
+      st1_high <= st0_magnitude_high * st0_mf[14:7];
+      st1_low <= st0_magnitude_low * st0_mf[6:0];
       st_position[0] <= st0_position;
       st_sign[0] <= st0_sign;
       st_weight[0] <= st0_weight;
