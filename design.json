@@ -37,7 +37,6 @@
     "rtl/imd_trellis_lane.sv",
     "rtl/imd_trellis_map8.sv",
     "rtl/imd_trellis_min.sv",
-    "rtl/imd_trellis_rates.sv",
     "rtl/imd_trellis_run_end.sv",
     "rtl/imd_trellis_suffix.sv",
     "rtl/imd_trellis_table.sv",

@@ -421,10 +421,20 @@ module imd_trellis_lane #(
     end
   end
 
-  // rate pairs of the next states, chosen after the trail registers below
-  logic [15:0]      pair4_one;
-  logic [7:4][15:0] pair0_one;
-  logic [7:4][15:0] pair0_gt;
+  // the pairs are kept as nets so that synthesis cannot share one lookup behind the edge
+  // selection, which would put the table read inside the node loop.
+  (* keep *) logic [15:0] pair4_one;
+  (* keep *) logic [7:4][15:0] pair0_one;
+  (* keep *) logic [7:4][15:0] pair0_gt;
+
+  assign pair4_one = pair_of(rate_table, ctx4_after_one);
+
+  always_comb begin
+    for (int n = 4; n < 8; n++) begin
+      pair0_one[n] = pair_of(rate_table, ctx0_after_one[n]);
+      pair0_gt[n] = pair_of(rate_table, ctx0_after_gt[n]);
+    end
+  end
 
   // candidate edges
   function automatic logic [19:0] add_cost(input logic [19:0] base, input logic [16:0] edge_cost, input logic [7:0] bin_cost);
@@ -675,95 +685,6 @@ module imd_trellis_lane #(
     end
   end
 
-  // rate pairs a cycle ahead
-  // every pair that an edge can select next is read one update early, for the states one bin beyond the
-  // present next states, into registers. The registered picks then choose among them, so the node loop
-  // selects only among registers and no table read lies between two updates. Each node group reads its
-  // own table copy, which reloads on every lane clock edge. The lane clock runs for at least three edges
-  // between an accepted coefficient and the first update, and the table never changes inside a record.
-  logic [15:0]           ahead4;
-  logic [7:4][1:0][15:0] ahead_one;
-  logic [7:4][1:0][15:0] ahead_gt;
-  logic [15:0]           start4_pair;
-  logic [1:0][15:0]      start0_pair;
-  logic                  start_pending;
-  logic [15:0]           held4;
-  logic [7:4][15:0]      held_one;
-  logic [7:4][15:0]      held_gt;
-
-  for (genvar n = 4; n < 8; n++) begin : g_ahead
-    imd_trellis_rates #(.READS(4)) u_rates (
-      .clk        (clk),
-      .rate_table (rate_table),
-      .state      ({ctx0_gt_after[n], ctx0_one_after[n]}),
-      .pair       ({ahead_gt[n], ahead_one[n]})
-    );
-  end
-
-  always_ff @(posedge clk) begin
-    ahead4 <= pair_of(rate_table, ctx4_one_after[0]);
-    start4_pair <= pair_of(rate_table, start4_after[0]);
-    for (int b = 0; b < 2; b++) begin
-      start0_pair[b] <= pair_of(rate_table, start0_after[b]);
-    end
-    held4 <= pair4_one;
-    held_one <= pair0_one;
-    held_gt <= pair0_gt;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      start_pending <= 1'b0;
-    end else begin
-      start_pending <= loop_start;
-    end
-  end
-
-  always_comb begin
-    pair4_one = held4;
-    pair0_one = held_one;
-    pair0_gt = held_gt;
-    if (start_pending) begin
-      pair4_one = start4_pair;
-      for (int n = 4; n < 8; n++) begin
-        pair0_one[n] = start0_pair[0];
-        pair0_gt[n] = start0_pair[1];
-      end
-    end else if (trail_valid) begin
-      if (trail_pick3[0]) begin
-        pair4_one = start4_pair;
-      end else if (!trail_pick3[1]) begin
-        pair4_one = ahead4;
-      end
-
-      if (trail_pick4_stay[1]) begin
-        {pair0_gt[4], pair0_one[4]} = {ahead_one[4][1], ahead_one[4][0]};
-      end else if (!trail_pick4_stay[0]) begin
-        {pair0_gt[4], pair0_one[4]} = {start0_pair[1], start0_pair[0]};
-      end
-
-      if (trail_pick5[0]) begin
-        {pair0_gt[5], pair0_one[5]} = {ahead_gt[4][1], ahead_gt[4][0]};
-      end else if (!trail_pick5[1]) begin
-        {pair0_gt[5], pair0_one[5]} = {ahead_one[5][1], ahead_one[5][0]};
-      end
-
-      if (trail_pick6[0]) begin
-        {pair0_gt[6], pair0_one[6]} = {ahead_gt[5][1], ahead_gt[5][0]};
-      end else if (!trail_pick6[1]) begin
-        {pair0_gt[6], pair0_one[6]} = {ahead_one[6][1], ahead_one[6][0]};
-      end
-
-      if (trail_pick7[0]) begin
-        {pair0_gt[7], pair0_one[7]} = {ahead_gt[6][1], ahead_gt[6][0]};
-      end else if (trail_pick7[2]) begin
-        {pair0_gt[7], pair0_one[7]} = {ahead_one[7][1], ahead_one[7][0]};
-      end else if (!trail_pick7[1]) begin
-        {pair0_gt[7], pair0_one[7]} = {ahead_gt[7][1], ahead_gt[7][0]};
-      end
-    end
-  end
-
   logic [7:0][18:0]  node_rate;
   logic [7:3][6:0]   node_ctx4;
   logic [7:4][6:0]   node_ctx0;
@@ -867,7 +788,6 @@ module imd_trellis_lane #(
       end
       node7_ctx9 <= level_ctx[9];
     end else if (trail_valid) begin
-
       if (trail_pick1) begin
         node_rate[1] <= add_rate(node_rate[0], trail_one0_rate, first_pair[1][7:0]);
       end else begin

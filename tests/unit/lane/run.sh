@@ -9,7 +9,7 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 flags="--binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN"
 trellis="$rtl/imd_trellis_lane.sv $rtl/imd_trellis_table.sv $rtl/imd_trellis_flags.sv $rtl/imd_trellis_map8.sv
-  $rtl/imd_trellis_suffix.sv $rtl/imd_trellis_min.sv $rtl/imd_trellis_rates.sv $rtl/imd_trellis_run_end.sv $rtl/imd_ctx_next.sv"
+  $rtl/imd_trellis_suffix.sv $rtl/imd_trellis_min.sv $rtl/imd_trellis_run_end.sv $rtl/imd_ctx_next.sv"
 fwd="$rtl/imd_fwd.sv $rtl/imd_fdct4.sv $rtl/imd_fdct8.sv $rtl/imd_quant_scale.sv $rtl/imd_scan_map.sv"
 recon="$rtl/imd_recon.sv $rtl/imd_recon_slice.sv $rtl/imd_idct4.sv $rtl/imd_idct8.sv $rtl/imd_sram_64x64.sv"
 gate="$rtl/imd_clock_gate.sv $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
