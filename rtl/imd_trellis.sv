@@ -47,11 +47,13 @@ module imd_trellis #(
   logic [4:0][15:0]          p8_first_pair;
   logic [15:0]               p8_cbf_pair;
 
-  // rate table copy for the walker
+  // rate table copies, the walker's first and then one per lane, each loaded from the one before
   // the table is written only while the engine is disabled and idle, and enabling it takes another
-  // register write, so every copy is current before a record can start. Copies run on the free clock
-  // because a gated clock could miss the write.
-  logic [127:0][7:0]         table_rates;
+  // register write, so every copy is current long before a record can start. Copies run on the free
+  // clock because a gated clock could miss the write. Each copy has a single source, so that the
+  // placement keeps it beside its own lookups and does not pull the copies of all lanes together.
+  logic [127:0][7:0]                  table_rates;
+  logic [COEF_LANES-1:0][127:0][7:0]  lane_rates;
 
   always_ff @(posedge clk) begin
     table_rates <= rate_table;
@@ -145,7 +147,6 @@ module imd_trellis #(
       logic                      lane_clk;
       logic                      lane_rst_n;
       logic                      active;
-      logic [127:0][7:0]         lane_rates;
       logic [14:0][6:0]          lane_sig_ctx;
       logic [14:0][6:0]          lane_last_ctx;
       logic [9:0][6:0]           lane_level_ctx;
@@ -155,11 +156,20 @@ module imd_trellis #(
       logic [4:0][15:0]          lane_first_pair;
       logic [15:0]               lane_cbf_pair;
 
-      // local rate table and block-start contexts
+      if (l == 0) begin : g_first_rates
+        always_ff @(posedge clk) begin
+          lane_rates[l] <= table_rates;
+        end
+      end else begin : g_next_rates
+        always_ff @(posedge clk) begin
+          lane_rates[l] <= lane_rates[l - 1];
+        end
+      end
+
+      // block-start contexts
       // the lane first reads a context at its first coefficient, many cycles after the valid pulse,
       // which leaves time for a copy that is one cycle late.
       always_ff @(posedge clk) begin
-        lane_rates <= rate_table;
         lane_sig_ctx <= sig_ctx;
         lane_last_ctx <= last_ctx;
         lane_level_ctx <= level_ctx;
@@ -214,7 +224,7 @@ module imd_trellis #(
         .run_end       (lane_run_end),
         .first_pair    (lane_first_pair),
         .cbf_pair      (lane_cbf_pair),
-        .rate_table    (lane_rates),
+        .rate_table    (lane_rates[l]),
         .in_valid      (coef_valid[l]),
         .in_ready      (coef_ready[l]),
         .in_last       (coef_last[l]),
@@ -262,6 +272,7 @@ module imd_trellis #(
       assign lane_nonzero[l] = 1'b0;
       assign lane_ctx[l] = '0;
       assign lane_level[l] = '0;
+      assign lane_rates[l] = '0;
     end
   end
 
