@@ -27,10 +27,9 @@ module imd_decide_pricer (
   logic [6:0]  state;
   logic        bin;
   logic [6:0]  state_next;
+  logic [7:0]  bin_cost;
+  logic [7:0]  bin_cost_q;
   logic        add_last;
-  logic [15:0] pair_q;
-  logic        pair_upper;
-  logic        pair_valid;
   logic [127:0][7:0] rates;
 
   // local copy of the rate table
@@ -43,6 +42,7 @@ module imd_decide_pricer (
   // the first bin uses one context, the others share a second one
   assign state = (position == 3'd0) ? state_first : state_rest;
   assign bin = bin_values[position[1:0]];
+  assign bin_cost = rates[{state[5:0], bin ^ state[6]}];
 
   imd_decide_trans u_trans (
     .state      (state),
@@ -52,6 +52,7 @@ module imd_decide_pricer (
 
   assign busy = remaining != 3'd0 || add_last;
 
+  // lookup and sum in separate cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= 3'd0;
@@ -68,7 +69,6 @@ module imd_decide_pricer (
     end
   end
 
-  // pair read, then the byte pick and the sum in the next cycle
   always_ff @(posedge clk) begin
     if (start && !busy) begin
       done_tag <= start_tag;
@@ -77,13 +77,11 @@ module imd_decide_pricer (
       state_first <= start_state_first;
       state_rest <= start_state_rest;
       cost <= 10'd0;
-      pair_valid <= 1'b0;
+      bin_cost_q <= 8'd0;
     end else begin
-      cost <= cost + (pair_valid ? {2'd0, pair_upper ? pair_q[15:8] : pair_q[7:0]} : 10'd0);
-      pair_valid <= remaining != 3'd0;
+      cost <= cost + {2'd0, bin_cost_q};
+      bin_cost_q <= (remaining != 3'd0) ? bin_cost : 8'd0;
     end
-    pair_q <= {rates[{state[5:0], 1'b1}], rates[{state[5:0], 1'b0}]};
-    pair_upper <= bin ^ state[6];
     if (!(start && !busy) && remaining != 3'd0) begin
       position <= position + 3'd1;
       if (position == 3'd0) begin
