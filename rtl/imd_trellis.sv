@@ -47,16 +47,22 @@ module imd_trellis #(
   logic [4:0][15:0]          p8_first_pair;
   logic [15:0]               p8_cbf_pair;
 
-  // rate table copies, the walker's first and then one per lane, each loaded from the one before
-  // the table is written only while the engine is disabled and idle, and enabling it takes another
-  // register write, so every copy is current long before a record can start. Copies run on the free
-  // clock because a gated clock could miss the write. Each copy has a single source, so that the
-  // placement keeps it beside its own lookups and does not pull the copies of all lanes together.
+  // rate table copies
+  // the walker reads a copy of its own. The lanes' copies are refreshed from it eight entries a cycle
+  // over a shared bus, so that no table bit joins the copies of several lanes and each copy can be
+  // placed beside its lane's lookups. The table is written only while the engine is disabled and idle,
+  // and enabling it takes another register write, so a refresh of 16 cycles is complete long before a
+  // record reaches a lane. Copies run on the free clock because a gated clock could miss the write.
   logic [127:0][7:0]                  table_rates;
+  logic [3:0]                         sweep_count;
+  logic [3:0]                         sweep_index;
+  logic [7:0][7:0]                    sweep_data;
   logic [COEF_LANES-1:0][127:0][7:0]  lane_rates;
 
   always_ff @(posedge clk) begin
     table_rates <= rate_table;
+    sweep_index <= sweep_count;
+    sweep_data <= table_rates[8 * sweep_count +: 8];
   end
 
   // local reset release
@@ -70,6 +76,14 @@ module imd_trellis #(
     .scan_mode   (scan_mode),
     .stage_rst_n (table_rst_n)
   );
+
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
+      sweep_count <= 4'd0;
+    end else begin
+      sweep_count <= sweep_count + 4'd1;
+    end
+  end
 
   // one table walker for both paths, P4 first
   logic                      table_clk;
@@ -156,13 +170,9 @@ module imd_trellis #(
       logic [4:0][15:0]          lane_first_pair;
       logic [15:0]               lane_cbf_pair;
 
-      if (l == 0) begin : g_first_rates
-        always_ff @(posedge clk) begin
-          lane_rates[l] <= table_rates;
-        end
-      end else begin : g_next_rates
-        always_ff @(posedge clk) begin
-          lane_rates[l] <= lane_rates[l - 1];
+      always_ff @(posedge clk) begin
+        for (int e = 0; e < 8; e++) begin
+          lane_rates[l][8 * sweep_index + e] <= sweep_data[e];
         end
       end
 
