@@ -90,6 +90,11 @@ module imd_trellis_flags #(
   if (POSITIONS == 64) begin : g_block8
     logic [1:0][3:0] sig_index;
     logic [1:0][3:0] last_index;
+    logic [1:0][3:0] sig_index_next;
+    logic [1:0][3:0] last_index_next;
+    logic [1:0][5:0] position_next;
+    logic            sig_shared;
+    logic            last_shared;
     logic [1:0][5:0] position8;
     logic [1:0][6:0] sig_read;
     logic [1:0][6:0] last_read;
@@ -98,13 +103,16 @@ module imd_trellis_flags #(
     logic [1:0]      sig_coded;
     logic [1:0]      last_coded;
 
+    // context indices of the next step, registered beside the step counter so that the map stays out
+    // of the context reads
     for (genvar i = 0; i < 2; i++) begin : g_lane
       assign position8[i] = {step, i[0]};
+      assign position_next[i] = {start ? 5'd0 : step + 5'd1, i[0]};
 
       imd_trellis_map8 u_map (
-        .position (position8[i]),
-        .sig      (sig_index[i]),
-        .last     (last_index[i])
+        .position (position_next[i]),
+        .sig      (sig_index_next[i]),
+        .last     (last_index_next[i])
       );
 
       assign sig_coded[i] = position8[i] != 6'd63 && position8[i] <= last_position;
@@ -123,11 +131,20 @@ module imd_trellis_flags #(
       );
     end
 
+    always_ff @(posedge clk) begin
+      if (start || busy) begin
+        sig_index <= sig_index_next;
+        last_index <= last_index_next;
+        sig_shared <= sig_index_next[1] == sig_index_next[0];
+        last_shared <= last_index_next[1] == last_index_next[0];
+      end
+    end
+
     // the second position of a cycle sees the first one's update when they share a context
     assign sig_read[0] = sig_out[sig_index[0]];
     assign last_read[0] = last_out[last_index[0]];
-    assign sig_read[1] = (sig_coded[0] && sig_index[1] == sig_index[0]) ? sig_next8[0] : sig_out[sig_index[1]];
-    assign last_read[1] = (last_coded[0] && last_index[1] == last_index[0]) ? last_next8[0] : last_out[last_index[1]];
+    assign sig_read[1] = (sig_coded[0] && sig_shared) ? sig_next8[0] : sig_out[sig_index[1]];
+    assign last_read[1] = (last_coded[0] && last_shared) ? last_next8[0] : last_out[last_index[1]];
 
     always_ff @(posedge clk) begin
       if (start) begin
