@@ -129,7 +129,23 @@ module imd_recon #(
     assign read_here[p] = recon_read && recon_read_path == p[0];
     assign write_now[p] = write_busy[p] && !read_here[p];
     assign request[p] = read_here[p] || write_now[p];
-    assign write_data[p] = word[write_lane[p]];
+    if (p == 0) begin : g_data4
+      assign write_data[p] = word[write_lane[p]];
+    end else begin : g_data8
+      // an 8x8 winner always comes from a lane with an 8x8 slice, so only those lanes enter the
+      // multiplexer, which leaves it out entirely when there is one such lane
+      localparam int FIRST8 = COEF_LANES == 3 ? 0 : 3;
+      localparam int LAST8 = COEF_LANES == 3 ? 1 : (COEF_LANES > 4 ? 4 : 3);
+
+      always_comb begin
+        write_data[p] = word[FIRST8];
+        for (int l = FIRST8 + 1; l <= LAST8; l++) begin
+          if (write_lane[p] == 3'(l)) begin
+            write_data[p] = word[l];
+          end
+        end
+      end
+    end
 
     if (p == 0) begin : g_address4
       assign address[p] = read_here[p] ? recon_read_address : {write_base[p], write_count[p][0]};
