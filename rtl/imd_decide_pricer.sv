@@ -27,8 +27,9 @@ module imd_decide_pricer (
   logic [6:0]  state;
   logic        bin;
   logic [6:0]  state_next;
-  logic [7:0]  bin_cost;
+  (* keep *) logic [7:0] bin_cost;
   logic [7:0]  bin_cost_q;
+  logic        pricing;
   logic        add_last;
   logic [127:0][7:0] rates;
 
@@ -53,9 +54,12 @@ module imd_decide_pricer (
   assign busy = remaining != 3'd0 || add_last;
 
   // lookup and sum in separate cycles
+  // pricing repeats remaining != 0 in a flop of its own, so that the read is masked after the table
+  // multiplexer and not inside it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= 3'd0;
+      pricing <= 1'b0;
       add_last <= 1'b0;
       done <= 1'b0;
     end else begin
@@ -63,8 +67,10 @@ module imd_decide_pricer (
       done <= add_last;
       if (start && !busy) begin
         remaining <= start_count;
+        pricing <= start_count != 3'd0;
       end else if (remaining != 3'd0) begin
         remaining <= remaining - 3'd1;
+        pricing <= remaining != 3'd1;
       end
     end
   end
@@ -80,7 +86,7 @@ module imd_decide_pricer (
       bin_cost_q <= 8'd0;
     end else begin
       cost <= cost + {2'd0, bin_cost_q};
-      bin_cost_q <= (remaining != 3'd0) ? bin_cost : 8'd0;
+      bin_cost_q <= pricing ? bin_cost : 8'd0;
     end
     if (!(start && !busy) && remaining != 3'd0) begin
       position <= position + 3'd1;
