@@ -160,6 +160,8 @@ module imd_trellis #(
       logic [6:0]                cbf_out;
       logic                      lane_clk;
       logic                      lane_rst_n;
+      logic                      loop_rst_n;
+      logic                      flags_rst_n;
       logic                      active;
       logic [14:0][6:0]          lane_sig_ctx;
       logic [14:0][6:0]          lane_last_ctx;
@@ -197,11 +199,26 @@ module imd_trellis #(
         lane_cbf_pair <= cbf_pair;
       end
 
+      // one release flop for each of the lane's front, loop and context engine, to keep each reset net short
       imd_reset_stage u_reset (
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_mode   (scan_mode),
         .stage_rst_n (lane_rst_n)
+      );
+
+      imd_reset_stage u_loop_reset (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_mode   (scan_mode),
+        .stage_rst_n (loop_rst_n)
+      );
+
+      imd_reset_stage u_flags_reset (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_mode   (scan_mode),
+        .stage_rst_n (flags_rst_n)
       );
 
       imd_clock_gate u_gate (
@@ -224,6 +241,8 @@ module imd_trellis #(
       imd_trellis_lane #(.POSITIONS(POSITIONS)) u_lane (
         .clk           (lane_clk),
         .rst_n         (lane_rst_n),
+        .loop_rst_n    (loop_rst_n),
+        .flags_rst_n   (flags_rst_n),
         .block8        (block8),
         .tables_ready  (ready),
         .sig_ctx       (lane_sig_ctx),

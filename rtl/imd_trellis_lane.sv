@@ -4,6 +4,8 @@ module imd_trellis_lane #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          loop_rst_n,
+  input  logic                          flags_rst_n,
 
   input  logic                          block8,
   input  logic                          tables_ready,
@@ -336,8 +338,8 @@ module imd_trellis_lane #(
   logic [4:0][1:0]       p3_gt_choice;
   logic [4:0][3:0]       p3_gt_k;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge loop_rst_n) begin
+    if (!loop_rst_n) begin
       p3_valid <= 1'b0;
     end else begin
       p3_valid <= p2_valid;
@@ -521,8 +523,8 @@ module imd_trellis_lane #(
   logic       trail_start;
   logic [7:1] choice_clear;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge loop_rst_n) begin
+    if (!loop_rst_n) begin
       loop_start <= 1'b0;
       trail_start <= 1'b0;
       choice_clear <= '0;
@@ -650,8 +652,8 @@ module imd_trellis_lane #(
   logic [1:0]        trail_pick6;
   logic [2:0]        trail_pick7;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge loop_rst_n) begin
+    if (!loop_rst_n) begin
       trail_valid <= 1'b0;
     end else begin
       trail_valid <= p3_valid;
@@ -901,8 +903,8 @@ module imd_trellis_lane #(
   // the context engine needs five cycles and the node registers hold until the next candidate.
   logic [2:0]      settled;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge loop_rst_n) begin
+    if (!loop_rst_n) begin
       final_step <= 1'b0;
     end else begin
       final_step <= p3_valid && p3_last;
@@ -971,6 +973,20 @@ module imd_trellis_lane #(
     for (int n = 7; n >= 0; n--) begin
       if (pick_end[n]) begin
         winner = n[2:0];
+      end
+    end
+  end
+
+  // the winner's choices, selected straight by the one-hot picks, in one register for the reconstruction
+  // and a copy for the context engine and the level port
+  choice_t chosen;
+  choice_t choice_kept;
+
+  always_comb begin
+    chosen = '0;
+    for (int n = 1; n < 8; n++) begin
+      if (pick_end[n]) begin
+        chosen = chosen | choice_next[n];
       end
     end
   end
@@ -1071,8 +1087,8 @@ module imd_trellis_lane #(
     .next  (cbf_after_one)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge loop_rst_n) begin
+    if (!loop_rst_n) begin
       choice_valid <= 1'b0;
     end else begin
       choice_valid <= final_step;
@@ -1081,7 +1097,8 @@ module imd_trellis_lane #(
 
   always_ff @(posedge clk) begin
     if (final_step) begin
-      choice <= (winner == 3'd0) ? '0 : choice_next[winner];
+      choice <= chosen;
+      choice_kept <= chosen;
       settled <= winner;
     end
     if (choice_valid) begin
@@ -1097,10 +1114,10 @@ module imd_trellis_lane #(
 
   imd_trellis_flags #(.POSITIONS(POSITIONS)) u_flags (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (flags_rst_n),
     .block8     (block8),
     .start      (choice_valid),
-    .choice     (choice),
+    .choice     (choice_kept),
     .sig_ctx    (sig_ctx),
     .last_ctx   (last_ctx),
     .done       (done),
@@ -1125,7 +1142,7 @@ module imd_trellis_lane #(
       position = {level_read[PBITS-1:1], i[0]};
       magnitude = {4'd0, q_store[position]};
       decrement = {4'd0, q_store[position] - 12'd1};
-      case ({choice[position], sign_store[position]})
+      case ({choice_kept[position], sign_store[position]})
         3'b100: level[i] <= magnitude;
         3'b101: level[i] <= -magnitude;
         3'b010: level[i] <= decrement;

@@ -65,6 +65,8 @@ module tb_trellis_lane;
   imd_trellis_lane #(.POSITIONS(POSITIONS)) u_lane (
     .clk           (clk),
     .rst_n         (rst_n),
+    .loop_rst_n    (rst_n),
+    .flags_rst_n   (rst_n),
     .block8        (block8),
     .tables_ready  (tables_ready),
     .sig_ctx       (sig_ctx),
