@@ -347,9 +347,10 @@ module tb_lane;
         end
       end
       @(negedge clk);
+      // the last trellis update comes four cycles after the last coefficient is taken
       if (size == 4) begin
-        if (done_cycle - (last_beat_cycle + 2) > worst_loop) begin
-          worst_loop = done_cycle - (last_beat_cycle + 2);
+        if (done_cycle - (last_beat_cycle + 4) > worst_loop) begin
+          worst_loop = done_cycle - (last_beat_cycle + 4);
         end
       end
 
