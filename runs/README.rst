@@ -60,3 +60,13 @@ and hold is not yet meaningful.
      - not run
      - 418,337 synthesized
      - core 4,280 x 2,670 um at 52.1 %
+   * - 05
+     - Lane loop, table copies and lane front (:doc:`05_lane_loop`)
+     - placement
+     - 0.00 (worst slack +0.05)
+     - 0
+     - -0.67 (ideal clocks, SRAM inputs)
+     - not run
+     - not run
+     - 435,092 synthesized
+     - 60 % placed
