@@ -201,12 +201,20 @@ places, so a single placement shows only where a change stands, not its margin. 
      - one-hot choice select, second choice register, reset groups
 
 The copies per node group and the reads an update ahead were removed again, because they grew the lanes and lost
-slack.
+slack. After da2355b the first-bin costs of the edges out of nodes 0 to 2 were added in the stage before the loop,
+which saves one adder input on those edges. That placement gave -1.55 ns in the lane loop, and the change was not
+kept.
+
+Equivalence
+-----------
+
+The script of the eqcheck target was run with 4 threads on the placed netlist of da2355b from the repeated build.
+Both steps ended equivalent, the layout step in under a minute and the source step in about 3.5 minutes. On the RTL
+of main the source step had stopped at its budget of 1,500 s with points open.
 
 Not run
 -------
 
-Equivalence of the new netlist, sign-off early, the grid and macro checks, the clock tree, routing and hold repair
-were not run on this layout. The testbench was not run at COEF_LANES = 3, and the mutant check was not run. The
+Sign-off early, the grid and macro checks, the clock tree, routing and hold repair were not run on this layout. The testbench was not run at COEF_LANES = 3, and the mutant check was not run. The
 P4 block schedule and the P8 candidate schedule of the specification still give the figures from before the two
 added lane stages (first update in cycle 18, S = 33 and 47 cycles a P4 block, now 20, 35 and 49).
