@@ -155,7 +155,7 @@ flow's timing report (build/flow/place_timing.rpt)::
                                          0.045   slack (MET)
     Design area 7435730 um^2 60% utilization.
 
-Both placement checks passed. A second synthesis and placement of da2355b in a fresh build folder gave the same
+Both placement checks and the floorplan checker passed. A second synthesis and placement of da2355b in a fresh build folder gave the same
 timing report line for line. The twelve testbench runs pass at da2355b (``signoff run --only lock,design,bench``),
 and so do the lane's unit benches, in which lane_done of a 4x4 candidate still comes 8 cycles after the last trellis
 update.
