@@ -4,6 +4,7 @@ module imd_trellis #(
   input  logic                                   clk,
   input  logic                                   rst_n,
   input  logic                                   scan_en,
+  input  logic                                   scan_mode,
 
   input  logic [127:0][7:0]                      rate_table,
   input  logic [40:0][6:0]                       p4_ctx,
@@ -46,14 +47,42 @@ module imd_trellis #(
   logic [4:0][15:0]          p8_first_pair;
   logic [15:0]               p8_cbf_pair;
 
-  // rate table copy for the walker
-  // the table is written only while the engine is disabled and idle, and enabling it takes another
-  // register write, so every copy is current before a record can start. Copies run on the free clock
-  // because a gated clock could miss the write.
-  logic [127:0][7:0]         table_rates;
+  // rate table copies
+  // the walker reads a copy of its own. The lanes' copies are refreshed from it eight entries a cycle
+  // over a shared bus, so that no table bit joins the copies of several lanes and each copy can be
+  // placed beside its lane's lookups. The table is written only while the engine is disabled and idle,
+  // and enabling it takes another register write, so a refresh of 16 cycles is complete long before a
+  // record reaches a lane. Copies run on the free clock because a gated clock could miss the write.
+  logic [127:0][7:0]                  table_rates;
+  logic [3:0]                         sweep_count;
+  logic [3:0]                         sweep_index;
+  logic [7:0][7:0]                    sweep_data;
+  logic [COEF_LANES-1:0][127:0][7:0]  lane_rates;
 
   always_ff @(posedge clk) begin
     table_rates <= rate_table;
+    sweep_index <= sweep_count;
+    sweep_data <= table_rates[8 * sweep_count +: 8];
+  end
+
+  // local reset release
+  // the walker and each lane leave reset a cycle after the core, from a flop of their own, so that the
+  // core reset tree ends at these flops and not at every flop inside them.
+  logic                      table_rst_n;
+
+  imd_reset_stage u_table_reset (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (table_rst_n)
+  );
+
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
+      sweep_count <= 4'd0;
+    end else begin
+      sweep_count <= sweep_count + 4'd1;
+    end
   end
 
   // one table walker for both paths, P4 first
@@ -75,7 +104,7 @@ module imd_trellis #(
 
   imd_trellis_table #(.PATHS(2)) u_table (
     .clk        (table_clk),
-    .rst_n      (rst_n),
+    .rst_n      (table_rst_n),
     .fill       ({p8_ctx_valid, p4_ctx_valid}),
     .level_ctx  ({p8_ctx[33:24], p4_ctx[39:30]}),
     .cbf_ctx    ({7'd0, p4_ctx[40]}),
@@ -130,8 +159,10 @@ module imd_trellis #(
       logic [14:0][6:0]          last_out;
       logic [6:0]                cbf_out;
       logic                      lane_clk;
+      logic                      lane_rst_n;
+      logic                      loop_rst_n;
+      logic                      flags_rst_n;
       logic                      active;
-      logic [127:0][7:0]         lane_rates;
       logic [14:0][6:0]          lane_sig_ctx;
       logic [14:0][6:0]          lane_last_ctx;
       logic [9:0][6:0]           lane_level_ctx;
@@ -141,11 +172,16 @@ module imd_trellis #(
       logic [4:0][15:0]          lane_first_pair;
       logic [15:0]               lane_cbf_pair;
 
-      // local rate table and block-start contexts
+      always_ff @(posedge clk) begin
+        for (int e = 0; e < 8; e++) begin
+          lane_rates[l][8 * sweep_index + e] <= sweep_data[e];
+        end
+      end
+
+      // block-start contexts
       // the lane first reads a context at its first coefficient, many cycles after the valid pulse,
       // which leaves time for a copy that is one cycle late.
       always_ff @(posedge clk) begin
-        lane_rates <= rate_table;
         lane_sig_ctx <= sig_ctx;
         lane_last_ctx <= last_ctx;
         lane_level_ctx <= level_ctx;
@@ -162,6 +198,28 @@ module imd_trellis #(
         lane_first_pair <= first_pair;
         lane_cbf_pair <= cbf_pair;
       end
+
+      // one release flop for each of the lane's front, loop and context engine, to keep each reset net short
+      imd_reset_stage u_reset (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_mode   (scan_mode),
+        .stage_rst_n (lane_rst_n)
+      );
+
+      imd_reset_stage u_loop_reset (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_mode   (scan_mode),
+        .stage_rst_n (loop_rst_n)
+      );
+
+      imd_reset_stage u_flags_reset (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_mode   (scan_mode),
+        .stage_rst_n (flags_rst_n)
+      );
 
       imd_clock_gate u_gate (
         .clk       (clk),
@@ -182,7 +240,9 @@ module imd_trellis #(
 
       imd_trellis_lane #(.POSITIONS(POSITIONS)) u_lane (
         .clk           (lane_clk),
-        .rst_n         (rst_n),
+        .rst_n         (lane_rst_n),
+        .loop_rst_n    (loop_rst_n),
+        .flags_rst_n   (flags_rst_n),
         .block8        (block8),
         .tables_ready  (ready),
         .sig_ctx       (lane_sig_ctx),
@@ -193,7 +253,7 @@ module imd_trellis #(
         .run_end       (lane_run_end),
         .first_pair    (lane_first_pair),
         .cbf_pair      (lane_cbf_pair),
-        .rate_table    (lane_rates),
+        .rate_table    (lane_rates[l]),
         .in_valid      (coef_valid[l]),
         .in_ready      (coef_ready[l]),
         .in_last       (coef_last[l]),
@@ -241,6 +301,7 @@ module imd_trellis #(
       assign lane_nonzero[l] = 1'b0;
       assign lane_ctx[l] = '0;
       assign lane_level[l] = '0;
+      assign lane_rates[l] = '0;
     end
   end
 
