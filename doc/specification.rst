@@ -847,9 +847,12 @@ Cycles count from the blk_done_p4 of the previous block (mb_loaded for block 0),
    * - 16
      - imd_trellis
      - pricing table ready (16 cycles after p4_ctx_valid)
-   * - 18 to 33
+   * - 18, 19
      - imd_trellis
-     - one trellis update per scan position, 15 down to 0, settling in cycle S = 33
+     - coefficient registered at the lane's input, flag rates registered
+   * - 20 to 35
+     - imd_trellis
+     - one trellis update per scan position, 15 down to 0, settling in cycle S = 35
    * - S + 1
      - imd_trellis
      - coded_block_flag added, winning node and its choices registered
@@ -863,20 +866,20 @@ Cycles count from the blk_done_p4 of the previous block (mb_loaded for block 0),
      - imd_decide
      - mode bins priced, costs compared, the winner's edges, mode, flags and states loaded, blk_done_p4
 
-The 4x4 loop therefore takes 14 cycles from S, 8 in the lane and 6 in imd_decide, and a P4 block takes 47 cycles.
-The front end takes 18 cycles, not the 8 that prediction and the forward transform alone would need, because the
+The 4x4 loop therefore takes 14 cycles from S, 8 in the lane and 6 in imd_decide, and a P4 block takes 49 cycles.
+The front end takes 20 cycles, not the 8 that prediction and the forward transform alone would need, because the
 pricing table of the next block can only be built from the states that the previous winner leaves.
 
 P8 candidate schedule
 ~~~~~~~~~~~~~~~~~~~~~
 
 The rows of an 8x8 candidate reach its lane from 6 cycles after the block's trigger (mb_loaded or blk_done_p8), one
-row a cycle. Counted from the last row, the column transform takes 8 cycles, the first trellis update is in cycle 20
-and the trellis settles in cycle 83. The winner is known at S + 2, and the lane asks for the rows again (lane_replay,
+row a cycle. Counted from the last row, the column transform takes 8 cycles, the first trellis update is in cycle 22
+and the trellis settles in cycle 85. The winner is known at S + 2, and the lane asks for the rows again (lane_replay,
 S + 14) to reconstruct them, because an 8x8 lane does not keep its source and prediction. lane_done comes at S + 38,
 when the final states of the shared significance contexts are done (two positions a cycle) and the map's rate has
 passed its two-stage lookup, and imd_decide releases
-the lane about four cycles later, before it reads the levels. A P8 candidate thus holds its lane for about 132 cycles
+the lane about four cycles later, before it reads the levels. A P8 candidate thus holds its lane for about 134 cycles
 from its first row.
 
 Macroblock cycle count
@@ -897,23 +900,23 @@ one slot field a cycle for the initial states and the pipeline.
      - Record
      - With slice start
    * - 3
-     - 16 x 47 = 752
-     - after P4, 4 x 152 = 608
-     - 1,397
-     - 1,490
+     - 16 x 49 = 784
+     - after P4, 4 x 154 = 616
+     - 1,437
+     - 1,530
    * - 4
-     - 752
-     - beside P4, 4 x 280 = 1,120
-     - 1,157
-     - 1,250
+     - 784
+     - beside P4, 4 x 284 = 1,136
+     - 1,173
+     - 1,266
    * - 5 to 8
-     - 752
-     - beside P4, 4 x 152 = 608
-     - 789
-     - 882
+     - 784
+     - beside P4, 4 x 154 = 616
+     - 821
+     - 914
 
-A P8 block with its two candidates on one lane takes 6 + 2 x 134 + 6 = 280 cycles, and with two lanes 6 + 8 + 134 + 4
-= 152, the second candidate's rows following the first's on the shared bus. Every setting meets the 1,700 cycles of
+A P8 block with its two candidates on one lane takes 6 + 2 x 136 + 6 = 284 cycles, and with two lanes 6 + 8 + 136 + 4
+= 154, the second candidate's rows following the first's on the shared bus. Every setting meets the 1,700 cycles of
 the requirement. The workload case of the testbench measures the figure (FIGURE mb_cycles).
 
 Size
