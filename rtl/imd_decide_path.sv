@@ -123,6 +123,8 @@ module imd_decide_path #(
   logic [6:0]             t8_state;
   logic [6:0]             cbf_state;
   logic                   add_pending;
+  logic                   delta_pending;
+  logic [24:0]            delta;
   logic [20:0]            add_block;
   logic [9:0]             add_bin;
   logic [9:0]             remove_flags;
@@ -311,7 +313,7 @@ module imd_decide_path #(
   end
 
   assign job_request = |job_pending && !job_active;
-  assign busy = |job_pending || job_active || add_pending;
+  assign busy = |job_pending || job_active || add_pending || delta_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -378,30 +380,35 @@ module imd_decide_path #(
       cbp <= 4'd0;
       cbf_zero_sum <= 10'd0;
       total <= 25'd0;
+      delta <= 25'd0;
     end else if (load_nbr) begin
       block <= 4'd0;
       cbp <= 4'd0;
       cbf_zero_sum <= 10'd0;
       total <= 25'd0;
+      delta <= 25'd0;
     end else begin
       if (commit) begin
         block <= last_block ? 4'd0 : block + 4'd1;
         cbp <= cbp_next;
         cbf_zero_sum <= quadrant_end ? 10'd0 : cbf_zero_sum + (commit_nonzero ? 10'd0 : cbf_zero_cost);
       end
-      total <= total + {4'd0, add_block} + {15'd0, add_bin} - {15'd0, remove_flags};
+      delta <= {4'd0, add_block} + {15'd0, add_bin} - {15'd0, remove_flags};
+      total <= total + delta;
     end
   end
 
-  // register the terms first to keep the block comparison out of the adder path.
+  // the terms are registered and then summed into one delta, so that the accumulator adds two operands
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       add_pending <= 1'b0;
+      delta_pending <= 1'b0;
       add_block <= 21'd0;
       add_bin <= 10'd0;
       remove_flags <= 10'd0;
     end else begin
       add_pending <= commit || job_done;
+      delta_pending <= add_pending;
       add_block <= commit ? commit_cost : 21'd0;
       add_bin <= (job_done && job_kind != 2'(JOB_CBF)) ? job_cost : 10'd0;
       remove_flags <= (commit && quadrant_zero) ? cbf_zero_sum + cbf_zero_cost : 10'd0;
