@@ -46,6 +46,11 @@ def main():
             dd1 = inc.get(q - 1, 0) if q >= 2 else dd0
             beats.append((p, q, 0, dd1, dd0))
         mine = ref.trellis(table, block8, sig, last, level, cbf, beats)
+        if block8:
+            sig_map = [SIG8_INC[p] for p in range(63)]
+            last_map = [15 + LAST8_INC[p] for p in range(63)]
+            start_map, exact_map = model_trellis.map_rates(rates, result["magnitudes"], sig + last, sig_map, last_map)
+            result["rate"] += exact_map - start_map
         magnitudes = [0 if c == 0 else (quantised[p][0] - 1 if c == 1 else quantised[p][0]) for p, c in enumerate(mine["choice"])]
         same = magnitudes == result["magnitudes"] and mine["rate"] == result["rate"] and mine["level_ctx"] == result["level_contexts"]
         if not same:

@@ -58,6 +58,10 @@ def main():
             sig_map = [SIG8_INC[p] for p in range(63)]
             last_map = [15 + LAST8_INC[p] for p in range(63)]
         result = trellis.run(rates, size, quantised, weights, sig, last, level_states, flag)
+        rate = result["rate"]
+        if size == 8:
+            start_map, exact_map = trellis.map_rates(rates, result["magnitudes"], states[:24], sig_map, last_map)
+            rate += exact_map - start_map
         levels = []
         dequantised = [[0] * size for _ in range(size)]
         for p, (v, u) in enumerate(scan):
@@ -83,7 +87,7 @@ def main():
         for y in range(size):
             for x in range(size):
                 record[64 + 8 * y + x] = (source[y][x] << 8) | pred[y][x]
-        record[128] = result["rate"]
+        record[128] = rate
         record[129] = nonzero
         record[130] = ssd
         record[131:172] = ctx_out

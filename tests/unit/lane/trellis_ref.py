@@ -135,6 +135,19 @@ def trellis(table, block8, sig_ctx, last_ctx, level_ctx, cbf_ctx, beats):
                 sig_out[si] = next_state(sig_out[si], int(coded[p]))
             if coded[p]:
                 last_out[li] = next_state(last_out[li], int(p == last_pos))
+    # an 8x8 lane reports its map in coding order, where shared contexts move between bins
+    if block8 and any(coded):
+        moving_sig, moving_last = list(sig_ctx), list(last_ctx)
+        for p in range(min(last_pos + 1, n_pos - 1)):
+            significant = int(coded[p])
+            rate -= bin_cost(table, sig_ctx[SIG8[p]], significant)
+            cost, moving_sig[SIG8[p]] = code_bin(table, moving_sig[SIG8[p]], significant)
+            rate += cost
+            if significant:
+                final = int(p == last_pos)
+                rate -= bin_cost(table, last_ctx[LAST8[p]], final)
+                cost, moving_last[LAST8[p]] = code_bin(table, moving_last[LAST8[p]], final)
+                rate += cost
     cbf_out = next_state(cbf_ctx, int(winner != 0))
     return dict(rate=rate, nonzero=int(winner != 0), choice=choice, level_ctx=node.ctx,
                 sig_ctx=sig_out, last_ctx=last_out, cbf_ctx=cbf_out)
