@@ -171,11 +171,24 @@ module imd_trellis #(
       logic [3:0][13:0][6:0]     lane_run_end;
       logic [4:0][15:0]          lane_first_pair;
       logic [15:0]               lane_cbf_pair;
+      logic [127:0][7:0]         replay_rates;
 
       always_ff @(posedge clk) begin
         for (int e = 0; e < 8; e++) begin
           lane_rates[l][8 * sweep_index + e] <= sweep_data[e];
         end
+      end
+
+      // the 8x8 map replay reads eight entries a cycle, so it gets a copy of its own and leaves the copy of
+      // the cost loop with the loop's own reads
+      if (HAS8) begin : g_replay_rates
+        always_ff @(posedge clk) begin
+          for (int e = 0; e < 8; e++) begin
+            replay_rates[8 * sweep_index + e] <= sweep_data[e];
+          end
+        end
+      end else begin : g_no_replay_rates
+        assign replay_rates = '0;
       end
 
       // block-start contexts
@@ -254,6 +267,7 @@ module imd_trellis #(
         .first_pair    (lane_first_pair),
         .cbf_pair      (lane_cbf_pair),
         .rate_table    (lane_rates[l]),
+        .replay_table  (replay_rates),
         .in_valid      (coef_valid[l]),
         .in_ready      (coef_ready[l]),
         .in_last       (coef_last[l]),

@@ -18,6 +18,9 @@ module imd_trellis_lane #(
   input  logic [4:0][15:0]              first_pair,
   input  logic [15:0]                   cbf_pair,
   input  logic [127:0][7:0]             rate_table,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [127:0][7:0]             replay_table,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                          in_valid,
   output logic                          in_ready,
@@ -1119,7 +1122,7 @@ module imd_trellis_lane #(
     .choice     (choice_kept),
     .sig_ctx    (sig_ctx),
     .last_ctx   (last_ctx),
-    .rate_table (rate_table),
+    .rate_table (replay_table),
     .rate_in    (add_rate(node_rate[settled], 13'd0, end_bin_cost[settled])),
     .done       (done),
     .busy       (flags_busy),

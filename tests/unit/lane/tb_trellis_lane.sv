@@ -78,6 +78,7 @@ module tb_trellis_lane;
     .first_pair    (first_pair),
     .cbf_pair      (cbf_pair),
     .rate_table    (rate_table),
+    .replay_table  (rate_table),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
     .in_last       (in_last),
