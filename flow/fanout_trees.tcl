@@ -96,7 +96,7 @@ proc grow {net loads name} {
         set x [expr {round([tcl::mathop::+ 0.0 {*}[lmap load $part {lindex $load 0}]] / [llength $part])}]
         set y [expr {round([tcl::mathop::+ 0.0 {*}[lmap load $part {lindex $load 1}]] / [llength $part])}]
         set buffer [odb::dbInst_create $block $master "${name}_tree_$::tree_count"]
-        set child [odb::dbNet_create $block "${name}_tree_$::tree_count"]
+        set child [odb::dbNet_create $block "${name}_tree_net_$::tree_count"]
         incr ::tree_count
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $child
@@ -128,7 +128,7 @@ proc build_tree {net name {drivers {}}} {
     foreach load $odd {
         lassign $load x y iterm
         set inverter [odb::dbInst_create $block $inverter_master "${name}_tree_$::tree_count"]
-        set inverted [odb::dbNet_create $block "${name}_tree_$::tree_count"]
+        set inverted [odb::dbNet_create $block "${name}_tree_net_$::tree_count"]
         incr ::tree_count
         $iterm disconnect
         $iterm connect $inverted
