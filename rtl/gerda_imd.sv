@@ -54,6 +54,26 @@ module gerda_imd #(
     .sync_rst_n (core_reset_hclk_n)
   );
 
+  // the forward slices, reconstruction and decision leave reset a cycle after the rest, from a flop of their own
+  // beside them, so that the synchronized reset reaches only a few loads across the core. No record can reach
+  // them sooner, because enable must be written first.
+  logic recon_reset_n;
+  logic decide_reset_n;
+
+  imd_reset_stage u_recon_reset (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (recon_reset_n)
+  );
+
+  imd_reset_stage u_decide_reset (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (decide_reset_n)
+  );
+
   // register interface
   logic          bridge_request;
   logic [5:0]    bridge_address;
@@ -318,12 +338,21 @@ module gerda_imd #(
     localparam bit HAS8 = (COEF_LANES == 3) ? (lane < 2) : (lane >= 3 && lane <= 4);
 
     if (HAS4 || HAS8) begin : g_fwd
+      logic fwd_reset_n;
+
+      imd_reset_stage u_fwd_reset (
+        .clk         (core_clk),
+        .rst_n       (core_reset_n),
+        .scan_mode   (scan_mode),
+        .stage_rst_n (fwd_reset_n)
+      );
+
       imd_fwd #(
         .HAS4 (HAS4),
         .HAS8 (HAS8)
       ) u_fwd (
         .clk           (core_clk),
-        .rst_n         (core_reset_n),
+        .rst_n         (fwd_reset_n),
         .scan_en       (scan_en),
         .mb_qp         (mb_qp),
         .mb_lambda     (mb_lambda),
@@ -428,7 +457,7 @@ module gerda_imd #(
     .COEF_LANES (COEF_LANES)
   ) u_recon (
     .clk                (core_clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (recon_reset_n),
     .scan_en            (scan_en),
     .mb_qp              (mb_qp),
     .fe4_valid          (fe4_valid),
@@ -486,7 +515,7 @@ module gerda_imd #(
     .COEF_LANES (COEF_LANES)
   ) u_decide (
     .clk                (core_clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (decide_reset_n),
     .scan_en            (scan_en),
     .mb_start           (mb_start),
     .mb_kind            (mb_kind),
