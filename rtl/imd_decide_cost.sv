@@ -23,9 +23,11 @@ module imd_decide_cost (
   logic [18:0] rate_1;
   logic [10:0] mode_bits_1;
   logic [19:0] rate_2;
+  logic [20:0] saturated_2;
+  logic        saturate;
+  logic [20:0] sum;
   logic [33:0] product;
   logic [33:0] shifted;
-  logic [19:0] distortion;
   logic [11:0] scale_m;
   logic [4:0]  scale_e;
 
@@ -56,16 +58,19 @@ module imd_decide_cost (
   always_ff @(posedge clk) begin
     lane_2 <= lane_1;
     rate_2 <= {1'b0, rate_1} + {9'd0, mode_bits_1};
+    saturated_2 <= 21'h0FFFFF + {2'd0, rate_1} + {10'd0, mode_bits_1};
     product <= {12'd0, ssd_1} * {22'd0, scale_m};
   end
 
   // scale, saturate to 20 bits, add the rate
+  // the sum with a saturated distortion is formed a stage ahead, so the saturation test only picks a sum
   assign shifted = product >> scale_e;
-  assign distortion = (|shifted[33:20]) ? 20'hFFFFF : shifted[19:0];
+  assign saturate = |shifted[33:20];
+  assign sum = {1'b0, shifted[19:0]} + {1'b0, rate_2};
 
   always_ff @(posedge clk) begin
     cost_lane <= lane_2;
-    cost <= {1'b0, distortion} + {1'b0, rate_2};
+    cost <= saturate ? saturated_2 : sum;
   end
 
 endmodule
