@@ -452,13 +452,25 @@ module imd_trellis_lane #(
     add_rate = base + {6'd0, edge_rate} + {11'd0, bin_cost};
   endfunction
 
-  logic [1:0][19:0] cost1;
-  logic [1:0][19:0] cost2;
-  logic [2:0][19:0] cost3;
-  logic [5:0][19:0] cost4;
-  logic [2:0][19:0] cost5;
-  logic [2:0][19:0] cost6;
-  logic [3:0][19:0] cost7;
+  // edges are compared before saturation, which changes only the choices of saturated nodes, and a saturated
+  // node never reaches the result. A missing edge is above every sum.
+  localparam logic [20:0] EDGE_NONE = 21'h1fffff;
+
+  function automatic logic [20:0] edge_sum(input logic [19:0] base, input logic [16:0] edge_cost, input logic [7:0] bin_cost);
+    edge_sum = {1'b0, base} + {4'd0, edge_cost} + {13'd0, bin_cost};
+  endfunction
+
+  function automatic logic [19:0] saturated(input logic [20:0] sum);
+    saturated = sum[20] ? COST_MAX : sum[19:0];
+  endfunction
+
+  logic [1:0][20:0] cost1;
+  logic [1:0][20:0] cost2;
+  logic [2:0][20:0] cost3;
+  logic [5:0][20:0] cost4;
+  logic [2:0][20:0] cost5;
+  logic [2:0][20:0] cost6;
+  logic [3:0][20:0] cost7;
   // the last pick of each node is implied by the others
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0] pick1;
@@ -476,50 +488,50 @@ module imd_trellis_lane #(
 
   always_comb begin
     // node 1: one from node 0, or a zero
-    cost1[0] = p3_has_one ? add_cost(old_cost[0], p3_one0_cost, first_pair[1][7:0]) : COST_MAX;
-    cost1[1] = add_cost(old_cost[1], p3_zero_cost, 8'd0);
+    cost1[0] = p3_has_one ? edge_sum(old_cost[0], p3_one0_cost, first_pair[1][7:0]) : EDGE_NONE;
+    cost1[1] = edge_sum(old_cost[1], p3_zero_cost, 8'd0);
 
     // node 2
-    cost2[0] = p3_has_one ? add_cost(old_cost[1], p3_one_cost, first_pair[2][7:0]) : COST_MAX;
-    cost2[1] = add_cost(old_cost[2], p3_zero_cost, 8'd0);
+    cost2[0] = p3_has_one ? edge_sum(old_cost[1], p3_one_cost, first_pair[2][7:0]) : EDGE_NONE;
+    cost2[1] = edge_sum(old_cost[2], p3_zero_cost, 8'd0);
 
     // node 3
-    cost3[0] = p3_has_one ? add_cost(old_cost[2], p3_one_cost, first_pair[3][7:0]) : COST_MAX;
-    cost3[1] = add_cost(old_cost[3], p3_zero_cost, 8'd0);
-    cost3[2] = p3_has_one ? add_cost(old_cost[3], p3_one_cost, node_pair[3][7:0]) : COST_MAX;
+    cost3[0] = p3_has_one ? edge_sum(old_cost[2], p3_one_cost, first_pair[3][7:0]) : EDGE_NONE;
+    cost3[1] = edge_sum(old_cost[3], p3_zero_cost, 8'd0);
+    cost3[2] = p3_has_one ? edge_sum(old_cost[3], p3_one_cost, node_pair[3][7:0]) : EDGE_NONE;
 
     // node 4: first level above 1, from any of nodes 0..3
-    cost4[0] = p3_has_gt ? add_cost(old_cost[0], p3_gt0_cost, first_pair[1][15:8]) : COST_MAX;
-    cost4[1] = p3_has_gt ? add_cost(old_cost[1], p3_gt_cost[0], first_pair[2][15:8]) : COST_MAX;
-    cost4[2] = p3_has_gt ? add_cost(old_cost[2], p3_gt_cost[0], first_pair[3][15:8]) : COST_MAX;
-    cost4[3] = p3_has_gt ? add_cost(old_cost[3], p3_gt_cost[0], node_pair[3][15:8]) : COST_MAX;
-    cost4[4] = add_cost(old_cost[4], p3_zero_cost, 8'd0);
-    cost4[5] = p3_has_one ? add_cost(old_cost[4], p3_one_cost, node_pair[4][7:0]) : COST_MAX;
+    cost4[0] = p3_has_gt ? edge_sum(old_cost[0], p3_gt0_cost, first_pair[1][15:8]) : EDGE_NONE;
+    cost4[1] = p3_has_gt ? edge_sum(old_cost[1], p3_gt_cost[0], first_pair[2][15:8]) : EDGE_NONE;
+    cost4[2] = p3_has_gt ? edge_sum(old_cost[2], p3_gt_cost[0], first_pair[3][15:8]) : EDGE_NONE;
+    cost4[3] = p3_has_gt ? edge_sum(old_cost[3], p3_gt_cost[0], node_pair[3][15:8]) : EDGE_NONE;
+    cost4[4] = edge_sum(old_cost[4], p3_zero_cost, 8'd0);
+    cost4[5] = p3_has_one ? edge_sum(old_cost[4], p3_one_cost, node_pair[4][7:0]) : EDGE_NONE;
 
     // node 5
-    cost5[0] = p3_has_gt ? add_cost(old_cost[4], p3_gt_cost[1], node_pair[4][15:8]) : COST_MAX;
-    cost5[1] = add_cost(old_cost[5], p3_zero_cost, 8'd0);
-    cost5[2] = p3_has_one ? add_cost(old_cost[5], p3_one_cost, node_pair[5][7:0]) : COST_MAX;
+    cost5[0] = p3_has_gt ? edge_sum(old_cost[4], p3_gt_cost[1], node_pair[4][15:8]) : EDGE_NONE;
+    cost5[1] = edge_sum(old_cost[5], p3_zero_cost, 8'd0);
+    cost5[2] = p3_has_one ? edge_sum(old_cost[5], p3_one_cost, node_pair[5][7:0]) : EDGE_NONE;
 
     // node 6
-    cost6[0] = p3_has_gt ? add_cost(old_cost[5], p3_gt_cost[2], node_pair[5][15:8]) : COST_MAX;
-    cost6[1] = add_cost(old_cost[6], p3_zero_cost, 8'd0);
-    cost6[2] = p3_has_one ? add_cost(old_cost[6], p3_one_cost, node_pair[6][7:0]) : COST_MAX;
+    cost6[0] = p3_has_gt ? edge_sum(old_cost[5], p3_gt_cost[2], node_pair[5][15:8]) : EDGE_NONE;
+    cost6[1] = edge_sum(old_cost[6], p3_zero_cost, 8'd0);
+    cost6[2] = p3_has_one ? edge_sum(old_cost[6], p3_one_cost, node_pair[6][7:0]) : EDGE_NONE;
 
     // node 7
-    cost7[0] = p3_has_gt ? add_cost(old_cost[6], p3_gt_cost[3], node_pair[6][15:8]) : COST_MAX;
-    cost7[1] = add_cost(old_cost[7], p3_zero_cost, 8'd0);
-    cost7[2] = p3_has_one ? add_cost(old_cost[7], p3_one_cost, node_pair[7][7:0]) : COST_MAX;
-    cost7[3] = p3_has_gt ? add_cost(old_cost[7], p3_gt_cost[4], node_pair[7][15:8]) : COST_MAX;
+    cost7[0] = p3_has_gt ? edge_sum(old_cost[6], p3_gt_cost[3], node_pair[6][15:8]) : EDGE_NONE;
+    cost7[1] = edge_sum(old_cost[7], p3_zero_cost, 8'd0);
+    cost7[2] = p3_has_one ? edge_sum(old_cost[7], p3_one_cost, node_pair[7][7:0]) : EDGE_NONE;
+    cost7[3] = p3_has_gt ? edge_sum(old_cost[7], p3_gt_cost[4], node_pair[7][15:8]) : EDGE_NONE;
   end
 
-  imd_trellis_min #(.COUNT(2)) u_min1 (.value(cost1), .pick(pick1));
-  imd_trellis_min #(.COUNT(2)) u_min2 (.value(cost2), .pick(pick2));
-  imd_trellis_min #(.COUNT(3)) u_min3 (.value(cost3), .pick(pick3));
-  imd_trellis_min #(.COUNT(6)) u_min4 (.value(cost4), .pick(pick4));
-  imd_trellis_min #(.COUNT(3)) u_min5 (.value(cost5), .pick(pick5));
-  imd_trellis_min #(.COUNT(3)) u_min6 (.value(cost6), .pick(pick6));
-  imd_trellis_min #(.COUNT(4)) u_min7 (.value(cost7), .pick(pick7));
+  imd_trellis_min #(.COUNT(2), .WIDTH(21)) u_min1 (.value(cost1), .pick(pick1));
+  imd_trellis_min #(.COUNT(2), .WIDTH(21)) u_min2 (.value(cost2), .pick(pick2));
+  imd_trellis_min #(.COUNT(3), .WIDTH(21)) u_min3 (.value(cost3), .pick(pick3));
+  imd_trellis_min #(.COUNT(6), .WIDTH(21)) u_min4 (.value(cost4), .pick(pick4));
+  imd_trellis_min #(.COUNT(3), .WIDTH(21)) u_min5 (.value(cost5), .pick(pick5));
+  imd_trellis_min #(.COUNT(3), .WIDTH(21)) u_min6 (.value(cost6), .pick(pick6));
+  imd_trellis_min #(.COUNT(4), .WIDTH(21)) u_min7 (.value(cost7), .pick(pick7));
 
   // block start, in copies for the loop, the trail and each node's choices, because it clears most of the lane
   logic       loop_start;
@@ -553,77 +565,77 @@ module imd_trellis_lane #(
       end
     end else if (p3_valid) begin
       node_cost[0] <= add_cost(old_cost[0], p3_zero0_cost, 8'd0);
-      node_cost[1] <= pick1[0] ? cost1[0] : cost1[1];
-      node_cost[2] <= pick2[0] ? cost2[0] : cost2[1];
+      node_cost[1] <= pick1[0] ? saturated(cost1[0]) : saturated(cost1[1]);
+      node_cost[2] <= pick2[0] ? saturated(cost2[0]) : saturated(cost2[1]);
 
       if (pick3[0]) begin
-        node_cost[3] <= cost3[0];
+        node_cost[3] <= saturated(cost3[0]);
         {ctx4_after_gt, ctx4_after_one} <= start4_after;
         node_pair[3] <= first_pair[4];
       end else if (pick3[1]) begin
-        node_cost[3] <= cost3[1];
+        node_cost[3] <= saturated(cost3[1]);
       end else begin
-        node_cost[3] <= cost3[2];
+        node_cost[3] <= saturated(cost3[2]);
         {ctx4_after_gt, ctx4_after_one} <= ctx4_one_after;
         node_pair[3] <= pair4_one;
       end
 
       if (pick4[4]) begin
-        node_cost[4] <= cost4[4];
+        node_cost[4] <= saturated(cost4[4]);
       end else if (pick4[5]) begin
-        node_cost[4] <= cost4[5];
+        node_cost[4] <= saturated(cost4[5]);
         {ctx0_after_gt[4], ctx0_after_one[4]} <= ctx0_one_after[4];
         node_pair[4] <= pair0_one[4];
       end else begin
         {ctx0_after_gt[4], ctx0_after_one[4]} <= start0_after;
         node_pair[4] <= first_pair[0];
         if (pick4[0]) begin
-          node_cost[4] <= cost4[0];
+          node_cost[4] <= saturated(cost4[0]);
         end else if (pick4[1]) begin
-          node_cost[4] <= cost4[1];
+          node_cost[4] <= saturated(cost4[1]);
         end else if (pick4[2]) begin
-          node_cost[4] <= cost4[2];
+          node_cost[4] <= saturated(cost4[2]);
         end else begin
-          node_cost[4] <= cost4[3];
+          node_cost[4] <= saturated(cost4[3]);
         end
       end
 
       if (pick5[0]) begin
-        node_cost[5] <= cost5[0];
+        node_cost[5] <= saturated(cost5[0]);
         {ctx0_after_gt[5], ctx0_after_one[5]} <= ctx0_gt_after[4];
         node_pair[5] <= pair0_gt[4];
       end else if (pick5[1]) begin
-        node_cost[5] <= cost5[1];
+        node_cost[5] <= saturated(cost5[1]);
       end else begin
-        node_cost[5] <= cost5[2];
+        node_cost[5] <= saturated(cost5[2]);
         {ctx0_after_gt[5], ctx0_after_one[5]} <= ctx0_one_after[5];
         node_pair[5] <= pair0_one[5];
       end
 
       if (pick6[0]) begin
-        node_cost[6] <= cost6[0];
+        node_cost[6] <= saturated(cost6[0]);
         {ctx0_after_gt[6], ctx0_after_one[6]} <= ctx0_gt_after[5];
         node_pair[6] <= pair0_gt[5];
       end else if (pick6[1]) begin
-        node_cost[6] <= cost6[1];
+        node_cost[6] <= saturated(cost6[1]);
       end else begin
-        node_cost[6] <= cost6[2];
+        node_cost[6] <= saturated(cost6[2]);
         {ctx0_after_gt[6], ctx0_after_one[6]} <= ctx0_one_after[6];
         node_pair[6] <= pair0_one[6];
       end
 
       if (pick7[0]) begin
-        node_cost[7] <= cost7[0];
+        node_cost[7] <= saturated(cost7[0]);
         {ctx0_after_gt[7], ctx0_after_one[7]} <= ctx0_gt_after[6];
         node_pair[7] <= pair0_gt[6];
       end else if (pick7[1]) begin
-        node_cost[7] <= cost7[1];
+        node_cost[7] <= saturated(cost7[1]);
       end else if (pick7[2]) begin
-        node_cost[7] <= cost7[2];
+        node_cost[7] <= saturated(cost7[2]);
         {ctx0_after_gt[7], ctx0_after_one[7]} <= ctx0_one_after[7];
         node_pair[7] <= pair0_one[7];
       end else begin
-        node_cost[7] <= cost7[3];
+        node_cost[7] <= saturated(cost7[3]);
         {ctx0_after_gt[7], ctx0_after_one[7]} <= ctx0_gt_after[7];
         node_pair[7] <= pair0_gt[7];
       end
