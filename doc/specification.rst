@@ -1207,10 +1207,11 @@ synchroniser. The hclk copy is sampled by the AHB state machine and clears bridg
 request never changes between hclk edges. imd_regs takes a request only after it has seen u_request_sync low since
 the core reset began, which keeps it from performing a request that the AHB port has already ended with ERROR. What
 a reset of one domain does at each port, and the minimum core_rst_n pulse, are given in the interface description.
-The forward slices, the table walker, the trellis lanes, imd_recon and imd_decide are released one core cycle after
-the rest by a flop of their own (imd_reset_stage) that asserts with the core reset and is bypassed in scan, so that
-the synchronised reset reaches only a few loads across the core. No record can reach them in that cycle, because
-src_ready stays low until enable is written.
+The forward slices, imd_trellis, imd_recon and imd_decide are released two core cycles after the rest, through a
+shared flop and a flop of their own beside each unit (imd_reset_stage), and the table walker and trellis lanes one
+cycle later still. Each stage asserts with the core reset and is bypassed in scan, so that the synchronised reset
+reaches only a few loads across the core. No record can reach these units in those cycles, because src_ready stays
+low until enable is written.
 Flops that feed SRAM wrapper inputs have no reset, so that no reset edge can move a macro input between clock edges.
 
 Clock gates are instances of imd_clock_gate, one per lane slice (imd_fwd, the trellis lane, the reconstruction slice),

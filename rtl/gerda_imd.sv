@@ -54,22 +54,31 @@ module gerda_imd #(
     .sync_rst_n (core_reset_hclk_n)
   );
 
-  // the forward slices, reconstruction and decision leave reset a cycle after the rest, from a flop of their own
-  // beside them, so that the synchronized reset reaches only a few loads across the core. No record can reach
-  // them sooner, because enable must be written first.
+  // the forward slices, trellis, reconstruction and decision leave reset two cycles after the rest, through a
+  // shared stage and a flop of their own beside them, so that the synchronized reset reaches only a few loads
+  // across the core. No record can reach them sooner, because enable must be written first.
+  logic inner_reset_n;
   logic recon_reset_n;
   logic decide_reset_n;
 
-  imd_reset_stage u_recon_reset (
+  // a first stage between the synchronizer and the inner units' stages, which placement puts among them
+  imd_reset_stage u_inner_reset (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (inner_reset_n)
+  );
+
+  imd_reset_stage u_recon_reset (
+    .clk         (core_clk),
+    .rst_n       (inner_reset_n),
     .scan_mode   (scan_mode),
     .stage_rst_n (recon_reset_n)
   );
 
   imd_reset_stage u_decide_reset (
     .clk         (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (inner_reset_n),
     .scan_mode   (scan_mode),
     .stage_rst_n (decide_reset_n)
   );
@@ -342,7 +351,7 @@ module gerda_imd #(
 
       imd_reset_stage u_fwd_reset (
         .clk         (core_clk),
-        .rst_n       (core_reset_n),
+        .rst_n       (inner_reset_n),
         .scan_mode   (scan_mode),
         .stage_rst_n (fwd_reset_n)
       );
@@ -408,7 +417,7 @@ module gerda_imd #(
     .COEF_LANES (COEF_LANES)
   ) u_trellis (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (inner_reset_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .rate_table      (rate_table),
