@@ -32,3 +32,35 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement; functional mode holds both test controls low"
+
+# crossings, test mode first
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "scan_mode passes the port reset straight to the reset pins, so it stays controllable in test"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+reason = "both edges of the core reset pass two flops in each domain (u_core_reset_sync, u_hclk_reset_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.bridge_request"]
+reason = "the request level of the bridge, held until the acknowledge returns, enters the core through u_regs.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.bridge_acknowledge"]
+reason = "the acknowledge level enters the hclk domain through u_ahb.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.bridge_address", "u_ahb.bridge_write", "u_ahb.bridge_write_data"]
+reason = "held from before the request rises until the acknowledge returns; the core reads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bridge_read_data", "u_regs.bridge_error"]
+reason = "loaded before the acknowledge rises and held until the next access; the bridge reads them only after its synchronized acknowledge"
