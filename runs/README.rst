@@ -70,3 +70,13 @@ and hold is not yet meaningful.
      - not run
      - 435,092 synthesized
      - 60 % placed
+   * - 06
+     - Placement of the merged RTL (:doc:`06_merged_placement`)
+     - placement
+     - -1.50 (best of five -0.59)
+     - -42
+     - -0.66 (ideal clocks, SRAM inputs)
+     - not run
+     - not run
+     - 447,830 synthesized
+     - 60 % placed
