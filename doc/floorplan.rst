@@ -294,5 +294,5 @@ to the targets of this chapter:
   inversion, not ending on a synchroniser's first stage, and covering every
   flop.
 
-``tests/cases/floorplan_bad`` holds a floorplan with known faults, on which
+``tests/flow/floorplan_bad`` holds a floorplan with known faults, on which
 the checker must fail.
