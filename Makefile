@@ -19,7 +19,7 @@ ORFS := taskset -c $(THREADS) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIG
 	WORK_HOME=$(ORFS_HOME) SYNTH_DIR=$(SYNTH_DIR)
 
 .PHONY: bench-case all synth floorplan place check-place check-floorplan picture timing signoff-early eqcheck model ci \
-	cts route finish signoff views clean FORCE
+	cts check-clock grt route finish eco-exposure signoff views clean FORCE
 all: place
 
 # a stage reruns when the text of its inputs changes, not when a file is touched
@@ -92,13 +92,39 @@ BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.
 bench-case:
 	$(BENCH_CASE) $(BUILD)/bench-case/$(CASE) $(CASE) $(RTL) $(BENCH)
 
-# later stages
-cts: $(RESULTS)/4_cts.odb
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+# clock tree, with the project's check of the trees
+CORNERS := slow fast
+CLOCK_DB ?= $(RESULTS)/4_cts.odb
+CLOCK_DIR ?= $(BUILD)/clock
+$(KEYS)/cts.key: flow/config.mk flow/sram_clock_detach.tcl flow/clock_arrivals.tcl flow/sram_clock_branch.tcl \
+		flow/port_clock_leaves.tcl flow/post_cts.tcl FORCE
+	$(content_key)
+
+cts: $(RESULTS)/4_cts.odb check-clock
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(KEYS)/cts.key
 	$(ORFS) do-cts
+
+check-clock: $(foreach corner,$(CORNERS),$(CLOCK_DIR)/$(corner).tsv)
+	python3 scripts/check_clock_tree.py $^ --corners $(CORNERS) | tee $(CLOCK_DIR)/check.txt
+
+$(CLOCK_DIR)/%.tsv: $(CLOCK_DB) flow/clock_figures.tcl flow/clock_arrivals.tcl flow/load_layout.tcl
+	mkdir -p $(CLOCK_DIR)
+	CORNER=$* LAYOUT_DB=$< CLOCK_FIGURES=$@.new taskset -c $(THREADS) $(LAYOUT) flow/clock_figures.tcl \
+		> $(CLOCK_DIR)/$*.log 2>&1
+	mv $@.new $@
+
+# global and detailed routing
+$(KEYS)/route.key: flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/route_layers.tcl FORCE
+	$(content_key)
+
+grt: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(KEYS)/route.key
+	$(ORFS) do-5_1_grt
+
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
-	$(ORFS) do-route
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
 finish: $(BUILD)/final/gerda_imd.def
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
@@ -106,6 +132,15 @@ $(BUILD)/final/gerda_imd.def: $(RESULTS)/6_final.odb
 	mkdir -p $(BUILD)/final
 	LAYOUT_DB=$< LAYOUT_DEF=$@ LAYOUT_NETLIST=$(BUILD)/final/gerda_imd.v $(LAYOUT) flow/export.tcl
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/gerda_imd.gds
+
+# endpoints and cells within reach of an ECO, from the latest stage unless ECO_DB names one
+ECO_DB ?= $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.odb))
+ECO_DIR ?= $(BUILD)/eco
+eco-exposure: $(ECO_DB) flow/eco_exposure.tcl flow/load_layout.tcl
+	mkdir -p $(ECO_DIR)
+	CORNER=slow LAYOUT_DB=$< ECO_SLACK=0.25 ECO_DIR=$(ECO_DIR) taskset -c $(THREADS) $(LAYOUT) flow/eco_exposure.tcl \
+		> $(ECO_DIR)/exposure.log 2>&1
+	python3 scripts/eco_exposure.py --slack 0.25 --budget 0.04 $(ECO_DIR) | tee $(ECO_DIR)/report.txt
 
 signoff: finish
 	signoff run signoff/gerda_imd.toml

@@ -262,14 +262,51 @@ is built after global placement (see Placement).
 Clock tree
 ----------
 
-Each clock gets one tree with leaves of at most eight sinks, the library's
-fan-out limit (``CTS_CLUSTER_SIZE``), and a root buffer distance of 100 um.
-The SRAM clock pins belong on an early branch about 0.9 ns ahead of the
-registers around them at the slow corner, so that the SRAM input hold
-(0.99 ns on ``A_DIN`` and 0.85 ns on ``A_ADDR`` at the slow corner) is met
-without long delay chains. Port registers stay within 2 % of the period of
-the mean clock arrival. The clock tree stage has not been run on the block
-yet, so the early branch is not built.
+Each clock gets one tree from its port with leaves of at most eight sinks,
+the library's fan-out limit (``CTS_CLUSTER_SIZE``). The tree builder keeps
+its own spacing between buffers, because a set spacing of 100 um gave a
+core_clk trunk 50 cells deep with 4.3 ns of insertion delay (run 06).
+
+The SRAM clock pins are taken off the clock net before the tree is built
+(``flow/sram_clock_detach.tcl``) and hung on an early branch after it
+(``flow/sram_clock_branch.tcl``). Each SRAM is then clocked
+``SRAM_CLOCK_AHEAD`` = 0.9 ns ahead of the mean arrival at the registers
+at the slow corner, so the SRAM input hold (0.99 ns on ``A_DIN`` and
+0.85 ns on ``A_ADDR`` at the slow corner) is met without long delay chains,
+and the read paths gain the same time. For each SRAM the hook ranks the
+nets of the ungated tree that carry the clock's own phase by the estimated
+arrival of a buffer chain from their nearest pin to the SRAM's clock pin,
+with one ``sg13g2_buf_8`` every 400 um or one ``sg13g2_buf_16`` every
+700 um. It times up to twelve such chains and keeps the one that lands
+nearest the target. The chains are marked dont_touch.
+
+Port registers must stay within 2 % of the period of the mean clock
+arrival, because the port budgets count from it. They are the registers
+that start or end a timed path of a port. ``core_rst_n`` has only a bound
+without clock latency, and ``scan_en`` and ``scan_mode`` are held in every
+signed-off mode, so these three have no port registers.
+``flow/port_clock_leaves.tcl``
+finds every leaf that drives a port register more than
+``PORT_CLOCK_SHARE`` = 1.5 % of the period from the mean at the slow
+corner. A late leaf's driver is hung one to three levels higher in the
+tree and an early one gets a buffer in front, whichever lands nearest the
+mean.
+
+Once the tree is built, the constraints are read again with
+``::clock_tree_built`` set, so that the port delays count from the mean
+arrival, and slew, load, setup and hold are repaired at both corners with
+a hold margin of 0.1 ns (``HOLD_SLACK_MARGIN``).
+
+Routing
+-------
+
+Signals use Metal2 to Metal5, and nothing of the block is routed on
+TopMetal2. The tracks follow the cell grid (0.48 um across and 0.42 um up
+on Metal1 to Metal5). The global router counts Metal2 at 35 % and Metal3
+at 50 % of their tracks, and Metal4 and Metal5 at 85 %, because a crowded
+Metal2 slows detailed routing. The gaps between cells are filled with
+``sg13g2_fill_1`` and ``sg13g2_fill_2`` alone, since decap cells side by
+side break rule M1.b.
 
 Checks
 ------
@@ -296,3 +333,27 @@ to the targets of this chapter:
 
 ``tests/flow/floorplan_bad`` holds a floorplan with known faults, on which
 the checker must fail.
+
+``make cts`` ends with the project's check of the trees,
+``scripts/check_clock_tree.py`` on the figures that ``flow/clock_figures.tcl``
+writes in one session for each corner. It prints the insertion delay of each
+clock (least, mean and most), the largest gap of a port register from the
+mean, the SRAM clock pins' lead on the mean and the largest fan-out of a leaf
+and of any net of the tree, and it fails if a figure is missing or if
+
+- a clock has no tree, or a net of a tree drives more than eight pins;
+- a port register lies more than 2 % of the period from the mean, at either
+  corner;
+- fewer than nine SRAM clock pins are clocked by core_clk, or one of them is
+  less than 0.75 ns or more than 1.05 ns ahead of the mean at the slow
+  corner.
+
+``tests/flow/clock_no_tree`` holds the figures of a layout without a tree,
+on which the check must fail.
+
+``make eco-exposure`` lists the endpoints with less than 0.25 ns of setup
+slack at 7.25 ns and the slow corner, and the standard cells on their paths
+(every cell with an output on such a path), from the latest stage unless
+``ECO_DB`` names a database. ``scripts/eco_exposure.py`` fails if those cells
+are more than 4 % of the standard-cell instances, which are all instances
+with an output except the SRAMs.

@@ -49,9 +49,23 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree
+# a set distance between clock buffers gave a trunk 50 cells deep and 4.3 ns long, so the tree builder
+# keeps its own spacing
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock_detach.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SRAM_CLOCK_AHEAD = 0.9
+export PORT_CLOCK_SHARE = 0.015
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export GRT_ADJUST_METAL2 = 0.2
+export GRT_ADJUST_METAL3 = 0.1
+export GRT_ADJUST_UPPER = 0.1
+# decap cells next to each other break the rule M1.b, so the gaps get plain fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 export NUM_CORES = 8
 export SKIP_REPORT_METRICS = 1

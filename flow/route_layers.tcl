@@ -1,0 +1,6 @@
+# the placer saw the floorplan's adjustments, and global routing takes lighter ones, so that only what
+# exceeds the tracks of the dense trellis lanes counts as overflow
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_UPPER)
+set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_UPPER)
