@@ -302,11 +302,14 @@ Routing
 
 Signals use Metal2 to Metal5, and nothing of the block is routed on
 TopMetal2. The tracks follow the cell grid (0.48 um across and 0.42 um up
-on Metal1 to Metal5). The global router counts Metal2 at 35 % and Metal3
-at 50 % of their tracks, and Metal4 and Metal5 at 85 %, because a crowded
-Metal2 slows detailed routing. The gaps between cells are filled with
-``sg13g2_fill_1`` and ``sg13g2_fill_2`` alone, since decap cells side by
-side break rule M1.b.
+on Metal1 to Metal5). The floorplan sets layer adjustments of 0.65 on
+Metal2, 0.5 on Metal3 and 0.15 above, which the routability-driven placer
+reads. Global routing takes lighter ones (``flow/route_layers.tcl``: 0.2 on
+Metal2 and 0.1 above), because with the floorplan's values the dense
+trellis lanes overflowed the adjusted capacity on about 60,000 gcell edges
+while every edge still had free tracks (run 06). The gaps between cells
+are filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` alone, since decap
+cells side by side break rule M1.b.
 
 Checks
 ------
