@@ -64,6 +64,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export GRT_ADJUST_METAL2 = 0.2
 export GRT_ADJUST_METAL3 = 0.1
 export GRT_ADJUST_UPPER = 0.1
+export CLOCK_ROUTING_LAYERS = Metal4-Metal5
 # decap cells next to each other break the rule M1.b, so the gaps get plain fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

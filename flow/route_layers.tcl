@@ -4,3 +4,6 @@ set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_UPPER)
 set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_UPPER)
+
+# clock nets on the upper layers, because on all four they detoured over the lanes and spread the tree
+set_routing_layers -clock $::env(CLOCK_ROUTING_LAYERS)
