@@ -277,8 +277,11 @@ and the read paths gain the same time. For each SRAM the hook ranks the
 nets of the ungated tree that carry the clock's own phase by the estimated
 arrival of a buffer chain from their nearest pin to the SRAM's clock pin,
 with one ``sg13g2_buf_8`` every 400 um or one ``sg13g2_buf_16`` every
-700 um. It times up to twelve such chains and keeps the one that lands
-nearest the target. The chains are marked dont_touch.
+700 um. Each chain starts with a buffer at its tap, so that the tree above
+sees one more input and no long wire. The hook times up to twelve such
+chains and keeps the one that lands nearest the target. Once all chains
+stand it times every SRAM again against the new mean and builds a chain
+anew where it is more than 50 ps off. The chains are marked dont_touch.
 
 Port registers must stay within 2 % of the period of the mean clock
 arrival, because the port budgets count from it. They are the registers
