@@ -60,3 +60,13 @@ and hold is not yet meaningful.
      - not run
      - 418,337 synthesized
      - core 4,280 x 2,670 um at 52.1 %
+   * - 06
+     - First clock tree and global route of the run 04 placement (:doc:`06_first_clock_tree`)
+     - global route
+     - -0.32 (global route), +0.05 (clock tree)
+     - -6.2 (global route)
+     - +0.015 (fast), +0.116 (slow)
+     - 448 tracks over the adjusted capacity
+     - not run
+     - 418,337 synthesized
+     - core 4,280 x 2,670 um
