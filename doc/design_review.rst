@@ -106,7 +106,8 @@ later, while the design was built, follow the review's findings in the second ta
      - 0.5 ns of early SRAM clock left about -0.18 ns of hold on A_DIN at the slow corner.
      - moderate
      - The SRAM clock branch runs about 0.9 ns early; A_BM tied where writes are full words.
-     - Hold at both corners on the first clock tree. Not yet run.
+     - ``make cts`` and ``make check-clock`` (runs, run 07: SRAM pins 0.83 to 0.98 ns ahead, hold at the SRAM
+       inputs +0.117 ns slow and +0.100 ns fast after repair, on the run 04 placement)
    * - R16
      - u_recon_p4 at the north edge's centre overlapped u_line_buf, and the north row did not fit small cores.
      - moderate
