@@ -124,7 +124,7 @@ reset-check-bad:
 	rm -rf $(BUILD)/reset_bad
 	mkdir -p $(BUILD)/reset_bad/rtl
 	cp $(RTL) $(BUILD)/reset_bad/rtl/
-	sed -i -f tests/cases/reset_bad/imd_out.sed $(BUILD)/reset_bad/rtl/imd_out.sv
+	sed -i -f tests/flow/reset_bad/imd_out.sed $(BUILD)/reset_bad/rtl/imd_out.sv
 	! cmp -s rtl/imd_out.sv $(BUILD)/reset_bad/rtl/imd_out.sv
 	$(MAKE) --no-print-directory reset-check RESET_SOURCES="$(addprefix $(BUILD)/reset_bad/,$(RTL))" \
 		RESET_WORK=$(BUILD)/reset_bad/work
