@@ -601,12 +601,35 @@ def case_map8():
     return case
 
 
+def case_states_p8(seed=0):
+    case = Case("states_p8", "P8 wins right after a states record, so both paths must start from the carried states")
+    case.configure(0, 28, default_rate_table())
+    generator = random.Random(seed)
+    layout = Layout(4)
+    pixels = textured(4, 1, 500 + seed)
+
+    # found by search: P8 wins (2, 0) after an inter macroblock with its states and (3, 0) after a states-only record
+    decide_at(case, layout, pixels, 0, 0, 0, 1, 0, rotating_codes(generator))
+    levels = []
+    for _ in range(4):
+        quadrant = [0] * 64
+        for position in generator.sample(range(64), generator.randint(8, 40)):
+            quadrant[position] = generator.choice([1, -1, 2, -3, 5, -8, 13])
+        levels.append(quadrant)
+    inter_at(case, layout, pixels, 1, 0, 0, 0, 15, levels)
+    decide_at(case, layout, pixels, 2, 0, 0, 0, 0, rotating_codes(generator))
+    initial = [(generator.randint(0, 1) << 6) | generator.randint(0, 62) for _ in range(ctx.COUNT)]
+    case.send(states_record(1, 0, initial))
+    decide_at(case, layout, pixels, 3, 0, 1, 0, 0, rotating_codes(generator))
+    return case
+
+
 def main():
     os.makedirs(OUTPUT, exist_ok=True)
     builders = [case_workload, case_r1, case_r2, case_r3, case_r5, case_r10, case_config, case_reset, case_mix,
                 lambda: case_sweep("sweep1", 121), lambda: case_sweep("sweep2", 312),
                 lambda: case_sweep("sweep3", 207, True), case_left_only, case_slice_qp,
-                case_inter, case_map8, case_reset_table]
+                case_inter, case_map8, case_reset_table, case_states_p8]
     for build in builders:
         case = build()
         case.save()

@@ -997,7 +997,7 @@ module gerda_imd_tb;
     string names [$];
     string list;
     if (!$value$plusargs("cases=%s", list))
-      list = "r1,r2,r3,r5,r10,mix,sweep1,sweep2,sweep3,left_only";
+      list = "r1,r2,r3,r5,r10,mix,sweep1,sweep2,sweep3,left_only,slice_qp,inter,map8,states_p8";
     names = split(list);
     source.gap_percent = 15 + seed * 7 % 30;
     source.gap_limit = 1 + seed % 5;
