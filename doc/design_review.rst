@@ -246,7 +246,8 @@ S6, for which the design had nothing to fix.
      - An update record can carry the 87 tracked states after its macroblock, which become the committed state, and a
        states-only record opens every slice of another type whose first macroblock is intra NxN (interface
        description, sections Update record and Slices of other types).
-     - ``make bench-case CASE=inter``, ``+test=random`` (both seeds play inter)
+     - ``make bench-case CASE=inter``, ``+test=random`` (both seeds play inter and states_p8, in which P8 wins
+       right after states records)
    * - S6
      - In the plan a core reset in the middle of a rebuild of the derived run-cost tables would leave them half new
        behind an intact rate table.
