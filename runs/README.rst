@@ -90,3 +90,13 @@ and hold is not yet meaningful.
      - not run
      - 418,337 synthesized
      - core 4,280 x 2,670 um
+   * - 08
+     - Clock trees and global route of the merged netlist (:doc:`08_merged_clock_tree`)
+     - global route
+     - +0.123 (global route), +0.016 (clock tree)
+     - 0
+     - +0.077 (fast), +0.182 (slow)
+     - 1,076 tracks over the adjusted capacity
+     - not run
+     - 447,830 synthesized
+     - 517,189 standard cells after the tree
