@@ -925,8 +925,9 @@ Size
 The plan expected about 32,000 placed cells at COEF_LANES = 4, with 4,000 to 6,000 cells a lane. Trial synthesis of
 the complete RTL gave 400,580 cells at COEF_LANES = 4 and 410,460 at 3 (runs, run 01). At 3, lanes 0 and 1 carry both
 block sizes, so 3 is the larger setting. COEF_LANES stays at 4, the value nearest the planned size, and the planned
-size is corrected to about 420,000 cells, of which about 45,000 are registers. That figure includes the register
-stages that timing closure added after the trial (runs, run 03: 418,337 cells).
+size is corrected to about 450,000 cells, of which about 49,000 are registers. That figure includes the register
+stages that timing closure added after the trial and the forward replay of the 8x8 map (runs, run 06: 447,830
+cells and 49,065 registers).
 
 The trellis lanes and their shared tables take about half of it. Each lane prices 23 incoming edges a cycle, every
 edge with its own flag, first-bin and prefix-run costs from the predecessor's carried states, and reads the rate
