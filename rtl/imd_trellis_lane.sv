@@ -480,6 +480,13 @@ module imd_trellis_lane #(
   logic [2:0] pick5;
   logic [2:0] pick6;
   logic [3:0] pick7;
+  logic [1:0] pick1_s;
+  logic [1:0] pick2_s;
+  logic [2:0] pick3_s;
+  logic [5:0] pick4_s;
+  logic [2:0] pick5_s;
+  logic [2:0] pick6_s;
+  logic [3:0] pick7_s;
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic [7:0][19:0] old_cost;
@@ -525,13 +532,13 @@ module imd_trellis_lane #(
     cost7[3] = p3_has_gt ? edge_sum(old_cost[7], p3_gt_cost[4], node_pair[7][15:8]) : EDGE_NONE;
   end
 
-  imd_trellis_min #(.COUNT(2), .WIDTH(21)) u_min1 (.value(cost1), .pick(pick1));
-  imd_trellis_min #(.COUNT(2), .WIDTH(21)) u_min2 (.value(cost2), .pick(pick2));
-  imd_trellis_min #(.COUNT(3), .WIDTH(21)) u_min3 (.value(cost3), .pick(pick3));
-  imd_trellis_min #(.COUNT(6), .WIDTH(21)) u_min4 (.value(cost4), .pick(pick4));
-  imd_trellis_min #(.COUNT(3), .WIDTH(21)) u_min5 (.value(cost5), .pick(pick5));
-  imd_trellis_min #(.COUNT(3), .WIDTH(21)) u_min6 (.value(cost6), .pick(pick6));
-  imd_trellis_min #(.COUNT(4), .WIDTH(21)) u_min7 (.value(cost7), .pick(pick7));
+  imd_trellis_min #(.COUNT(2), .WIDTH(21)) u_min1 (.value(cost1), .pick(pick1), .pick_state(pick1_s));
+  imd_trellis_min #(.COUNT(2), .WIDTH(21)) u_min2 (.value(cost2), .pick(pick2), .pick_state(pick2_s));
+  imd_trellis_min #(.COUNT(3), .WIDTH(21)) u_min3 (.value(cost3), .pick(pick3), .pick_state(pick3_s));
+  imd_trellis_min #(.COUNT(6), .WIDTH(21)) u_min4 (.value(cost4), .pick(pick4), .pick_state(pick4_s));
+  imd_trellis_min #(.COUNT(3), .WIDTH(21)) u_min5 (.value(cost5), .pick(pick5), .pick_state(pick5_s));
+  imd_trellis_min #(.COUNT(3), .WIDTH(21)) u_min6 (.value(cost6), .pick(pick6), .pick_state(pick6_s));
+  imd_trellis_min #(.COUNT(4), .WIDTH(21)) u_min7 (.value(cost7), .pick(pick7), .pick_state(pick7_s));
 
   // block start, in copies for the loop, the trail and each node's choices, because it clears most of the lane
   logic       loop_start;
@@ -557,12 +564,6 @@ module imd_trellis_lane #(
       for (int n = 1; n < 8; n++) begin
         node_cost[n] <= COST_MAX;
       end
-      {ctx4_after_gt, ctx4_after_one} <= start4_after;
-      node_pair[3] <= first_pair[4];
-      for (int n = 4; n < 8; n++) begin
-        node_pair[n] <= first_pair[0];
-        {ctx0_after_gt[n], ctx0_after_one[n]} <= start0_after;
-      end
     end else if (p3_valid) begin
       node_cost[0] <= add_cost(old_cost[0], p3_zero0_cost, 8'd0);
       node_cost[1] <= pick1[0] ? saturated(cost1[0]) : saturated(cost1[1]);
@@ -570,72 +571,105 @@ module imd_trellis_lane #(
 
       if (pick3[0]) begin
         node_cost[3] <= saturated(cost3[0]);
-        {ctx4_after_gt, ctx4_after_one} <= start4_after;
-        node_pair[3] <= first_pair[4];
       end else if (pick3[1]) begin
         node_cost[3] <= saturated(cost3[1]);
       end else begin
         node_cost[3] <= saturated(cost3[2]);
-        {ctx4_after_gt, ctx4_after_one} <= ctx4_one_after;
-        node_pair[3] <= pair4_one;
       end
 
       if (pick4[4]) begin
         node_cost[4] <= saturated(cost4[4]);
       end else if (pick4[5]) begin
         node_cost[4] <= saturated(cost4[5]);
-        {ctx0_after_gt[4], ctx0_after_one[4]} <= ctx0_one_after[4];
-        node_pair[4] <= pair0_one[4];
+      end else if (pick4[0]) begin
+        node_cost[4] <= saturated(cost4[0]);
+      end else if (pick4[1]) begin
+        node_cost[4] <= saturated(cost4[1]);
+      end else if (pick4[2]) begin
+        node_cost[4] <= saturated(cost4[2]);
       end else begin
-        {ctx0_after_gt[4], ctx0_after_one[4]} <= start0_after;
-        node_pair[4] <= first_pair[0];
-        if (pick4[0]) begin
-          node_cost[4] <= saturated(cost4[0]);
-        end else if (pick4[1]) begin
-          node_cost[4] <= saturated(cost4[1]);
-        end else if (pick4[2]) begin
-          node_cost[4] <= saturated(cost4[2]);
-        end else begin
-          node_cost[4] <= saturated(cost4[3]);
-        end
+        node_cost[4] <= saturated(cost4[3]);
       end
 
       if (pick5[0]) begin
         node_cost[5] <= saturated(cost5[0]);
-        {ctx0_after_gt[5], ctx0_after_one[5]} <= ctx0_gt_after[4];
-        node_pair[5] <= pair0_gt[4];
       end else if (pick5[1]) begin
         node_cost[5] <= saturated(cost5[1]);
       end else begin
         node_cost[5] <= saturated(cost5[2]);
-        {ctx0_after_gt[5], ctx0_after_one[5]} <= ctx0_one_after[5];
-        node_pair[5] <= pair0_one[5];
       end
 
       if (pick6[0]) begin
         node_cost[6] <= saturated(cost6[0]);
-        {ctx0_after_gt[6], ctx0_after_one[6]} <= ctx0_gt_after[5];
-        node_pair[6] <= pair0_gt[5];
       end else if (pick6[1]) begin
         node_cost[6] <= saturated(cost6[1]);
       end else begin
         node_cost[6] <= saturated(cost6[2]);
-        {ctx0_after_gt[6], ctx0_after_one[6]} <= ctx0_one_after[6];
-        node_pair[6] <= pair0_one[6];
       end
 
       if (pick7[0]) begin
         node_cost[7] <= saturated(cost7[0]);
-        {ctx0_after_gt[7], ctx0_after_one[7]} <= ctx0_gt_after[6];
-        node_pair[7] <= pair0_gt[6];
       end else if (pick7[1]) begin
         node_cost[7] <= saturated(cost7[1]);
       end else if (pick7[2]) begin
         node_cost[7] <= saturated(cost7[2]);
+      end else begin
+        node_cost[7] <= saturated(cost7[3]);
+      end
+    end
+  end
+
+  // rate pairs and states of the nodes, loaded by the second copy of each pick
+  always_ff @(posedge clk) begin
+    if (loop_start) begin
+      {ctx4_after_gt, ctx4_after_one} <= start4_after;
+      node_pair[3] <= first_pair[4];
+      for (int n = 4; n < 8; n++) begin
+        node_pair[n] <= first_pair[0];
+        {ctx0_after_gt[n], ctx0_after_one[n]} <= start0_after;
+      end
+    end else if (p3_valid) begin
+      if (pick3_s[0]) begin
+        {ctx4_after_gt, ctx4_after_one} <= start4_after;
+        node_pair[3] <= first_pair[4];
+      end else if (!pick3_s[1]) begin
+        {ctx4_after_gt, ctx4_after_one} <= ctx4_one_after;
+        node_pair[3] <= pair4_one;
+      end
+
+      if (pick4_s[5] && !pick4_s[4]) begin
+        {ctx0_after_gt[4], ctx0_after_one[4]} <= ctx0_one_after[4];
+        node_pair[4] <= pair0_one[4];
+      end else if (!pick4_s[4]) begin
+        {ctx0_after_gt[4], ctx0_after_one[4]} <= start0_after;
+        node_pair[4] <= first_pair[0];
+      end
+
+      if (pick5_s[0]) begin
+        {ctx0_after_gt[5], ctx0_after_one[5]} <= ctx0_gt_after[4];
+        node_pair[5] <= pair0_gt[4];
+      end else if (!pick5_s[1]) begin
+        {ctx0_after_gt[5], ctx0_after_one[5]} <= ctx0_one_after[5];
+        node_pair[5] <= pair0_one[5];
+      end
+
+      if (pick6_s[0]) begin
+        {ctx0_after_gt[6], ctx0_after_one[6]} <= ctx0_gt_after[5];
+        node_pair[6] <= pair0_gt[5];
+      end else if (!pick6_s[1]) begin
+        {ctx0_after_gt[6], ctx0_after_one[6]} <= ctx0_one_after[6];
+        node_pair[6] <= pair0_one[6];
+      end
+
+      if (pick7_s[0]) begin
+        {ctx0_after_gt[7], ctx0_after_one[7]} <= ctx0_gt_after[6];
+        node_pair[7] <= pair0_gt[6];
+      end else if (pick7_s[1]) begin
+        // the zero edge keeps the node's pair and states
+      end else if (pick7_s[2]) begin
         {ctx0_after_gt[7], ctx0_after_one[7]} <= ctx0_one_after[7];
         node_pair[7] <= pair0_one[7];
       end else begin
-        node_cost[7] <= saturated(cost7[3]);
         {ctx0_after_gt[7], ctx0_after_one[7]} <= ctx0_gt_after[7];
         node_pair[7] <= pair0_gt[7];
       end
@@ -691,14 +725,14 @@ module imd_trellis_lane #(
       for (int n = 4; n < 8; n++) begin
         trail_ctx0_after[n] <= {ctx0_after_gt[n], ctx0_after_one[n]};
       end
-      trail_pick1 <= pick1[0];
-      trail_pick2 <= pick2[0];
-      trail_pick3 <= pick3[1:0];
-      trail_pick4_from <= pick4[2:0];
-      trail_pick4_stay <= pick4[5:4];
-      trail_pick5 <= pick5[1:0];
-      trail_pick6 <= pick6[1:0];
-      trail_pick7 <= pick7[2:0];
+      trail_pick1 <= pick1_s[0];
+      trail_pick2 <= pick2_s[0];
+      trail_pick3 <= pick3_s[1:0];
+      trail_pick4_from <= pick4_s[2:0];
+      trail_pick4_stay <= pick4_s[5:4];
+      trail_pick5 <= pick5_s[1:0];
+      trail_pick6 <= pick6_s[1:0];
+      trail_pick7 <= pick7_s[2:0];
     end
   end
 
