@@ -128,7 +128,7 @@ foreach clock [all_clocks] {
                 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] port_clock_delay_$added]
                 $buffer setLocation $x $y
                 $buffer setPlacementStatus PLACED
-                set delayed [odb::dbNet_create $block port_clock_delay_$added]
+                set delayed [odb::dbNet_create $block port_clock_delay_net_$added]
                 $delayed setSigType CLOCK
                 [$buffer findITerm A] connect $parent
                 [$buffer findITerm X] connect $delayed
@@ -154,7 +154,7 @@ foreach clock [all_clocks] {
                 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $choice] port_clock_delay_$added]
                 $buffer setLocation $x $y
                 $buffer setPlacementStatus PLACED
-                set delayed [odb::dbNet_create $block port_clock_delay_$added]
+                set delayed [odb::dbNet_create $block port_clock_delay_net_$added]
                 $delayed setSigType CLOCK
                 [$buffer findITerm A] connect $parent
                 [$buffer findITerm X] connect $delayed

@@ -90,7 +90,7 @@ proc build_branch {name tap_net tap_point iterm master stages} {
         set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${name}_$stage]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
-        set output_net [odb::dbNet_create $::block ${name}_$stage]
+        set output_net [odb::dbNet_create $::block ${name}_net_$stage]
         $output_net setSigType CLOCK
         [$inst findITerm A] connect $input_net
         [$inst findITerm X] connect $output_net
