@@ -15,14 +15,31 @@ foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist R
 read_db $::env(LAYOUT_DB)
 source $platform/setRC.tcl
 
+# a detail-routed layout is extracted, with the platform's rules; else the wires are estimated
 set parasitics placement
 if {[grt::have_routes]} {
     set parasitics global_routing
 }
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set parasitics extracted
+        break
+    }
+}
+# LAYOUT_SPEF names parasitics extracted elsewhere, such as the sign-off's, for the corner loaded
+proc load_parasitics {kind} {
+    if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
+        read_spef $::env(LAYOUT_SPEF)
+    } elseif {$kind eq "extracted"} {
+        extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    } else {
+        estimate_parasitics -$kind
+    }
+}
 
 set ::SIGNOFF_MODE func
 read_sdc $::env(PROJECT_SDC)
-estimate_parasitics -$parasitics
+load_parasitics $parasitics
 
 # a clock whose port still drives its registers directly has no tree and stays ideal
 set block [ord::get_db_block]
@@ -41,7 +58,10 @@ if {$tree_built} {
     set ::clock_tree_built 1
     read_sdc $::env(PROJECT_SDC)
     set_propagated_clock [all_clocks]
-    estimate_parasitics -$parasitics
+    load_parasitics $parasitics
+}
+if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
+    set parasitics "$::env(LAYOUT_SPEF)"
 }
 puts "timed at the $corner corner on $parasitics parasitics, [expr {$tree_built ? "propagated" : "ideal"}] clocks"
 
