@@ -169,7 +169,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 finish: $(BUILD)/final/gerda_imd.def
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 $(BUILD)/final/gerda_imd.def: $(RESULTS)/6_final.odb
 	mkdir -p $(BUILD)/final
 	LAYOUT_DB=$< LAYOUT_DEF=$@ LAYOUT_NETLIST=$(BUILD)/final/gerda_imd.v $(LAYOUT) flow/export.tcl
@@ -184,8 +184,9 @@ eco-exposure: $(ECO_DB) flow/eco_exposure.tcl flow/load_layout.tcl
 		> $(ECO_DIR)/exposure.log 2>&1
 	python3 scripts/eco_exposure.py --slack 0.25 --budget 0.04 $(ECO_DIR) | tee $(ECO_DIR)/report.txt
 
+# the whole sign-off of the final layout, after the project's own checks of it
 signoff: finish
-	signoff run signoff/gerda_imd.toml
+	bash scripts/signoff_checks.sh $(BUILD) $(RESULTS) $(THREADS)
 
 ci:
 	bash .ci/run
