@@ -106,8 +106,10 @@ def read_def(path):
     for entry in (section.group(1).split(";\n") if section else []):
         name = re.search(r"-\s+(\S+)", entry)
         if name:
+            # the connections stand before the first property, ahead of any routed wire's points
+            connections = entry.split(" + ", 1)[0].split("\n+", 1)[0]
             design["nets"][unescape(name.group(1))] = [
-                (unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
+                (unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
 
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
     if section:
@@ -148,13 +150,14 @@ def check_outline(checker, design, sizes, netlist):
     macro_area = sum(sizes[master][0] * sizes[master][1] for master, *_ in design["components"].values()
                      if master.startswith("RM_"))
     placed_area = sum(sizes[master][0] * sizes[master][1] for master, *_ in design["components"].values()
-                      if master in sizes and not master.startswith("RM_"))
+                      if master in sizes and not master.startswith("RM_")
+                      and not re.match(r"sg13g2_(fill|decap)_", master))
     if netlist:
         cells = re.findall(r"^\s*(sg13g2_\w+)\s+\S+\s*\(", open(netlist).read(), re.M)
         synth_area = sum(sizes[cell][0] * sizes[cell][1] for cell in cells)
         utilisation = 100 * (synth_area + macro_area) / (width * height)
         checker.check(abs(utilisation - 52) <= 1.0, "starting utilisation %.1f %% (synthesized cells and macros)" % utilisation)
-    print("info  placed utilisation %.1f %% with scan, repair and tie cells" %
+    print("info  placed utilisation %.1f %% with scan, repair and tie cells, without fill" %
           (100 * (placed_area + macro_area) / (width * height)))
     return core
 
