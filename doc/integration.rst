@@ -29,9 +29,13 @@ Supplies
 --------
 
 VDD and VSS are the vertical TopMetal1 straps of the block grid (4 um wide, 75.6 um pitch per net, VSS 37.8 um from
-VDD). The chip grid is assumed to be TopMetal2 straps at a pitch of 150 um, dropping to every TopMetal1 strap that
-they cross. The block's static IR-drop budget of 2 % of the supply on each rail counts from those crossings, so the
-drop of the chip grid above them is the chip's share and comes on top. The SRAMs' VDD! and VDDARRAY! are joined to
+VDD). The chip grid is assumed to be horizontal TopMetal2 straps at a pitch of 150 um for each net, VDD straps at
+37.5 um + k x 150 um and VSS straps at 112.5 um + k x 150 um above the block's lower edge, dropping to every TopMetal1
+strap of their net that they cross. The block's static IR-drop budget of 2 % of the supply on each rail counts from
+those crossings, so the drop of the chip grid above them is the chip's share and comes on top. The sign-off's IR-drop
+check takes the crossings as its feed points, from signoff/power_sources.toml, which scripts/power_sources.py
+generates from the final layout. A chip grid at another offset moves the feed points by up to 75 um along the
+TopMetal1 straps. The SRAMs' VDD! and VDDARRAY! are joined to
 VDD inside the block.
 
 Clocks and resets

@@ -1,14 +1,15 @@
-include = "signoff/gerda_imd.limits.toml"
+include = ["signoff/gerda_imd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
 [vars]
 layout = "build/flow/final/gerda_imd.def"
+gds = "build/flow/final/gerda_imd.gds"
 
 [files]
 synth = "build/flow/synth/gerda_imd.v"
 def = "$layout"
-gds = "build/flow/final/gerda_imd.gds"
+gds = "$gds"
 
 [[mode]]
 name = "func"
@@ -64,3 +65,8 @@ reason = "held from before the request rises until the acknowledge returns; the 
 scheme = "qualified"
 from = ["u_regs.bridge_read_data", "u_regs.bridge_error"]
 reason = "loaded before the acknowledge rises and held until the next access; the bridge reads them only after its synchronized acknowledge"
+
+# the kit's extra rules take the deck from about half an hour to over an hour and a half on this die, and a
+# release of over 10,000 cells leaves them out as well
+[decks]
+extra_rules = false
