@@ -185,8 +185,9 @@ eco-exposure: $(ECO_DB) flow/eco_exposure.tcl flow/load_layout.tcl
 	python3 scripts/eco_exposure.py --slack 0.25 --budget 0.04 $(ECO_DIR) | tee $(ECO_DIR)/report.txt
 
 # the whole sign-off of the final layout, after the project's own checks of it
+SIGNOFF_JOBS ?= 4
 signoff: finish
-	bash scripts/signoff_checks.sh $(BUILD) $(RESULTS) $(THREADS)
+	bash scripts/signoff_checks.sh $(BUILD) $(RESULTS) $(THREADS) $(SIGNOFF_JOBS)
 
 ci:
 	bash .ci/run

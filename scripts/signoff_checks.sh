@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # The project's own checks of the final layout, then the sign-off command on it.
-# usage: scripts/signoff_checks.sh BUILD RESULTS THREADS
+# usage: scripts/signoff_checks.sh BUILD RESULTS THREADS [JOBS]
+# JOBS is the number of checks that the sign-off command runs side by side (default 4: each check that loads the
+# layout takes 4 to 20 GB on this block)
 # An own check that fails while signoff/pending lists its key is a known miss; any other failure fails the run.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -8,6 +10,7 @@ cd "$(dirname "$0")/.."
 build=$1
 results=$2
 threads=$3
+jobs=${4:-4}
 final=$build/final
 log=$build/signoff_checks.log
 : > "$log"
@@ -38,6 +41,11 @@ for file in "$final/gerda_imd.def" "$final/gerda_imd.v" "$final/gerda_imd.gds" "
     [[ -s $file ]] || { echo "missing $file"; exit 1; }
 done
 
+# the sign-off command runs beside the own checks, which load the layout for a few minutes each
+taskset -c "$threads" signoff run signoff/gerda_imd.toml -j "$jobs" -D synth="$build/synth/gerda_imd.v" \
+    -D layout="$final/gerda_imd.def" -D gds="$final/gerda_imd.gds" > "$build/signoff_run.log" 2>&1 &
+signoff_pid=$!
+
 step "" "scan shift through every chain of the final netlist, one capture cycle" \
     make --no-print-directory scan-sim BUILD="$build" THREADS="$threads" SCAN_NETLIST="$final/gerda_imd.v" \
     SCAN_WORK="$build/scan_final"
@@ -53,7 +61,8 @@ step "gerda_imd:size" "placed standard cells against the planned 32,000" \
     python3 scripts/cell_count.py --def "$final/gerda_imd.def" --target 32000
 
 echo "own checks: $failed failed, known misses: ${missed[*]:-none}" | tee -a "$log"
-signoff run signoff/gerda_imd.toml
+wait $signoff_pid
 status=$?
+cat "$build/signoff_run.log"
 ((failed == 0)) || exit 1
 exit $status

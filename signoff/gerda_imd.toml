@@ -5,9 +5,10 @@ patience = 3
 [vars]
 layout = "build/flow/final/gerda_imd.def"
 gds = "build/flow/final/gerda_imd.gds"
+synth = "build/flow/synth/gerda_imd.v"
 
 [files]
-synth = "build/flow/synth/gerda_imd.v"
+synth = "$synth"
 def = "$layout"
 gds = "$gds"
 
