@@ -47,6 +47,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fanout_trees.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# the placer's own routing estimate ended with its top 1 % of gcells at 1.135 times its aim, and global routing
+# then left Metal4 over its adjusted capacity in the lanes (runs 09 and 10): cells swell until demand is at 0.9
+# of capacity, the margin that the routing adjustments assume
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 
 # clock tree
 # a set distance between clock buffers gave a trunk 50 cells deep and 4.3 ns long, so the tree builder
