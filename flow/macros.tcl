@@ -93,6 +93,18 @@ if {$core_width >= $minimum_width} {
 place u_ctx_p8 $pair_x $pair_y R0
 place u_ctx_p4 $pair_x [expr {[lindex [dict get $::placed u_ctx_p8] 3] + $gap}] MX floor ceil
 
+# the snapshot pair closes Metal2 and Metal4 over its whole length, so vertical routes that would cross it
+# detour round its ends, and at the east end, next to the lanes, they overflowed global routing (run 09);
+# a soft blockage beyond the halo there keeps cell pins out of the tracks that carry the detour
+set ::pair_detour 160.0
+lassign [dict get $::placed u_ctx_p8] pair_lx pair_ly pair_ux pair_uy
+lassign [dict get $::placed u_ctx_p4] top_lx top_ly top_ux top_uy
+set detour [odb::dbBlockage_create $block [expr {round($pair_ux * $dbu)}] \
+    [expr {round(($pair_ly - $::env(MACRO_KEEPOUT)) * $dbu)}] [expr {round(($pair_ux + $::pair_detour) * $dbu)}] \
+    [expr {round(($top_uy + $::env(MACRO_KEEPOUT)) * $dbu)}]]
+$detour setSoft
+utl::info FLW 5 [format "detour blockage east of the snapshot pair, %.0f um wide" $::pair_detour]
+
 # soft blockages over every channel of 80 um or less
 set placed $::placed
 set names [dict keys $placed]
