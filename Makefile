@@ -163,9 +163,14 @@ grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(KEYS)/route.key
 	$(ORFS) do-5_1_grt
 
+# the repair after detailed routing is given here rather than in the flow settings, so that a change of it reroutes
+# without placing again
+$(KEYS)/routed_repair.key: flow/routed_repair.tcl FORCE
+	$(content_key)
+
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(KEYS)/routed_repair.key
+	$(ORFS) POST_DETAIL_ROUTE_TCL=$(PROJECT)/flow/routed_repair.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish: $(BUILD)/final/gerda_imd.def
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb

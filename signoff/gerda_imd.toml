@@ -35,6 +35,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement; functional mode holds both test controls low"
 
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY, which the slave answers alike with a zero-wait OKAY, so the AHB-Lite port never needs htrans[0]"
+
 # crossings, test mode first
 [[crossing]]
 scheme = "other"

@@ -1,0 +1,77 @@
+# Repair of the routed database, run after detailed routing (POST_DETAIL_ROUTE_TCL).
+#
+# On the extracted wires of run 10 the SRAM data and mask inputs of the snapshot pair missed hold by up to 0.27 ns
+# at the slow corner, though hold had been repaired on global-route estimates, and one net of the core_clk tree
+# drove nine buffers against the library's fanout limit of eight. Both are mended here on the routed database:
+# the clock net first, by hand, then timing and limits on extracted parasitics, with the wires routed again after
+# each round.
+
+# hold is aimed 0.1 ns above zero, as at the clock tree, since sign-off extracts the slow corner at maximum RC
+set hold_margin 0.1
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_fanout_limit 8
+
+# the inputs of a net that a driver feeds, clock pins and buffer inputs alike
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# split a clock net with too many loads: a new buffer of the driver's kind takes the loads farthest from the driver
+set split 0
+global_route -start_incremental
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads [net_loads $net]
+    if {[llength $loads] <= $clock_fanout_limit} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        utl::error FLW 60 "clock net [$net getName] has [llength $loads] loads and no driving cell"
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set ranked {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+    }
+    set ranked [lsort -real -decreasing -index 0 $ranked]
+    # the new buffer counts as one load, so it takes enough loads to bring the net to the limit
+    set moved [lrange $ranked 0 [expr {[llength $loads] - $clock_fanout_limit}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach item $moved {
+        set iterm [lindex $item 1]
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set location [list [expr {$sum_x / double([llength $moved]) / $dbu}] [expr {$sum_y / double([llength $moved]) / $dbu}]]
+    set master [[[$driver getInst] getMaster] getName]
+    incr split
+    insert_buffer -buffer_cell $master -load_pins [get_pins $pins] -location $location \
+        -buffer_name "clock_fanout_split_$split" -net_name "clock_fanout_split_net_$split"
+    utl::info FLW 61 [format "clock net %s: %d loads, %d moved behind a %s" [$net getName] [llength $loads] \
+        [llength $moved] $master]
+}
+detailed_placement
+global_route -end_incremental
+if {$split} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_split_drc.rpt -verbose 0
+}
+utl::info FLW 62 "$split clock nets split"
+
+# hold and setup on the extracted wires, the slow and fast corners loaded as in the rest of the flow
+repair_routed_timing -hold_margin $hold_margin -setup_margin 0 \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
