@@ -60,8 +60,35 @@ foreach net [$block getNets] {
     set location [list [expr {$sum_x / double([llength $moved]) / $dbu}] [expr {$sum_y / double([llength $moved]) / $dbu}]]
     set master [[[$driver getInst] getMaster] getName]
     incr split
+    # the tree's buffers and nets are under dont_touch; it is lifted for the edit and laid on the new buffer too
+    set held {}
+    foreach item $moved {
+        set inst [[lindex $item 1] getInst]
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch false
+            lappend held $inst
+        }
+    }
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch false
     insert_buffer -buffer_cell $master -load_pins [get_pins $pins] -location $location \
         -buffer_name "clock_fanout_split_$split" -net_name "clock_fanout_split_net_$split"
+    foreach inst $held {
+        $inst setDoNotTouch true
+    }
+    $net setDoNotTouch $net_held
+    foreach new_net [$block getNets] {
+        if {[string match "clock_fanout_split_net_${split}*" [$new_net getName]]} {
+            $new_net setSigType CLOCK
+        }
+    }
+    if {[llength $held]} {
+        foreach inst [$block getInsts] {
+            if {[string match "clock_fanout_split_${split}*" [$inst getName]]} {
+                $inst setDoNotTouch true
+            }
+        }
+    }
     utl::info FLW 61 [format "clock net %s: %d loads, %d moved behind a %s" [$net getName] [llength $loads] \
         [llength $moved] $master]
 }
