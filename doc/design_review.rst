@@ -181,8 +181,10 @@ changed sections only. The findings stand below. Those marked open are not fixed
    * - C9
      - The outline quoted for the corrected size (11.4 mm2, 4,280 by 2,670 um) is slightly below (5.5 + 0.494) / 0.52.
      - minor
-     - The core is quoted for the netlist frozen at RTL freeze.
-     - floorplan of the frozen netlist
+     - The core is quoted for the netlist frozen at RTL freeze: 4,533.6 by 2,827.4 um, die 4,543.21 by 2,843.105 um
+       (12.92 mm2), in the specification, section Outline and RTL freeze.
+     - the floorplan of the frozen netlist and ``make check-floorplan`` on the final layout (runs, run 10:
+       starting utilisation 52.1 %, ratio 1.603)
 
 The review found the cycle counts (1,141 cycles a decide record at COEF_LANES = 4, 1,389 at 3), the 14-cycle 4x4
 loop, the two-cycle ERROR responses, the reset and scan-enable tree depths and the IR-drop estimate at the new size

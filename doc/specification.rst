@@ -926,14 +926,26 @@ The plan expected about 32,000 placed cells at COEF_LANES = 4, with 4,000 to 6,0
 the complete RTL gave 400,580 cells at COEF_LANES = 4 and 410,460 at 3 (runs, run 01). At 3, lanes 0 and 1 carry both
 block sizes, so 3 is the larger setting. COEF_LANES stays at 4, the value nearest the planned size, and the planned
 size is corrected to about 450,000 cells, of which about 49,000 are registers. That figure includes the register
-stages that timing closure added after the trial and the forward replay of the 8x8 map (runs, run 06: 447,830
-cells and 49,065 registers).
+stages that timing closure added after the trial and the forward replay of the 8x8 map (runs, run 09: 447,816
+cells and 49,065 registers at the frozen commit).
 
 The trellis lanes and their shared tables take about half of it. Each lane prices 23 incoming edges a cycle, every
 edge with its own flag, first-bin and prefix-run costs from the predecessor's carried states, and reads the rate
 table eleven times a cycle for the contexts whose states differ between paths. The reconstruction and forward slices
 take most of the rest, because each handles a whole block at once to keep the 4x4 loop within 14 cycles. No function
 was cut to reduce the count and nothing was added to reach it.
+
+Outline and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 4e1080e, the RTL of the routed layouts of runs 09 and 10. A later change of the RTL needs
+a reason from a report, a review finding or a failing test, named in its commit message and in the design review
+or the run record that shows it.
+
+The core is sized from the frozen netlist at 52 % starting utilisation (synthesized cells and the nine macros) and
+an aspect ratio of 1.6:1: 4,533.6 um x 2,827.4 um on the site grid (runs, run 10). With the margin of 4.8 um on each
+side the die outline is 4,543.21 um x 2,843.105 um (12.92 mm2), from (0, 0) to (4,543.21, 2,843.105) in the block's
+coordinates. Placed standard cells fill about 61 % of the core after scan, the clock trees and repair.
 
 Memories
 ~~~~~~~~

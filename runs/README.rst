@@ -100,3 +100,34 @@ and hold is not yet meaningful.
      - not run
      - 447,830 synthesized
      - 517,189 standard cells after the tree
+   * - 09
+     - Split picks, and the first pass through routing and GDS (:doc:`09_first_route`)
+     - GDS, sign-off stopped
+     - -0.90 (placement)
+     - -65 (placement)
+     - not timed
+     - 159 tracks over the adjusted capacity
+     - 0 (router)
+     - 447,816 synthesized
+     - core 4,533.6 x 2,827.4 um
+   * - 10
+     - Blockage east of the snapshot pair, placer aimed at 0.9 of routing capacity; whole sign-off killed
+       (:doc:`10_whole_signoff`)
+     - GDS, sign-off cut short
+     - -1.58 (placement), +0.896 (extracted, slow)
+     - -204 (placement), 0 (extracted)
+     - -0.274 (slow), -0.121 (fast), extracted
+     - 19 tracks over the adjusted capacity
+     - 0 (router)
+     - 514,084 standard cells without fill
+     - 61.2 % placed
+   * - 11
+     - Repair of the routed database, whole sign-off (:doc:`11_routed_repair`)
+     - GDS, sign-off started
+     - +0.011 (layout tool, after repair)
+     - 0
+     - +0.116 (layout tool, both corners in one session)
+     - 18 tracks over the adjusted capacity
+     - 0 (router)
+     - about 520,000 standard cells without fill
+     - 61.7 % placed
