@@ -14,3 +14,6 @@ SIMULATE = poppy sim
 
 # one model case through the testbench in the four-state simulator
 BENCH_CASE = tools/bench_case.sh
+
+# timing repair of the routed database, sourced by the flow's hook after detailed routing
+ROUTED_TIMING_REPAIR = $(CURDIR)/tools/routed_timing.tcl
