@@ -165,12 +165,13 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(KEYS)/route.key
 
 # the repair after detailed routing is given here rather than in the flow settings, so that a change of it reroutes
 # without placing again
-$(KEYS)/routed_repair.key: flow/routed_repair.tcl FORCE
+$(KEYS)/routed_repair.key: flow/routed_repair.tcl $(ROUTED_TIMING_REPAIR) FORCE
 	$(content_key)
 
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(KEYS)/routed_repair.key
-	$(ORFS) POST_DETAIL_ROUTE_TCL=$(PROJECT)/flow/routed_repair.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) POST_DETAIL_ROUTE_TCL=$(PROJECT)/flow/routed_repair.tcl ROUTED_TIMING_REPAIR=$(ROUTED_TIMING_REPAIR) \
+		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish: $(BUILD)/final/gerda_imd.def
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb

@@ -99,6 +99,7 @@ if {$split} {
 }
 utl::info FLW 62 "$split clock nets split"
 
-# hold and setup on the extracted wires, the slow and fast corners loaded as in the rest of the flow
-repair_routed_timing -hold_margin $hold_margin -setup_margin 0 \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+# hold and setup on the extracted wires, the slow and fast corners loaded as in the rest of the flow, repaired
+# round by round with the changed nets routed again; the layout tool's own step for it is named by the tool notes
+set ::routed_hold_margin $hold_margin
+source $::env(ROUTED_TIMING_REPAIR)

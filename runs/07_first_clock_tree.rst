@@ -61,11 +61,8 @@ Global route
 Overflow at global route, in 50 um bins (the 20,000 worst gcell edges of the report, brighter for more).
 
 With the floorplan's layer adjustments (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15) global routing ended over the
-adjusted capacity on about 60,000 gcell edges, though no edge was over its tracks:
-
-::
-
-    [INFO GRT-9010] 60517 gcell edges exceed the adjusted capacity by 83110 tracks; all have free tracks.
+adjusted capacity on 60,517 gcell edges by 83,110 tracks, though no edge was over its tracks (the layout tool's line
+is in tools/logs/run07_route.txt).
 
 The overflow lies over the trellis lanes, from the south edge at x = 2.5 to 3.2 mm up to mid-height, and in a band at
 y = 1.0 to 1.2 mm towards the east edge. These are the darkest, densest areas of the placement. The routability-driven

@@ -38,18 +38,15 @@ placement gate of -0.36 ns stays missed.
 Routing
 -------
 
-.. code-block:: text
-
-   [INFO GRT-9010] 151 gcell edges exceed the adjusted capacity by 163 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (1670.4, 1483.2) (1699.2, 1512.0) um: 121% of what detailed routing can fill
-   after repair:   149 gcell edges exceed the adjusted capacity by 159 tracks
-   [INFO DRT-0199]   Number of violations = 0.
+Global routing left 163 tracks over the adjusted capacity on 151 gcell edges, and 159 on 149 after its repair,
+each edge with free tracks; its tightest area, (1670.4, 1483.2) to (1699.2, 1512.0) um, asked for 121 % of what
+detailed routing fills with ease. Detailed routing ended with no violation. The layout tool's lines for these
+figures are in tools/logs/run09_route.txt.
 
 39 of the 128 overflowing gcells of the congestion report lay in the 200 um square at the north-east corner of the
 snapshot pair (u_ctx_p8 and u_ctx_p4, which close Metal2 and Metal4 over 784 um), where the vertical routes that
 the pair blocks detour round its east end. The layout tool's routability check on the database of run 08 had
-already foretold a clean route despite such overflow ("The design will route", 4,382 first violations among 508,330
-nets). Detailed routing ended with no violation in 153 s and 5.4 GB, filling in 8 s, the final report in 52 s and
+already foretold a clean route despite such overflow, with 4,382 first violations among 508,330 nets. Detailed routing ended with no violation in 153 s and 5.4 GB, filling in 8 s, the final report in 52 s and
 the GDS merge in 2 minutes 51 s (736 MB).
 
 Sign-off

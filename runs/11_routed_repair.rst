@@ -13,17 +13,12 @@ only), so placement, clock trees and global route repeat exactly at this thread 
 Repair
 ------
 
-.. code-block:: text
-
-   [INFO FLW-0061] clock net clknet_11_73_0_core_clk: 9 loads, 2 moved behind a sg13g2_buf_16
-   [INFO FLW-0062] 1 clock nets split
-   [INFO RCX-0910] Routed: setup slack -0.219, total -2.045, hold slack -0.002, pins at or over limits 0.
-   [INFO RSZ-0051] Resized 74 instances: 70 up, 0 up match, 4 down, 0 VT
-   [INFO RSZ-0046] Found 206 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 6070 hold buffers.
-   [INFO GRT-9010] 17 gcell edges exceed the adjusted capacity by 18 tracks; all have free tracks.
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO RCX-0911] Round 1 kept: setup slack 0.011, total 0.000, hold slack 0.116, pins at or over limits 0.
+The hook split one clock net (clknet_11_73_0_core_clk, nine loads, two moved behind a new sg13g2_buf_16). On its
+extraction the layout tool then read setup -0.219 ns (TNS -2.045 ns) and hold -0.002 ns; it resized 74 cells for
+setup, found 206 endpoints under the hold margin, resized 402 cells and inserted 6,070 hold buffers, and kept the
+round with setup +0.011 ns and hold +0.116 ns. Global routing of the changed nets left 18 tracks over the adjusted
+capacity on 17 edges, each with free tracks, and detailed routing ended with no violation. The log lines are in
+tools/logs/run11_routed_repair.txt.
 
 The route step with the repair took 192 s and 6.4 GB. The slacks above are the layout tool's, in the flow's session
 with the slow and fast corners loaded together; its worst hold before the repair (-0.002 ns) is not the -0.27 ns
