@@ -19,7 +19,7 @@ export PROJECT_SDC := $(PROJECT)/$(SDC)
 ORFS := taskset -c $(THREADS) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
 	WORK_HOME=$(ORFS_HOME) SYNTH_DIR=$(SYNTH_DIR)
 
-.PHONY: bench-case all synth floorplan place check-place check-floorplan picture timing signoff-early eqcheck model ci \
+.PHONY: bench-case all synth floorplan place check-place check-floorplan picture timing signoff-early equivalence model ci \
 	cts check-clock grt route finish eco-exposure signoff views clean scan-sim scan-sim-bad scan-sim-gates-bad reset-check \
 	reset-check-bad FORCE
 all: place
@@ -82,8 +82,8 @@ signoff-early: $(BUILD)/placed.def
 	signoff run signoff/gerda_imd.toml --early $(BUILD)/placed.def
 
 EQUIVALENCE_NETLIST ?= $(BUILD)/placed.v
-EQUIVALENCE_WORK ?= $(BUILD)/eqcheck
-eqcheck: $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/gerda_imd.v
+EQUIVALENCE_WORK ?= $(BUILD)/equivalence
+equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/gerda_imd.v
 	$(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(SYNTH_DIR) $(EQUIVALENCE_WORK) $(RTL)
 
 model:

@@ -208,7 +208,7 @@ kept.
 Equivalence
 -----------
 
-The script of the eqcheck target was run with 4 threads on the placed netlist of da2355b from the repeated build.
+The script of the equivalence target (then named after the checker) was run with 4 threads on the placed netlist of da2355b from the repeated build.
 Both steps ended equivalent, the layout step in under a minute and the source step in about 3.5 minutes. On the RTL
 of main the source step had stopped at its budget of 1,500 s with points open.
 
