@@ -1,3 +1,8 @@
+# the constraints that the flow wrote after the clock tree have lost the 5 % derates, so the repairs of global
+# routing read the project's constraints again, as after the tree
+set ::clock_tree_built 1
+source $::env(GERDA_SDC)
+
 # the placer saw the floorplan's adjustments, and global routing takes lighter ones, so that only what
 # exceeds the tracks of the dense trellis lanes counts as overflow
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)

@@ -6,6 +6,11 @@
 # the clock net first, by hand, then timing and limits on extracted parasitics, with the wires routed again after
 # each round.
 
+# the stage reads the constraints that the flow wrote after the clock tree, and those have lost the 5 % derates,
+# which took 0.2 ns of hold off the SRAM inputs: the project's constraints are read again, as after the tree
+set ::clock_tree_built 1
+source $::env(GERDA_SDC)
+
 # hold is aimed 0.1 ns above zero, as at the clock tree, since sign-off extracts the slow corner at maximum RC
 set hold_margin 0.1
 set block [ord::get_db_block]
