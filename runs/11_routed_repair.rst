@@ -26,8 +26,35 @@ that the clock check read with the slow corner alone, so whether the 0.1 ns marg
 sign-off's corners is for the sign-off's slack check to say. The repair added 6,070 hold buffers (0.6 % of area),
 because every endpoint under 0.1 ns of hold slack was padded.
 
-Sign-off
---------
+Own checks and sign-off
+-----------------------
 
-The whole sign-off (``make signoff THREADS=0-14 SIGNOFF_JOBS=2`` in the clone) was started on this layout at
-14:18 and had not ended when this record was written; its verdict is not recorded here.
+``make signoff`` passed the scan shift simulation and the four-state reset check on this layout, and the floorplan
+check (61.6 % placed without fill); the cell count failed as the listed miss (520,155 standard cells). The clock
+check now found the tree's fanout within eight, but the slow-corner hold still failing:
+
+.. code-block:: text
+
+   corner  clock     period  sinks  ins min  ins mean  ins max  port regs  port skew  SRAM ahead min  max    SRAM hold  leaf fo  tree fo
+   slow    core_clk  7.25    48977  1.110    1.422     1.786    264        0.226      0.554           0.782  -0.209     8        8
+   fast    core_clk  7.25    48977  0.499    0.630     0.781    264        0.093      0.248           0.341  -0.075     8        8
+   slow: setup WNS 0.896 ns, TNS 0.0 ns, hold WNS -0.209 ns
+   fast: setup WNS 1.728 ns, TNS 0.0 ns, hold WNS -0.101 ns
+   FAIL slow core_clk: port registers 0.226 ns from the mean, bound 0.145
+   FAIL slow core_clk: SRAM pins 0.554 to 0.782 ns ahead, bounds 0.75 to 1.05
+
+The cause: the flow's stages after the clock tree read the constraints that it wrote itself, and those have lost the
+5 % derates of the project's constraints, so the repair saw the SRAM inputs 0.2 ns better than the clock check and
+the sign-off do. Commit 0e9ed7e reads the project's constraints again before the repairs of global routing and of
+the routed database (run 12). The whole sign-off on this layout was stopped after 29 minutes for run 12's; it had
+reported:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   OPEN  size         1 of 2 items passed, 152 s
+   PASS  structure    7 of 7 items passed, 503 s
+           note: unread inputs that are listed: 1
+   PASS  bench        16 of 16 items passed, 908 s
+   PASS  coverage     3 of 3 items passed, 1162 s
