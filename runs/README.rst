@@ -122,12 +122,22 @@ and hold is not yet meaningful.
      - 514,084 standard cells without fill
      - 61.2 % placed
    * - 11
-     - Repair of the routed database, whole sign-off (:doc:`11_routed_repair`)
-     - GDS, sign-off started
-     - +0.011 (layout tool, after repair)
-     - 0
-     - +0.116 (layout tool, both corners in one session)
+     - Repair of the routed database (:doc:`11_routed_repair`)
+     - GDS, sign-off stopped
+     - +0.896 (extracted, slow)
+     - 0 (extracted)
+     - -0.209 (slow), -0.101 (fast), extracted
      - 18 tracks over the adjusted capacity
      - 0 (router)
-     - about 520,000 standard cells without fill
+     - 520,155 standard cells without fill
+     - 61.6 % placed
+   * - 12
+     - Repairs on the project's constraints, whole sign-off (:doc:`12_signoff_derates`)
+     - GDS, sign-off running
+     - +0.693 (extracted, slow)
+     - 0 (extracted)
+     - -0.209 (slow), -0.101 (fast), extracted
+     - 14 tracks over the adjusted capacity
+     - 0 (router)
+     - 520,538 standard cells without fill
      - 61.7 % placed
