@@ -52,8 +52,8 @@ now has +0.040 ns slow and +0.030 ns fast behind a new hold delay cell. The repa
 readings was not traced further. A last pass that pads each pin still under the margin on full extraction, with a
 delay cell and a route of the changed nets, was written but not run, and is not part of the flow.
 
-The whole sign-off (``signoff run signoff/gerda_imd.toml -j 2``, started by ``make signoff`` at 14:48) had judged these
-checks when this record was written, and was still running:
+The whole sign-off (``signoff run signoff/gerda_imd.toml -j 2``, started by ``make signoff`` at 14:48) judged these
+checks in 104 minutes:
 
 .. code-block:: text
 
@@ -63,6 +63,20 @@ checks when this record was written, and was still running:
    PASS  structure    7 of 7 items passed, 607 s
    PASS  equiv        6 of 6 items passed, 1823 s
    PASS  bench        16 of 16 items passed, 3527 s
+   PASS  coverage     3 of 3 items passed, 4034 s
+   PASS  antenna      1 of 1 items passed, 4354 s
 
-Its process had grown to 31 GB of the machine's 47 GB, and a swap file of 24 GB was added outside the project
-so that it would not be killed as run 10's was.
+Its own process had grown to 33.7 GB of the machine's 47 GB (a swap file of 24 GB was added outside the project so
+that it would not be killed as run 10's was), it was then in the kit's DRC deck, 25 minutes into the layer
+derivations of the front-end rules, and at that pace the rest (rtl, crossings, mutants, gatesim, placement, macros,
+grid, routing, drc, lvs, power, ir and the timing group) would not have ended within the session. It was stopped at
+16:32, so it gave no verdict. A run of the timing group, power and ir alone (``--only timing,power,ir -j 3``) was
+started in its place; its static timing at the fast corner of the functional mode took 11 minutes, and it had not
+reported when this record was written.
+
+A last pass that pads each pin under the hold margin on full extraction with a delay cell was tried in a copy of
+this build as part of the repair hook: in the flow's session, after its own full extraction, it found no pin under
+0.1 ns at either corner, while the scratch session above, on the same layout, finds 236 endpoints under zero at the
+slow corner, with the test controls held by the functional mode or left live as the flow leaves them. The two
+sessions load the same libraries by corner and the same constraints with their derates; what separates them was not
+found. The pass is not part of the flow.

@@ -133,7 +133,7 @@ and hold is not yet meaningful.
      - 61.6 % placed
    * - 12
      - Repairs on the project's constraints, whole sign-off (:doc:`12_signoff_derates`)
-     - GDS, sign-off running
+     - GDS, sign-off stopped
      - +0.693 (extracted, slow)
      - 0 (extracted)
      - -0.209 (slow), -0.101 (fast), extracted
