@@ -80,3 +80,13 @@ this build as part of the repair hook: in the flow's session, after its own full
 slow corner, with the test controls held by the functional mode or left live as the flow leaves them. The two
 sessions load the same libraries by corner and the same constraints with their derates; what separates them was not
 found. The pass is not part of the flow.
+
+CI
+--
+
+``.ci/run`` in a fresh clone with an empty HOME at commit 0fb3ff2 ended "17 passed, 1 failed" in about 48 minutes,
+beside the sign-off run above. The failed step was the sign-off's mutant check (25 of 30 caught over all modules,
+against 85 %; control 16 of 20): a new survivor sticks one compare bit of the trellis pick's second copy. Commit
+f8807d2 lists it in signoff/pending, with the directed case that it is owed. Synthesis, floorplan, placement,
+equivalence and its bad case, the early sign-off, the grid and macros checks, the floorplan and scan targets and
+their bad case, the three scan shift simulations and the clock-tree bad case passed.
