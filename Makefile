@@ -151,7 +151,7 @@ check-clock: $(foreach corner,$(CORNERS),$(CLOCK_DIR)/$(corner).tsv)
 
 $(CLOCK_DIR)/%.tsv: $(CLOCK_DB) flow/clock_figures.tcl flow/clock_arrivals.tcl flow/load_layout.tcl
 	mkdir -p $(CLOCK_DIR)
-	CORNER=$* LAYOUT_DB=$< CLOCK_FIGURES=$@.new taskset -c $(THREADS) $(LAYOUT) flow/clock_figures.tcl \
+	CORNER=$* LAYOUT_DB=$< CLOCK_FIGURES=$@.new EXTRACTED_SPEF=$(CLOCK_DIR)/$*.spef taskset -c $(THREADS) $(LAYOUT) flow/clock_figures.tcl \
 		> $(CLOCK_DIR)/$*.log 2>&1
 	mv $@.new $@
 
@@ -186,7 +186,7 @@ ECO_DB ?= $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RE
 ECO_DIR ?= $(BUILD)/eco
 eco-exposure: $(ECO_DB) flow/eco_exposure.tcl flow/load_layout.tcl
 	mkdir -p $(ECO_DIR)
-	CORNER=slow LAYOUT_DB=$< ECO_SLACK=0.25 ECO_DIR=$(ECO_DIR) taskset -c $(THREADS) $(LAYOUT) flow/eco_exposure.tcl \
+	CORNER=slow LAYOUT_DB=$< ECO_SLACK=0.25 ECO_DIR=$(ECO_DIR) EXTRACTED_SPEF=$(ECO_DIR)/slow.spef taskset -c $(THREADS) $(LAYOUT) flow/eco_exposure.tcl \
 		> $(ECO_DIR)/exposure.log 2>&1
 	python3 scripts/eco_exposure.py --slack 0.25 --budget 0.04 $(ECO_DIR) | tee $(ECO_DIR)/report.txt
 

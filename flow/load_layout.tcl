@@ -31,7 +31,13 @@ proc load_parasitics {kind} {
     if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
         read_spef $::env(LAYOUT_SPEF)
     } elseif {$kind eq "extracted"} {
-        extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+        # extraction reaches the timer only through a SPEF file, so it is written once and read back
+        if {![info exists ::extracted]} {
+            extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+            write_spef $::env(EXTRACTED_SPEF)
+            set ::extracted 1
+        }
+        read_spef $::env(EXTRACTED_SPEF)
     } else {
         estimate_parasitics -$kind
     }
