@@ -21,8 +21,8 @@ later, while the design was built, follow the review's findings in the second ta
      - serious
      - Per-edge pricing, lookahead for the next position in trellis order, prefix runs priced from cumulative
        MPS and LPS cost tables, rates kept in bits (specification, section Trellis).
-     - ``+test=model +case=r1`` (QP 0, levels of 15 and more), lane unit bench against the model
-       (tests/unit/lane)
+     - ``+test=model +case=r1`` (QP 0, levels of 15 and more, and an 8x8 block whose lone high level the
+       trellis drops), lane unit bench against the model (tests/unit/lane)
    * - R2
      - A macroblock coded Intra 16x16 elsewhere left the engine's own winner in the neighbours, so the next
        macroblock predicted from pixels the decoder never forms.

@@ -11,6 +11,8 @@ import contexts as ctx
 from cabac import default_rate_table, update
 from coder import BinCoder
 from engine import LAST8_MAP, SIG8_MAP, Engine, Header, Path
+from numerics import clip_pixel, dequantise, inverse8
+from tables import SCAN8
 
 OUTPUT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 NOTE = "// written by model/gen_cases.py, do not edit"
@@ -74,6 +76,18 @@ def textured(width, height, seed):
                 base += 60 if (x // 3 + y // 5) % 2 else -60
             pixels[y][x] = max(0, min(255, base + generator.randint(-24, 24)))
     return pixels
+
+
+# an 8x8 area on a flat picture that quantises to the given levels, keyed by scan position
+def place_levels8(pixels, x0, y0, qp, levels):
+    coefficients = [[0] * 8 for _ in range(8)]
+    for position, level in levels.items():
+        v, u = SCAN8[position]
+        coefficients[v][u] = dequantise(8, qp, level, v, u)
+    residual = inverse8(coefficients)
+    for y in range(8):
+        for x in range(8):
+            pixels[y0 + y][x0 + x] = clip_pixel(128 + residual[y][x])
 
 
 def block_of(pixels, mb_x, mb_y):
@@ -266,14 +280,22 @@ def case_workload():
 
 
 def case_r1():
-    case = Case("r1", "QP 0 with levels of 15 and above")
+    case = Case("r1", "QP 0 with levels of 15 and above, then an 8x8 block whose trellis drops a lone level")
     case.configure(0, 0, default_rate_table())
+    case.configure(1, 12)
     generator = random.Random(21)
     layout = Layout(3)
     styles = ["checker", "extreme", "noise"]
     for x in range(3):
         pixels = picture(3, 1, styles[x], 30 + x)
         decide_at(case, layout, pixels, x, 0, 0, 1 if x == 0 else 0, 0, rotating_codes(generator))
+
+    # the trellis drops the lone level 3 at scan position 60 and takes the DC level from node 0, while node 4's own
+    # zero edge still beats the unreached nodes 1 to 3
+    pixels = picture(3, 2, "flat", 0)
+    place_levels8(pixels, 0, 16, 12, {0: 24, 60: 3})
+    codes = ([[2, 15, 15]] * 16, [[2, 15]] * 4)
+    decide_at(case, layout, pixels, 0, 1, 1, 1, 1, codes)
     return case
 
 
