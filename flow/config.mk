@@ -61,7 +61,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SRAM_CLOCK_AHEAD = 0.9
-export PORT_CLOCK_SHARE = 0.015
+# port registers are held to 0.8 % of the period at the tree, because routing moved some by 0.11 ns more
+# (run 12: 0.186 ns against the 2 % bound)
+export PORT_CLOCK_SHARE = 0.008
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl

@@ -11,8 +11,10 @@
 set ::clock_tree_built 1
 source $::env(GERDA_SDC)
 
-# hold is aimed 0.1 ns above zero, as at the clock tree, since sign-off extracts the slow corner at maximum RC
+# hold is aimed 0.1 ns above zero, as at the clock tree, and setup 0.05 ns, since sign-off extracts the slow
+# corner at maximum RC
 set hold_margin 0.1
+set setup_margin 0.05
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_fanout_limit 8
@@ -107,4 +109,5 @@ utl::info FLW 62 "$split clock nets split"
 # hold and setup on the extracted wires, the slow and fast corners loaded as in the rest of the flow, repaired
 # round by round with the changed nets routed again; the layout tool's own step for it is named by the tool notes
 set ::routed_hold_margin $hold_margin
+set ::routed_setup_margin $setup_margin
 source $::env(ROUTED_TIMING_REPAIR)
