@@ -64,7 +64,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
