@@ -107,9 +107,9 @@ later, while the design was built, follow the review's findings in the second ta
      - moderate
      - The SRAM clock branch runs about 0.9 ns early; A_BM tied where writes are full words.
      - ``make cts`` and ``make check-clock`` (runs, run 07: SRAM pins 0.83 to 0.98 ns ahead, hold at the SRAM
-       inputs +0.117 ns slow and +0.100 ns fast after repair, on the run 04 placement). Open on the routed layout:
-       on extracted wires the SRAM pins lead by only 0.55 to 0.78 ns and hold at the SRAM inputs misses by up to
-       0.21 ns at the slow corner after the repair of the routed database (runs, runs 10 to 12).
+       inputs +0.117 ns slow and +0.100 ns fast after repair, on the run 04 placement). On the routed and extracted
+       layout the SRAM pins lead by 0.819 to 0.995 ns and hold is +0.277 ns slow and +0.117 ns fast (runs, run 14).
+       The misses that runs 10 to 12 reported came from timing without the extracted wires.
    * - R16
      - u_recon_p4 at the north edge's centre overlapped u_line_buf, and the north row did not fit small cores.
      - moderate

@@ -90,3 +90,14 @@ against 85 %; control 16 of 20): a new survivor sticks one compare bit of the tr
 f8807d2 lists it in signoff/pending, with the directed case that it is owed. Synthesis, floorplan, placement,
 equivalence and its bad case, the early sign-off, the grid and macros checks, the floorplan and scan targets and
 their bad case, the three scan shift simulations and the clock-tree bad case passed.
+
+Correction
+----------
+
+The clock check and the scratch session above timed the routed layout without its wires: the layout tool's
+extraction reaches timing only through a SPEF file that is written and read back, and neither session did so. Commit
+8b0aeec reads the extraction back. On the same layout the slow corner then reads 2.163 ns of mean insertion delay
+(not 1.422), SRAM pins 0.823 to 1.006 ns ahead (not 0.554 to 0.782), hold +0.308 ns and setup +0.041 ns, and the
+fast corner hold +0.119 ns. The hold misses and the disagreement between the sessions reported above do not exist;
+the port skew still failed at 0.186 ns (run 14). The ECO exposure of runs 10 to 12 came from the same kind of
+session; on this layout, timed with its wires, 226 endpoints and 7,077 standard cells (1.36 %) lie under 0.25 ns.
