@@ -141,3 +141,27 @@ and hold is not yet meaningful.
      - 0 (router)
      - 520,538 standard cells without fill
      - 61.7 % placed
+   * - 13
+     - Whole sign-off of run 12's layout (:doc:`13_whole_signoff`)
+     - sign-off, not ended
+     - -0.315 (sign-off, func, slow)
+     - not reported
+     - +0.353 (sign-off, func, slow)
+     - as run 12
+     - as run 12
+     - as run 12
+     - as run 12
+   * - 14
+     - Extraction read back, port leaves held tighter, setup margin after routing (:doc:`14_port_leaves`)
+     - GDS
+     - +0.101 (extracted, slow)
+     - 0 (extracted)
+     - +0.277 (slow), +0.117 (fast), extracted
+     - 15 tracks over the adjusted capacity
+     - 0 (router)
+     - 514,584 standard cells without fill
+     - 61.4 % placed
+
+The extracted figures of runs 10 to 12 came from sessions that timed the routed layout without its wires, because
+the extraction was not read back into timing (run 14). On run 12's layout, read back, setup is +0.041 ns and hold
++0.308 ns (slow) and +0.119 ns (fast).

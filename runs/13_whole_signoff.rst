@@ -1,0 +1,74 @@
+Run 13: whole sign-off of run 12's layout
+=========================================
+
+``make signoff THREADS=0-14 SIGNOFF_JOBS=2`` ran in the fresh clone of run 12 (at commit a9b2190, whose flow is run
+12's), with an empty HOME and nothing else of size on the machine at first. The content keys left every stage of the
+build as it was, so the own checks and the whole sign-off (``signoff run signoff/gerda_imd.toml -j 2``) judged run
+12's final layout. The run started at 19:09.
+
+Own checks
+----------
+
+The scan shift simulation of the final netlist (48 chains), the four-state reset check and the floorplan check
+passed, and the cell count failed as listed (520,538 standard cells). The clock check failed on port skew and SRAM
+lead. Those two figures came from timing without the extracted wires, which run 14 found and mended; read back, run
+12's layout meets the SRAM lead and hold, and misses only the port skew (0.186 ns against 0.145 ns).
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 5 s
+   OPEN  size         1 of 2 items passed, 164 s
+   PASS  structure    7 of 7 items passed, 458 s
+   PASS  bench        16 of 16 items passed, 785 s
+   PASS  coverage     3 of 3 items passed, 1805 s
+   PASS  equiv        6 of 6 items passed, 2770 s
+   PASS  placement    3 of 3 items passed, 2805 s
+   PASS  grid         7 of 7 items passed, 4680 s
+   FAIL  rtl          7 of 8 items passed, 8307 s
+           fail sync/hresetn: the design's JSON says "sync": true, but hresetn resets registers only asynchronously
+           note: not a full proof: 2352 of 150533 compare points rest on 20000 random cycles
+   PASS  lvs          12 of 12 items passed, 15780 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist,
+           RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+
+The rtl check proved the final netlist equal to the RTL but for 2,352 of 150,533 compare points in the forward
+slices, which it compared over 20,000 random cycles, and failed one item: design.json called hresetn a synchronous
+reset, while the AHB bridge's registers take it asynchronously, as the plan has the fabric domain use it directly.
+Commit 0be574c corrects design.json; the design check passes with it, and the rtl check, which took 138 minutes, was
+not run again.
+
+Timing
+------
+
+The timing group had not reported when this record was written, but its static timing of the functional mode at the
+slow corner had ended, on the sign-off's own extraction at maximum RC. Its reports show setup missed on core_clk and
+hold met:
+
+.. code-block:: text
+
+   Startpoint: u_trellis.lane_rates[131]$_DFFE_PP_
+   Endpoint: u_trellis.g_lane[0].g_built.u_lane.p2_sig1[3]$_DFFE_PP_
+        6  215.8350    1.1150    1.0480    4.4612 v rebuffer73673/X (sg13g2_buf_1)
+        1   87.5233    1.2469    1.5815    9.0096 ^ _691324_/Y (sg13g2_a22oi_1)
+                                          -0.3147   slack (VIOLATED)
+   worst hold slack                         0.3533
+
+The five worst setup paths (-0.315 to -0.259 ns) run from the rate table's registers into trellis lanes 0 and 2, and
+each passes weak cells (sg13g2_buf_1, sg13g2_inv_1, sg13g2_a22oi_1) that drive 90 to 216 fF of wire. The flow's own
+extraction had read +0.041 ns on the same layout, so sign-off reads the slow corner about 0.36 ns worse than the
+flow. No slew, capacitance or fanout limit is broken at that corner. Closing this needs an ECO round on the routed
+database against the sign-off's parasitics, which has not been written yet; run 14's layout (+0.101 ns on the flow's
+extraction) was not timed by the sign-off.
+
+Still running
+-------------
+
+At the time of writing the run was 5 hours in, with the kit's DRC deck past its front-end and back-end tables
+(78 and 85 minutes) and into its last tables, the gate-level simulations, antenna, the rest of the timing group,
+power, IR drop and the checks that read their results still to report. Its process had grown to 34 GB, and with the
+DRC (13 GB) and the LVS extraction (12 GB) beside it the machine used 11 GB of swap. Its verdict is not in this
+record.
