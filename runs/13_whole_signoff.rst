@@ -34,6 +34,8 @@ Sign-off
    PASS  lvs          12 of 12 items passed, 15780 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist,
            RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+   PASS  antenna      1 of 1 items passed, 19979 s
+   PASS  gatesim      24 of 24 items passed, 20185 s
 
 The rtl check proved the final netlist equal to the RTL but for 2,352 of 150,533 compare points in the forward
 slices, which it compared over 20,000 random cycles, and failed one item: design.json called hresetn a synchronous
@@ -67,8 +69,8 @@ extraction) was not timed by the sign-off.
 Still running
 -------------
 
-At the time of writing the run was 5 hours in, with the kit's DRC deck past its front-end and back-end tables
-(78 and 85 minutes) and into its last tables, the gate-level simulations, antenna, the rest of the timing group,
-power, IR drop and the checks that read their results still to report. Its process had grown to 34 GB, and with the
+At the time of writing the run was 5 hours 50 minutes in, with the kit's DRC deck past its front-end and back-end
+tables (78 and 85 minutes) and into its last tables, and the rest of the timing group, power, IR drop and the checks
+that read their results still to report. Its process had grown to 34 GB, and with the
 DRC (13 GB) and the LVS extraction (12 GB) beside it the machine used 11 GB of swap. Its verdict is not in this
 record.
