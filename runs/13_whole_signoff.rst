@@ -36,12 +36,25 @@ Sign-off
            RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
    PASS  antenna      1 of 1 items passed, 19979 s
    PASS  gatesim      24 of 24 items passed, 20185 s
+   PASS  power        4 of 4 items passed, 21394 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   FAIL  drc          3 of 4 items passed, 21492 s
+           fail rule/NW.b1: 55 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+           at (124.66, 502.74) in gerda_imd, (124.66, 487.62) in gerda_imd, (124.66, 510.30) in gerda_imd and 52 more
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
 
 The rtl check proved the final netlist equal to the RTL but for 2,352 of 150,533 compare points in the forward
 slices, which it compared over 20,000 random cycles, and failed one item: design.json called hresetn a synchronous
 reset, while the AHB bridge's registers take it asynchronously, as the plan has the fabric domain use it directly.
 Commit 0be574c corrects design.json; the design check passes with it, and the rtl check, which took 138 minutes, was
 not run again.
+
+All 55 DRC markers lie between x = 123.8 and 125.5 um, from y = 115 to 523 um, along the east edge of
+u_decide.u_nbr_info, the only SRAM placed in orientation W (x 4.8 to 123.58 um). The rows beside it start at
+125.76 um, so the NWell of the fill cells there begins 1.715 um from the macro's own NWell, against 1.8 um. The other
+SRAMs, in orientations N, FS and E, have no marker. The rows beside that edge must be cut wider (at least one more
+site); the flow has not been changed for it yet, so run 14 has the same rows.
 
 Timing
 ------
@@ -70,7 +83,7 @@ Still running
 -------------
 
 At the time of writing the run was 5 hours 50 minutes in, with the kit's DRC deck past its front-end and back-end
-tables (78 and 85 minutes) and into its last tables, and the rest of the timing group, power, IR drop and the checks
-that read their results still to report. Its process had grown to 34 GB, and with the
+tables (78 and 85 minutes), with the rest of the timing group, IR drop and the checks that read their results still
+to report. Its process had grown to 34 GB, and with the
 DRC (13 GB) and the LVS extraction (12 GB) beside it the machine used 11 GB of swap. Its verdict is not in this
 record.
