@@ -43,6 +43,8 @@ Sign-off
            at (124.66, 502.74) in gerda_imd, (124.66, 487.62) in gerda_imd, (124.66, 510.30) in gerda_imd and 52 more
            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
            note: density was not checked
+   PASS  crossings    8 of 8 items passed, 22754 s
+   OPEN  mutants      1 of 2 items passed, 24816 s
 
 The rtl check proved the final netlist equal to the RTL but for 2,352 of 150,533 compare points in the forward
 slices, which it compared over 20,000 random cycles, and failed one item: design.json called hresetn a synchronous
@@ -75,15 +77,17 @@ hold met:
 The five worst setup paths (-0.315 to -0.259 ns) run from the rate table's registers into trellis lanes 0 and 2, and
 each passes weak cells (sg13g2_buf_1, sg13g2_inv_1, sg13g2_a22oi_1) that drive 90 to 216 fF of wire. The flow's own
 extraction had read +0.041 ns on the same layout, so sign-off reads the slow corner about 0.36 ns worse than the
-flow. No slew, capacitance or fanout limit is broken at that corner. Closing this needs an ECO round on the routed
+flow. No slew, capacitance or fanout limit is broken at that corner. The functional mode's reports at the other corners
+show setup +0.954 ns and hold +0.202 ns (typical) and setup +1.433 ns and hold +0.101 ns (fast). Closing this needs an ECO round on the routed
 database against the sign-off's parasitics, which has not been written yet; run 14's layout (+0.101 ns on the flow's
 extraction) was not timed by the sign-off.
 
 Still running
 -------------
 
-At the time of writing the run was 5 hours 50 minutes in, with the kit's DRC deck past its front-end and back-end
-tables (78 and 85 minutes), with the rest of the timing group, IR drop and the checks that read their results still
-to report. Its process had grown to 34 GB, and with the
+The mutant check was judged against this clone's pending list, which still listed 25 of 30; the same check on the
+current testbench caught 26 of 30 and 16 of 20 (``signoff run --only mutants``, commit 8db8471). At the time of
+writing the run was 7 hours 20 minutes in, in the static timing of the shift mode, with the kit's DRC deck past its front-end and back-end
+tables (78 and 85 minutes), with the timing group, IR drop and the checks that read their results still to report. Its process had grown to 34 GB, and with the
 DRC (13 GB) and the LVS extraction (12 GB) beside it the machine used 11 GB of swap. Its verdict is not in this
 record.
