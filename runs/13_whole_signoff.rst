@@ -87,7 +87,7 @@ Still running
 
 The mutant check was judged against this clone's pending list, which still listed 25 of 30; the same check on the
 current testbench caught 26 of 30 and 16 of 20 (``signoff run --only mutants``, commit 8db8471). At the time of
-writing the run was 7 hours 20 minutes in, in the static timing of the shift mode, after the kit's DRC deck (front-
-end and back-end tables 78 and 85 minutes), with the rest of the timing group, IR drop and the checks that read
-their results still to report. Its process had grown to 34 GB, and with the DRC (13 GB) and the LVS extraction (12
-GB) beside it the machine used 11 GB of swap. Its verdict is not in this record.
+writing the run was 7 hours 20 minutes in, in the static timing of the shift mode, after the kit's DRC deck
+(front-end and back-end tables 78 and 85 minutes), with the rest of the timing group, IR drop and the checks that
+read their results still to report. Its process had grown to 34 GB, and with the DRC (13 GB) and the LVS extraction
+(12 GB) beside it the machine used 11 GB of swap. Its verdict is not in this record.
