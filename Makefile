@@ -33,7 +33,8 @@ endef
 
 $(KEYS)/synth.key: $(RTL) $(SDC) tools/synth.tcl FORCE
 	$(content_key)
-$(KEYS)/floorplan.key: flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl FORCE
+$(KEYS)/floorplan.key: flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/rows.tcl flow/scan_swap.tcl \
+		flow/pdn.tcl FORCE
 	$(content_key)
 $(KEYS)/place.key: flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/flop_regions.tcl flow/fanout_trees.tcl FORCE
 	$(content_key)

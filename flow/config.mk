@@ -35,6 +35,9 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_KEEPOUT = 40
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
+# rows stay this far from the macros' sides, so that fill beside an SRAM keeps the well spacing (flow/rows.tcl)
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export ROW_MACRO_GAP_X = 2.6
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export SCAN_CHAINS = 48
@@ -67,9 +70,11 @@ export PORT_CLOCK_SHARE = 0.008
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
-export GRT_ADJUST_METAL2 = 0.2
+# run 14 left 15 tracks over the adjusted capacity (6 gcell edges on Metal2, 8 on Metal4, 1 on Metal5), each with
+# free tracks: Metal2 and the upper layers are derated less
+export GRT_ADJUST_METAL2 = 0.15
 export GRT_ADJUST_METAL3 = 0.1
-export GRT_ADJUST_UPPER = 0.1
+export GRT_ADJUST_UPPER = 0.05
 export CLOCK_ROUTING_LAYERS = Metal4-Metal5
 # decap cells next to each other break the rule M1.b, so the gaps get plain fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
