@@ -14,6 +14,11 @@ foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist R
 }
 read_db $::env(LAYOUT_DB)
 source $platform/setRC.tcl
+# the platform's estimate sets every cut to a tenth of the technology LEF's resistance; a routed layout is
+# extracted with the LEF's cuts, as the sign-off does (Via3's, which the LEF comments out, as its neighbours')
+foreach {layer ohms} {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 
 # a detail-routed layout is extracted, with the platform's rules; else the wires are estimated
 set parasitics placement

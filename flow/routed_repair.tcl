@@ -11,10 +11,20 @@
 set ::clock_tree_built 1
 source $::env(GERDA_SDC)
 
-# hold is aimed 0.1 ns above zero, as at the clock tree, and setup 0.05 ns, since sign-off extracts the slow
-# corner at maximum RC
+# the platform's estimate sets every cut to a tenth of the resistance that the technology LEF gives it, and the
+# extraction takes the database's values. The sign-off extracts with the LEF's cuts (Cont 22 ohm, Via1 to Via4
+# 20 ohm, TopVia1 4, TopVia2 2.2, Via3's, which the LEF comments out, as its neighbours'), and read setup 0.36 ns
+# worse than the flow on run 12's layout; with the LEF's cuts the flow's extraction read run 14's layout 0.093 ns
+# worse (setup +0.008 against +0.101 ns, hold +0.353 against +0.277 ns at the slow corner). The repair extracts with
+# the LEF's cuts.
+foreach {layer ohms} {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+# hold is aimed 0.1 ns above zero, as at the clock tree, and setup 0.25 ns, for the rest of the difference: the
+# sign-off extracts the slow corner at maximum RC, about 11 % above nominal
 set hold_margin 0.1
-set setup_margin 0.05
+set setup_margin 0.25
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_fanout_limit 8
