@@ -52,36 +52,66 @@ proc location {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
 }
 
-# splits the loads into the given number of parts by halving across the longer side
+# up to tree_fanout groups of loads, each as small as it can be: the group with the widest box is halved at the
+# middle of its longer side, whatever the counts on either side, until there are enough groups
 proc split_loads {loads parts} {
-    if {$parts <= 1 || [llength $loads] <= 1} {
-        return [list $loads]
+    set groups [list $loads]
+    while {[llength $groups] < $parts} {
+        set widest -1
+        set widest_extent -1
+        set index 0
+        foreach group $groups {
+            if {[llength $group] > 1} {
+                lassign [box $group] x_low y_low x_high y_high
+                set extent [expr {max($x_high - $x_low, $y_high - $y_low)}]
+                if {$extent > $widest_extent} {
+                    set widest $index
+                    set widest_extent $extent
+                }
+            }
+            incr index
+        }
+        if {$widest < 0} {
+            break
+        }
+        set group [lindex $groups $widest]
+        lassign [box $group] x_low y_low x_high y_high
+        set axis [expr {$x_high - $x_low >= $y_high - $y_low ? 0 : 1}]
+        set middle [expr {$axis == 0 ? ($x_low + $x_high) / 2.0 : ($y_low + $y_high) / 2.0}]
+        set low {}
+        set high {}
+        foreach load $group {
+            if {[lindex $load $axis] < $middle} {
+                lappend low $load
+            } else {
+                lappend high $load
+            }
+        }
+        # loads on one spot are split by count
+        if {![llength $low] || ![llength $high]} {
+            set cut [expr {[llength $group] / 2}]
+            set low [lrange $group 0 $cut-1]
+            set high [lrange $group $cut end]
+        }
+        set groups [lreplace $groups $widest $widest $low $high]
     }
+    return $groups
+}
+
+proc box {loads} {
     set xs [lmap load $loads {lindex $load 0}]
     set ys [lmap load $loads {lindex $load 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
-    set first_parts [expr {$parts / 2}]
-    set cut [expr {[llength $sorted] * $first_parts / $parts}]
-    concat [split_loads [lrange $sorted 0 $cut-1] $first_parts] \
-        [split_loads [lrange $sorted $cut end] [expr {$parts - $first_parts}]]
+    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
 }
 
-# buffer levels needed below a net for so many loads
-proc levels {count} {
-    set level 0
-    for {set reach 1} {$reach < $count} {set reach [expr {$reach * $::tree_fanout}]} {
-        incr level
-    }
-    expr {max(0, $level - 1)}
-}
-
-# one buffer per part at its centre, with as few parts as keep the levels below full
-proc grow {net loads name} {
+# The tree is built from the driver down. Each group of loads gets a buffer at the point of its box nearest to the
+# driver of the net above, so that every step leads straight towards each load of the group, and a load's path
+# through the tree is no longer than its distance from the root. Count-balanced groups with buffers at their
+# centres (runs up to 16) sent the core reset, a few hundred flops over the whole die, on detours of up to 3.7 mm,
+# and one of its paths took 58 buffers and missed recovery (run 16). Returns the number of buffer levels.
+proc grow {net loads name origin} {
     set block [ord::get_db_block]
-    set level [levels [llength $loads]]
-    if {$level == 0} {
+    if {[llength $loads] <= $::tree_fanout} {
         foreach load $loads {
             set iterm [lindex $load 2]
             $iterm disconnect
@@ -89,12 +119,15 @@ proc grow {net loads name} {
         }
         return 0
     }
-    set reach [expr {int(pow($::tree_fanout, $level))}]
-    set parts [expr {([llength $loads] + $reach - 1) / $reach}]
-    set master [[ord::get_db] findMaster sg13g2_buf_[lindex {2 4 8 16} [expr {min($level, 4) - 1}]]]
-    foreach part [split_loads $loads $parts] {
-        set x [expr {round([tcl::mathop::+ 0.0 {*}[lmap load $part {lindex $load 0}]] / [llength $part])}]
-        set y [expr {round([tcl::mathop::+ 0.0 {*}[lmap load $part {lindex $load 1}]] / [llength $part])}]
+    lassign $origin origin_x origin_y
+    set depth 0
+    foreach group [split_loads $loads $::tree_fanout] {
+        lassign [box $group] x_low y_low x_high y_high
+        set x [expr {min(max($origin_x, $x_low), $x_high)}]
+        set y [expr {min(max($origin_y, $y_low), $y_high)}]
+        set count [llength $group]
+        set size [expr {$count > 64 ? 16 : ($count > $::tree_fanout ? 8 : 4)}]
+        set master [[ord::get_db] findMaster sg13g2_buf_$size]
         set buffer [odb::dbInst_create $block $master "${name}_tree_$::tree_count"]
         set child [odb::dbNet_create $block "${name}_tree_net_$::tree_count"]
         incr ::tree_count
@@ -102,9 +135,9 @@ proc grow {net loads name} {
         [$buffer findITerm X] connect $child
         $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $buffer setPlacementStatus PLACED
-        grow $child $part $name
+        set depth [expr {max($depth, 1 + [grow $child $group $name [list $x $y]])}]
     }
-    return $level
+    return $depth
 }
 
 proc build_tree {net name {drivers {}}} {
@@ -113,14 +146,19 @@ proc build_tree {net name {drivers {}}} {
     set even [lmap load $loads {if {[lindex $load 1]} continue; location [lindex $load 0]}]
     set odd [lmap load $loads {if {![lindex $load 1]} continue; location [lindex $load 0]}]
 
-    # drivers given with the net move to the middle of its loads, so that no branch crosses the whole die
+    # drivers given with the net move to the middle of its loads' box, where the farthest load is nearest, so that
+    # no branch crosses the whole die; a port stays where it is
     if {[llength $drivers]} {
-        set x [expr {round([tcl::mathop::+ 0.0 {*}[lmap load $even {lindex $load 0}]] / [llength $even])}]
-        set y [expr {round([tcl::mathop::+ 0.0 {*}[lmap load $even {lindex $load 1}]] / [llength $even])}]
+        lassign [box $even] x_low y_low x_high y_high
+        set origin [list [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]]
         foreach inst $drivers {
-            $inst setLocation $x $y
+            $inst setLocation {*}$origin
             $inst setPlacementStatus PLACED
         }
+    } else {
+        set bterm [lindex [$net getBTerms] 0]
+        set pin [$bterm getBBox]
+        set origin [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
     }
 
     # loads behind an odd number of inverters get an inverter of their own beside them, fed from the tree
@@ -137,7 +175,7 @@ proc build_tree {net name {drivers {}}} {
         $inverter setPlacementStatus PLACED
         lappend even [list $x $y [$inverter findITerm A]]
     }
-    set depth [grow $net $even $name]
+    set depth [grow $net $even $name $origin]
     utl::info FLW 60 "$name: [llength $loads] loads, [llength $odd] of them inverted, in a tree of $depth levels"
 }
 
