@@ -20,7 +20,7 @@ ORFS := taskset -c $(THREADS) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIG
 	WORK_HOME=$(ORFS_HOME) SYNTH_DIR=$(SYNTH_DIR)
 
 .PHONY: bench-case all synth floorplan place check-place check-floorplan picture timing signoff-early equivalence model ci \
-	cts check-clock grt route finish eco-exposure signoff views clean scan-sim scan-sim-bad scan-sim-gates-bad reset-check \
+	cts check-clock grt route eco finish eco-exposure signoff views clean scan-sim scan-sim-bad scan-sim-gates-bad reset-check \
 	reset-check-bad FORCE
 all: place
 
@@ -174,16 +174,55 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(KEYS)/routed_repair.key
 	$(ORFS) POST_DETAIL_ROUTE_TCL=$(PROJECT)/flow/routed_repair.tcl ROUTED_TIMING_REPAIR=$(ROUTED_TIMING_REPAIR) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-finish: $(BUILD)/final/gerda_imd.def
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
-$(BUILD)/final/gerda_imd.def: $(RESULTS)/6_final.odb
+
+# the routed layout before the ECO round, as the sign-off reads it
+ROUTED := $(BUILD)/routed
+$(ROUTED)/gerda_imd.def: $(RESULTS)/6_final.odb
+	mkdir -p $(ROUTED)
+	LAYOUT_DB=$< LAYOUT_DEF=$@ LAYOUT_NETLIST=$(ROUTED)/gerda_imd.v $(LAYOUT) flow/export.tcl
+	cp $(RESULTS)/6_final.gds $(ROUTED)/gerda_imd.gds
+
+# ECO round: the sign-off's own extraction of the routed layout, cells resized on it, the changed nets routed
+# again (flow/eco_setup.tcl); the result is finished as a variant of its own, from its fill stage on
+ECO_ROUND := $(BUILD)/eco_round
+ECO_RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/gerda_imd/eco
+ECO_SETUP_MARGIN ?= 0.1
+ECO_HOLD_MARGIN ?= 0.03
+ECO_FILL_CELLS := $(shell sed -n "s/^export FILL_CELLS = //p" flow/config.mk)
+$(ECO_ROUND)/parasitics.done: $(ROUTED)/gerda_imd.def
+	mkdir -p $(ECO_ROUND)
+	taskset -c $(THREADS) signoff run signoff/gerda_imd.toml --only parasitics --out $(ECO_ROUND)/signoff -j 3 \
+		-D synth=$(SYNTH_DIR)/gerda_imd.v -D layout=$< -D gds=$(ROUTED)/gerda_imd.gds > $(ECO_ROUND)/parasitics.log 2>&1
+	ls $(ECO_ROUND)/signoff/parasitics/slow_*.spef $(ECO_ROUND)/signoff/parasitics/fast_*.spef > $@
+
+$(KEYS)/eco.key: flow/eco_setup.tcl $(ECO_TIMING_REPAIR) FORCE
+	$(content_key)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUND)/parasitics.done $(KEYS)/eco.key
+	mkdir -p $(ECO_RESULTS)
+	LAYOUT_DB=$(RESULTS)/6_final.odb ECO_SPEF_SLOW=$$(grep slow_ $<) ECO_SPEF_FAST=$$(grep fast_ $<) \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_TIMING_REPAIR=$(ECO_TIMING_REPAIR) \
+		FILL_CELLS="$(ECO_FILL_CELLS)" ECO_DB=$@.new ECO_REPORT=$(ECO_ROUND)/eco.txt \
+		taskset -c $(THREADS) $(LAYOUT) flow/eco_setup.tcl > $(ECO_ROUND)/eco.log 2>&1
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	mv $@.new $@
+
+eco: $(ECO_RESULTS)/6_final.odb
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+finish: $(BUILD)/final/gerda_imd.def
+$(BUILD)/final/gerda_imd.def: $(ECO_RESULTS)/6_final.odb
 	mkdir -p $(BUILD)/final
 	LAYOUT_DB=$< LAYOUT_DEF=$@ LAYOUT_NETLIST=$(BUILD)/final/gerda_imd.v $(LAYOUT) flow/export.tcl
-	cp $(RESULTS)/6_final.gds $(BUILD)/final/gerda_imd.gds
+	cp $(ECO_RESULTS)/6_final.gds $(BUILD)/final/gerda_imd.gds
 
 # endpoints and cells within reach of an ECO, from the latest stage unless ECO_DB names one
-ECO_DB ?= $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.odb))
+ECO_DB ?= $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.odb \
+	$(ECO_RESULTS)/6_final.odb))
 ECO_DIR ?= $(BUILD)/eco
 eco-exposure: $(ECO_DB) flow/eco_exposure.tcl flow/load_layout.tcl
 	mkdir -p $(ECO_DIR)
@@ -194,7 +233,7 @@ eco-exposure: $(ECO_DB) flow/eco_exposure.tcl flow/load_layout.tcl
 # the whole sign-off of the final layout, after the project's own checks of it
 SIGNOFF_JOBS ?= 4
 signoff: finish
-	bash scripts/signoff_checks.sh $(BUILD) $(RESULTS) $(THREADS) $(SIGNOFF_JOBS)
+	bash scripts/signoff_checks.sh $(BUILD) $(ECO_RESULTS) $(THREADS) $(SIGNOFF_JOBS)
 
 ci:
 	bash .ci/run
