@@ -17,3 +17,6 @@ BENCH_CASE = tools/bench_case.sh
 
 # timing repair of the routed database, sourced by the flow's hook after detailed routing
 ROUTED_TIMING_REPAIR = $(CURDIR)/tools/routed_timing.tcl
+
+# resizing step of the ECO round on the routed database (flow/eco_setup.tcl)
+ECO_TIMING_REPAIR = $(CURDIR)/tools/eco_repair.tcl
