@@ -161,6 +161,18 @@ and hold is not yet meaningful.
      - 0 (router)
      - 514,584 standard cells without fill
      - 61.4 % placed
+   * - 16
+     - Rows cut 2.6 um from the macros, the LEF's cut resistances in extraction, reset tree from the driver, first
+       ECO round on the sign-off's parasitics (:doc:`16_eco_round`)
+     - GDS after the ECO round
+     - -0.236 before and +0.100 after the round (the round's estimate on the sign-off's SPEF, func, slow; +0.079 in
+       the ECO exposure's session); +0.308 (extracted, slow)
+     - 0 (round's estimate)
+     - +0.118 (fast, sign-off's SPEF); +0.237 (slow), +0.123 (fast), extracted
+     - 19 tracks over the adjusted capacity, none short of tracks
+     - 0 (router)
+     - 521,589 standard cells (the ECO exposure's count)
+     - 61.9 % placed
 
 The extracted figures of runs 10 to 12 came from sessions that timed the routed layout without its wires, because
 the extraction was not read back into timing (run 14). On run 12's layout, read back, setup is +0.041 ns and hold
