@@ -184,45 +184,61 @@ $(ROUTED)/gerda_imd.def: $(RESULTS)/6_final.odb
 	LAYOUT_DB=$< LAYOUT_DEF=$@ LAYOUT_NETLIST=$(ROUTED)/gerda_imd.v $(LAYOUT) flow/export.tcl
 	cp $(RESULTS)/6_final.gds $(ROUTED)/gerda_imd.gds
 
-# ECO round: the sign-off's own extraction of the routed layout, cells resized on it, the changed nets routed
-# again (flow/eco_setup.tcl); the result is finished as a variant of its own, from its fill stage on
-ECO_ROUND := $(BUILD)/eco_round
-ECO_RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/gerda_imd/eco
+# ECO rounds: the sign-off's own extraction of a routed layout, cells resized on it, the changed nets routed again
+# (flow/eco_setup.tcl); each result is finished as a flow variant of its own, from its fill stage on. A second round
+# takes the first one's result, extracted again, because the first round's new wires and cells moved slack on paths
+# that it had not looked at (run 16: +0.100 ns by the round's estimate, -0.032 ns at sign-off)
 ECO_SETUP_MARGIN ?= 0.1
 ECO_HOLD_MARGIN ?= 0.03
 ECO_FILL_CELLS := $(shell sed -n "s/^export FILL_CELLS = //p" flow/config.mk)
-$(ECO_ROUND)/parasitics.done: $(ROUTED)/gerda_imd.def
-	mkdir -p $(ECO_ROUND)
-	taskset -c $(THREADS) signoff run signoff/gerda_imd.toml --only parasitics --out $(ECO_ROUND)/signoff -j 3 \
-		-D synth=$(SYNTH_DIR)/gerda_imd.v -D layout=$< -D gds=$(ROUTED)/gerda_imd.gds > $(ECO_ROUND)/parasitics.log 2>&1
-	ls $(ECO_ROUND)/signoff/parasitics/slow_*.spef $(ECO_ROUND)/signoff/parasitics/fast_*.spef > $@
-
 $(KEYS)/eco.key: flow/eco_setup.tcl $(ECO_TIMING_REPAIR) FORCE
 	$(content_key)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUND)/parasitics.done $(KEYS)/eco.key
-	mkdir -p $(ECO_RESULTS)
-	LAYOUT_DB=$(RESULTS)/6_final.odb ECO_SPEF_SLOW=$$(grep slow_ $<) ECO_SPEF_FAST=$$(grep fast_ $<) \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_TIMING_REPAIR=$(ECO_TIMING_REPAIR) \
-		FILL_CELLS="$(ECO_FILL_CELLS)" ECO_DB=$@.new ECO_REPORT=$(ECO_ROUND)/eco.txt \
-		taskset -c $(THREADS) $(LAYOUT) flow/eco_setup.tcl > $(ECO_ROUND)/eco.log 2>&1
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	mv $@.new $@
+# $(1) variant, $(2) its working folder, $(3) the database that it starts from, $(4) that database's DEF and GDS
+define eco_round
+$(2)/parasitics.done: $(4)/gerda_imd.def
+	mkdir -p $(2)
+	taskset -c $$(THREADS) signoff run signoff/gerda_imd.toml --only parasitics --out $(2)/signoff -j 3 \
+		-D synth=$$(SYNTH_DIR)/gerda_imd.v -D layout=$$< -D gds=$(4)/gerda_imd.gds > $(2)/parasitics.log 2>&1
+	ls $(2)/signoff/parasitics/slow_*.spef $(2)/signoff/parasitics/fast_*.spef > $$@
 
-eco: $(ECO_RESULTS)/6_final.odb
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+$$(ORFS_HOME)/results/ihp-sg13g2/gerda_imd/$(1)/6_1_fill.odb: $(2)/parasitics.done $$(KEYS)/eco.key $(3)
+	mkdir -p $$(dir $$@)
+	LAYOUT_DB=$(3) ECO_SPEF_SLOW=$$$$(grep slow_ $$<) ECO_SPEF_FAST=$$$$(grep fast_ $$<) \
+		ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_TIMING_REPAIR=$$(ECO_TIMING_REPAIR) \
+		FILL_CELLS="$$(ECO_FILL_CELLS)" ECO_DB=$$@.new ECO_REPORT=$(2)/eco.txt \
+		taskset -c $$(THREADS) $$(LAYOUT) flow/eco_setup.tcl > $(2)/eco.log 2>&1
+	cp $$(RESULTS)/6_final.sdc $$(dir $$@)6_1_fill.sdc
+	cp $$(RESULTS)/6_final.sdc $$(dir $$@)6_final.sdc
+	mv $$@.new $$@
+
+$$(ORFS_HOME)/results/ihp-sg13g2/gerda_imd/$(1)/6_final.odb: $$(ORFS_HOME)/results/ihp-sg13g2/gerda_imd/$(1)/6_1_fill.odb
+	$$(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+endef
+
+ECO_RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/gerda_imd/eco
+ECO2_RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/gerda_imd/eco2
+$(eval $(call eco_round,eco,$(BUILD)/eco_round,$(RESULTS)/6_final.odb,$(ROUTED)))
+
+# the first round's result, as the sign-off reads it
+$(BUILD)/eco_first/gerda_imd.def: $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(BUILD)/eco_first
+	LAYOUT_DB=$< LAYOUT_DEF=$@ LAYOUT_NETLIST=$(BUILD)/eco_first/gerda_imd.v $(LAYOUT) flow/export.tcl
+	cp $(ECO_RESULTS)/6_final.gds $(BUILD)/eco_first/gerda_imd.gds
+
+$(eval $(call eco_round,eco2,$(BUILD)/eco_round2,$(ECO_RESULTS)/6_final.odb,$(BUILD)/eco_first))
+
+eco: $(ECO2_RESULTS)/6_final.odb
 
 finish: $(BUILD)/final/gerda_imd.def
-$(BUILD)/final/gerda_imd.def: $(ECO_RESULTS)/6_final.odb
+$(BUILD)/final/gerda_imd.def: $(ECO2_RESULTS)/6_final.odb
 	mkdir -p $(BUILD)/final
 	LAYOUT_DB=$< LAYOUT_DEF=$@ LAYOUT_NETLIST=$(BUILD)/final/gerda_imd.v $(LAYOUT) flow/export.tcl
-	cp $(ECO_RESULTS)/6_final.gds $(BUILD)/final/gerda_imd.gds
+	cp $(ECO2_RESULTS)/6_final.gds $(BUILD)/final/gerda_imd.gds
 
 # endpoints and cells within reach of an ECO, from the latest stage unless ECO_DB names one
 ECO_DB ?= $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.odb \
-	$(ECO_RESULTS)/6_final.odb))
+	$(ECO2_RESULTS)/6_final.odb))
 ECO_DIR ?= $(BUILD)/eco
 eco-exposure: $(ECO_DB) flow/eco_exposure.tcl flow/load_layout.tcl
 	mkdir -p $(ECO_DIR)
@@ -233,7 +249,7 @@ eco-exposure: $(ECO_DB) flow/eco_exposure.tcl flow/load_layout.tcl
 # the whole sign-off of the final layout, after the project's own checks of it
 SIGNOFF_JOBS ?= 4
 signoff: finish
-	bash scripts/signoff_checks.sh $(BUILD) $(ECO_RESULTS) $(THREADS) $(SIGNOFF_JOBS)
+	bash scripts/signoff_checks.sh $(BUILD) $(ECO2_RESULTS) $(THREADS) $(SIGNOFF_JOBS)
 
 ci:
 	bash .ci/run
