@@ -162,11 +162,11 @@ and hold is not yet meaningful.
      - 514,584 standard cells without fill
      - 61.4 % placed
    * - 16
-     - Rows cut 2.6 um from the macros, the LEF's cut resistances in extraction, reset tree from the driver, first
-       ECO round on the sign-off's parasitics (:doc:`16_eco_round`)
-     - GDS after the ECO round
-     - -0.236 before and +0.100 after the round (the round's estimate on the sign-off's SPEF, func, slow; +0.079 in
-       the ECO exposure's session); +0.308 (extracted, slow)
+     - Rows cut 2.6 um from the macros, the LEF's cut resistances in extraction, reset tree from the driver, two
+       ECO rounds on the sign-off's parasitics (:doc:`16_eco_round`)
+     - GDS after the second ECO round
+     - sign-off, func, slow: -0.236 before the first round, -0.0315 after it; +0.101 after the second (the round's
+       estimate); +0.306 (extracted, slow)
      - 0 (round's estimate)
      - +0.118 (fast, sign-off's SPEF); +0.237 (slow), +0.123 (fast), extracted
      - 19 tracks over the adjusted capacity, none short of tracks
