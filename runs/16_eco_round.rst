@@ -148,6 +148,33 @@ of the layout before the round (``LAYOUT_SPEF``, so the 159 rerouted nets keep t
 That session loads the slow corner alone and reads setup +0.079 ns, where the round's two-corner session read
 +0.100 ns on the same files; the cause of the 0.021 ns was not looked into.
 
-Not run on this layout: the sign-off command (the machine ran run 15's whole sign-off of run 14's layout), the scan
-shift simulation and the reset check of the final netlist, and the equivalence checks. The slack after the round is
-the round's own estimate.
+Sign-off timing of the final layout
+-----------------------------------
+
+``signoff run signoff/gerda_imd.toml --only timing -j 2`` on the second round's final DEF (started 07:10, beside
+run 15), from the reports of each session:
+
+.. code-block:: text
+
+   mode   corner             setup (ns)   hold (ns)
+   func   slow_1p08V_125C    +0.1007      +0.2697
+   func   typ_1p20V_25C      +1.1001      +0.1717
+   func   fast_1p32V_m40C    +1.5200      +0.1173
+   shift  slow_1p08V_125C    -2.7277      +0.3469
+   worst shift path: core_rst_n -> _401279_ (mux2_1, the scan-mode bypass, 4.09 ns) -> core_reset_tree_98 ...
+   core_reset_tree_77 (buf_1 and buf_2) -> u_ctrl.mb_x[6] RESET_B at 9.680 ns, against the bound of 7.25 ns less
+   0.298 ns of recovery
+
+The functional mode meets setup and hold at all three corners, and the second round's estimate (+0.101 ns) equals
+the sign-off's slow-corner figure. The shift mode misses recovery: in shift, scan_mode passes core_rst_n through the
+bypass multiplexer beside the synchroniser, which the new tree puts in the middle of its loads, 1.8 mm from the pin,
+and the tree's buffers have been sized down to ``buf_1`` and ``buf_2`` by the flow's repairs. The flow never sees
+that path, because its constraints hold scan_mode at 0 in the implementation mode ("scan_mode is static in every
+signed-off mode, so the layout times its functional value only"), while the sign-off bounds core_rst_n by one core
+period in shift too. The mend is in the constraints (time the bypass in the implementation mode, so that placement
+and repair see it) and needs a new synthesis; it is not made in this run. The shift mode's typical and fast
+sessions and the timing group's verdict had not ended when this record was written.
+
+Not run on this layout: a whole sign-off (the machine ran run 15's whole sign-off of run 14's layout), the scan
+shift simulation and the reset check of the final netlist, and the equivalence of the final netlist. The
+equivalence of the placed netlist with the RTL (``make equivalence``) passed both steps on this run's placement.

@@ -161,6 +161,16 @@ and hold is not yet meaningful.
      - 0 (router)
      - 514,584 standard cells without fill
      - 61.4 % placed
+   * - 15
+     - Whole sign-off of run 14's layout (:doc:`15_whole_signoff`)
+     - sign-off
+     - -0.477 (sign-off, func, slow); -3.497 recovery (shift, slow)
+     - -10.01 (sign-off, func, slow, 40 endpoints)
+     - +0.386 (slow), +0.111 (fast), sign-off
+     - as run 14
+     - 55 NW.b1 markers (sign-off)
+     - as run 14
+     - as run 14
    * - 16
      - Rows cut 2.6 um from the macros, the LEF's cut resistances in extraction, reset tree from the driver, two
        ECO rounds on the sign-off's parasitics (:doc:`16_eco_round`)
