@@ -172,8 +172,17 @@ and the tree's buffers have been sized down to ``buf_1`` and ``buf_2`` by the fl
 that path, because its constraints hold scan_mode at 0 in the implementation mode ("scan_mode is static in every
 signed-off mode, so the layout times its functional value only"), while the sign-off bounds core_rst_n by one core
 period in shift too. The mend is in the constraints (time the bypass in the implementation mode, so that placement
-and repair see it) and needs a new synthesis; it is not made in this run. The shift mode's typical and fast
-sessions and the timing group's verdict had not ended when this record was written.
+and repair see it) and needs a new synthesis; it is not made in this run. The timing group's lines, as far as they
+had been printed when this record was written (clocks, sdc, constrained and exceptions were still running):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 6883 s
+   PASS  parasitics   3 of 3 items passed, 6900 s
+   OPEN  slack        41 of 42 items passed, 6922 s
+           fail recovery/shift/slow_1p08V_125C: -2.7277 ns (at least 0), core_rst_n to u_ctrl.mb_x[6]$_DFFE_PP0P_/RESET_B;
+           392 of 1226 endpoints miss, by 540.2 ns in all
+   PASS  corners      12 of 12 items passed, 6922 s
 
 Not run on this layout: a whole sign-off (the machine ran run 15's whole sign-off of run 14's layout), the scan
 shift simulation and the reset check of the final netlist, and the equivalence of the final netlist. The
