@@ -73,6 +73,11 @@ the lists of outputs not compared are left out here):
            note: the worst paths are in /var/cache/gerda_imd/build_clean4/signoff/gerda_imd/timing/MODE/CORNER/setup.rpt 
    PASS  power        4 of 4 items passed, 17012 s
            note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  exceptions   3 of 3 items passed, 20454 s
+   PASS  constrained  19 of 19 items passed, 20456 s
+           note: timed by set_max_delay alone, with no port budget: core_rst_n
+   PASS  clocks       16 of 16 items passed, 20457 s
+   PASS  sdc          23 of 23 items passed, 20459 s
 
 Each mode and corner's worst slack, from the reports in timing/MODE/CORNER:
 
@@ -86,8 +91,9 @@ Each mode and corner's worst slack, from the reports in timing/MODE/CORNER:
    shift  typ_1p20V_25C      +0.6969      +0.2167
    shift  fast_1p32V_m40C    +3.0095      +0.1111
 
-At 08:40, 5 h 10 min in, the run had judged every check above and was still in its timing audit, with ir, routing,
-macros, clocks, sdc, constrained, exceptions, goals and record to report; the verdict is added below when it ends.
+At 09:55, 6 h 25 min in, the run had printed every check above and was in the routing check, which runs the
+router's checker again over the die in strips (four of them done, each 6 to 10 minutes, one at a time), with ir,
+macros, goals and record still to report, so it has no verdict at the time of writing. The session's end stops it.
 
 The size and DRC items failed as signoff/pending listed them at that commit (the DRC markers are run 13's, on the
 same rows). The slack check failed on three items, which the pending row of that commit covered by its key:
