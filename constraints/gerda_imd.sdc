@@ -1,4 +1,4 @@
-# without SIGNOFF_MODE the layout flow times the functional mode with scan_en as a live input
+# without SIGNOFF_MODE the layout flow times the functional mode with scan_en and scan_mode as live inputs
 set mode implementation
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
@@ -45,8 +45,10 @@ if {$mode eq "shift"} {
     # functional mode holds both test controls low
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
 } else {
-    # scan_mode is static in every signed-off mode, so the layout times its functional value only
-    set_case_analysis 0 [get_ports scan_mode]
+    # the layout keeps scan_mode live: in shift it passes core_rst_n through the bypass beside each reset
+    # synchroniser to the flops' reset pins, a path that the shift mode bounds below and that placement and repair
+    # must see (run 16 missed that bound by 2.73 ns with scan_mode held at 0 here); scan_mode itself gets its
+    # budget with the test controls below
 }
 
 # port electrical
@@ -104,6 +106,10 @@ port_budget output $fabric_outside 0.5 $fabric_period [get_ports "scan_out\[$las
 # both inputs of every scan flop live for hold repair, so its tree gets the whole functional period
 if {$mode eq "implementation"} {
     port_budget input $core_outside 0.0 $core_period [get_ports scan_en]
+    # scan_mode is static in every signed-off mode and only carries the bypass above into timing, where it gets
+    # the whole functional period; being static, it has no hold
+    port_budget input $core_outside 0.0 $core_period [get_ports scan_mode]
+    set_false_path -hold -from [get_ports scan_mode]
 }
 
 # core_rst_n is timed only by its bound below
