@@ -27,7 +27,9 @@ foreach {corner cell_view sram_view} {slow sg13g2_stdcell_slow_1p08V_125C slow_1
 read_db $::env(LAYOUT_DB)
 source $platform/setRC.tcl
 
-set ::SIGNOFF_MODE func
+# the layout's own mode, as the routed repair reads it: the functional mode with scan_en and scan_mode live, so that
+# the round also sees core_rst_n through the reset synchronisers' scan bypass, which the shift mode bounds by one
+# core period (run 16 resized in the functional mode alone, and the sign-off missed that bound by 2.73 ns)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
