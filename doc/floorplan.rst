@@ -213,14 +213,22 @@ after global placement. It takes out every buffer and inverter below the
 net, moves the reset synchroniser to the middle of its loads, and builds a
 tree from the driver. Each net of the tree drives as few buffers as keep the
 levels below it full, at most eight, the library's fan-out limit. The loads
-are split by halving across the longer side of their box, and each part gets
-a buffer at its centre. This gives the reset three levels and ``scan_en``
-five. The buffers are ``sg13g2_buf_16`` near the root and down to
+are split by halving the widest group across the middle of its box until
+there are enough groups, and each group gets its buffer at the point of its
+box nearest the driver above, so that every step leads straight towards its
+loads (run 16). This gives the reset four levels and ``scan_en`` six. The buffers are ``sg13g2_buf_16`` near the root and down to
 ``sg13g2_buf_2`` at the leaves. Loads that sat behind an odd number of
 inverters (the SRAM enables on ``scan_en``) get an inverter of their own
 beside them, fed from the tree. The repair step after global placement
 sizes the buffers and puts repeaters on the long upper nets, and detailed
 placement legalises them.
+
+In shift, ``scan_mode`` passes ``core_rst_n`` through the bypass
+multiplexer straight into this tree, and the shift mode bounds that path by
+one core period without clock latency. The layout's own constraints keep
+``scan_mode`` live, so that the repairs from placement on and the ECO round
+time it (run 17); before run 17 they held ``scan_mode`` at 0, and the path
+missed its bound by 2.73 ns at sign-off (run 16).
 
 Settings
 ~~~~~~~~
