@@ -183,6 +183,18 @@ and hold is not yet meaningful.
      - 0 (router)
      - 521,589 standard cells (the ECO exposure's count)
      - 61.9 % placed
+   * - 17
+     - scan_mode live in the layout's constraints, ECO round in the layout's own mode, whole sign-off from an empty
+       build folder (:doc:`17_scan_bypass`)
+     - GDS after the ECO rounds; whole sign-off
+     - -0.77 after placement; sign-off's SPEF, func, slow: -0.029 before the first round, +0.103 after it (second
+       round's reading); shift recovery from core_rst_n +0.145 before the rounds
+     - -50.30 after placement; 0 after the first round
+     - +0.115 (fast), +0.230 (slow), sign-off's SPEF
+     - 5 tracks over the adjusted capacity, none short of tracks
+     - 0 (router)
+     - 520,958 standard cells placed
+     - 61.9 % placed
 
 The extracted figures of runs 10 to 12 came from sessions that timed the routed layout without its wires, because
 the extraction was not read back into timing (run 14). On run 12's layout, read back, setup is +0.041 ns and hold

@@ -1,0 +1,137 @@
+Run 17: the scan bypass timed in the layout, and a whole sign-off from an empty build folder
+=============================================================================================
+
+Run 16's final layout met the functional mode at every corner at sign-off and missed recovery in the shift mode by
+2.728 ns, from core_rst_n through the scan-mode bypass beside the core reset synchroniser: the layout flow's
+constraints held scan_mode at 0, so no stage of the flow timed that path. This run makes three flow changes and
+builds the layout with them on the frozen RTL (4e1080e), from an empty build folder on a new machine:
+
+- The constraints keep scan_mode live in the layout's own mode (commit 031225f): scan_mode gets the whole
+  functional period as its budget, with no hold, so placement, the repairs after the clock tree and global routing,
+  and the routed repair time core_rst_n through each bypass against the bound of one core period that the shift
+  mode gives it.
+- The ECO round resizes in the layout's own mode, as the routed repair does, instead of the functional mode alone
+  (commit 570bfc7), so that it also sees the bypass.
+- The ECO round stops the sign-off's parasitics check once its SPEF files are written (commit f3a07b8): the check
+  then times each mode and corner in turn, six sessions of about 17 minutes each (from 11:12 in this run's
+  first round), none of which the round reads.
+
+The whole flow ran in the main checkout with ``make place``, ``make cts`` and ``make finish`` on cores 0 to 14
+(``THREADS=0-14``). A first start was stopped in synthesis, because the constraints' first comment line was
+changed after its keys had been taken; the flow then started again from an empty folder. The first round's
+parasitics check was stopped by hand at the commit of its new recipe, after it had written its SPEF files and run
+four of its six timing sessions; its marker file was written from those files, as the recipe writes it, and the
+round went on from there. The second round ran with the new recipe.
+
+Placement and clock tree
+------------------------
+
+Synthesis, floorplan and placement took about 10 minutes, the clock tree 6, global routing 2 and detailed routing
+with the routed repair 4 (the stage logs' elapsed times). After placement (``make place``, ideal clocks):
+
+.. code-block:: text
+
+   tns max -50.30
+   wns max -0.77
+
+against the placement gate of -0.36 ns, which stays missed (signoff/pending). Both modes' placement checks passed,
+and ``make equivalence`` proved the placed netlist equal to the RTL (``Verdict: EQUIVALENT (exit 0)`` with
+scan_en = 0 and scan_mode = 0).
+
+A scratch timing session (not in the repository) of the clock-tree database in the shift mode, on the placement
+estimate, read recovery from core_rst_n at -0.86 ns, through 17 buffers to the core reset multiplexer (2.2 ns) and
+then a chain of ``buf_1`` and ``buf_2`` to the reset stage of forward lane 1. The same session on the routed
+database, on the flow's extraction, read +0.347 ns: the repairs after the clock tree and after routing now see
+that path.
+
+Routing
+-------
+
+Global routing left 34,683 tracks of overflow after the first route and 5 tracks over the adjusted capacity on 5
+gcell edges at the end of the stage, each with free tracks (tightest area 118 % of what detailed routing can fill,
+3.1 % of the die above 100 %). Detailed routing ended with 0 violations. The routed repair read setup -0.472 ns
+and hold +0.023 ns on the flow's extraction with the LEF's cuts, and kept two rounds: setup +0.230 ns and hold
++0.122 ns, then setup +0.243 ns. The log lines are in tools/logs/run17_route.txt.
+
+ECO rounds
+----------
+
+The sign-off's parasitics check on the routed layout (``--only parasitics``, its reports of the four sessions that
+ran before it was stopped) read:
+
+.. code-block:: text
+
+   mode   corner             setup (ns)   hold (ns)
+   func   slow_1p08V_125C    -0.0289      +0.2291
+   func   typ_1p20V_25C      +1.0263      +0.1614
+   shift  slow_1p08V_125C    +0.1450      +0.3436
+   shift  typ_1p20V_25C      +2.8427      +0.2191
+
+The worst shift path is now core_rst_n to ``g_lane[0].g_fwd.u_fwd.columns4_busy`` at +0.145 ns, where run 16 read
+-2.728 ns. The first round, in the layout's own mode:
+
+.. code-block:: text
+
+   before, on the sign-off's parasitics: setup WNS -0.030 ns, TNS -0.059 ns (slow); hold WNS 0.115 ns (fast), 0.230 ns (slow)
+   after resizing, on the sign-off's parasitics of the unchanged nets: setup WNS 0.104 ns, TNS 0.000 ns (slow); hold WNS 0.115 ns (fast), 0.230 ns (slow)
+   21 cells resized or added, 0 cells moved by legalization, 48 nets routed again
+
+The round's figure before resizing agrees with the sign-off's session within 1 ps. The second round, on the
+sign-off's extraction of the first round's result:
+
+.. code-block:: text
+
+   before, on the sign-off's parasitics: setup WNS 0.103 ns, TNS 0.000 ns (slow); hold WNS 0.115 ns (fast), 0.230 ns (slow)
+   0 cells resized or added, 0 cells moved by legalization, 0 nets routed again
+
+so the first round's estimate held within 1 ps this time, and the second round's result is the first one's.
+
+.. image:: img/run17_routed.png
+   :width: 640
+
+The picture shows the final layout (cells and signal wires, the grid left out).
+
+Whole sign-off
+--------------
+
+``make signoff THREADS=0-14 SIGNOFF_JOBS=8`` ran in the main checkout with an empty HOME, on the build that this run
+had made from an empty folder (every stage up to date, so nothing was built again), from 13:01. It runs the
+project's own checks of the final layout beside ``signoff run signoff/gerda_imd.toml -j 8``.
+
+The own checks ended first (``build/flow/signoff_checks.log``):
+
+.. code-block:: text
+
+   == scan shift through every chain of the final netlist, one capture cycle
+      passed
+   == four-state reset sequence: no control output unknown after reset
+      passed
+   == clock trees of the final layout: insertion delay, port skew, SRAM offset, leaf fanout
+   FAIL slow core_clk: SRAM pins 0.865 to 1.084 ns ahead, bounds 0.75 to 1.05
+      FAILED
+   == floorplan, utilisation and scan targets of the final layout
+      passed
+   == placed standard cells against the planned 32,000
+   FAIL  520958 placed standard cells against 32000 (16.28 times, tolerance 10 %)
+      failed, listed in signoff/pending as gerda_imd:size
+   own checks: 1 failed, known misses: gerda_imd:size
+
+The clock check's figures, on the flow's extraction of the final layout with the LEF's cuts, one corner a session:
+
+.. code-block:: text
+
+   corner  clock     period  sinks  ins min  ins mean  ins max  port regs  port skew  SRAM ahead min  max    SRAM hold  leaf fo  tree fo
+   slow    core_clk  7.25    48975  2.186    2.339     2.553    264        0.131      0.865           1.084  0.173      8        8
+   slow    hclk      10.00   88     0.395    0.405     0.412    76         0.010      -               -      -          8        8
+   fast    core_clk  7.25    48975  1.070    1.178     1.303    264        0.106      0.450           0.507  0.135      8        8
+   fast    hclk      10.00   88     0.185    0.194     0.202    76         0.009      -               -      -          8        8
+   slow: setup WNS 0.287 ns, TNS 0.0 ns, hold WNS 0.173 ns
+   fast: setup WNS 1.446 ns, TNS 0.0 ns, hold WNS 0.130 ns
+
+One SRAM clock pin is 1.084 ns ahead of the registers' mean at the slow corner, 34 ps beyond the check's bound of
+1.05 ns (the plan asks for about 0.9 ns). After the clock tree, on the placement estimate, the same check had read
+0.866 to 0.939 ns (``make cts``), so the routed wires brought that pin about 0.15 ns forward against the mean; which
+SRAM it is was not looked up. SRAM hold is +0.173 ns at the slow corner and +0.135 ns at the fast one, and the
+sign-off times the paths into and out of the SRAMs with their real clock arrivals. The miss stands: the own check
+fails and makes ``make signoff`` fail, and the flow has not been changed for it. Port skew is 0.131 ns at the slow
+corner, within 2 % of the period (0.145 ns).
