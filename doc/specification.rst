@@ -947,6 +947,10 @@ an aspect ratio of 1.6:1: 4,533.6 um x 2,827.4 um on the site grid (runs, run 10
 side the die outline is 4,543.21 um x 2,843.105 um (12.92 mm2), from (0, 0) to (4,543.21, 2,843.105) in the block's
 coordinates. Placed standard cells fill about 61 % of the core after scan, the clock trees and repair.
 
+The flow still sizes the core from each synthesis rather than from this outline. Run 17 synthesized the frozen RTL
+again under changed constraints, and its die came out at 4,540.135 um x 2,841.185 um (core 4,530.2 um x 2,827.4 um),
+3.075 um narrower and 1.92 um lower than the outline above. Fixing the flow's core and die to this outline is open.
+
 Memories
 ~~~~~~~~
 
