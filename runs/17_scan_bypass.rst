@@ -135,3 +135,51 @@ SRAM it is was not looked up. SRAM hold is +0.173 ns at the slow corner and +0.1
 sign-off times the paths into and out of the SRAMs with their real clock arrivals. The miss stands: the own check
 fails and makes ``make signoff`` fail, and the flow has not been changed for it. Port skew is 0.131 ns at the slow
 corner, within 2 % of the period (0.145 ns).
+
+Sign-off lines as far as they had been printed at 15:55, 2 h 54 min in (the mutants' survivor notes and the lists of
+outputs not compared are left out):
+
+.. code-block:: text
+
+   signoff 1.6d: gerda_imd (block, ihp-sg13g2); logs in /var/cache/gerda_imd/build/signoff/gerda_imd
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        16 of 16 items passed, 62 s
+   PASS  coverage     3 of 3 items passed, 103 s
+           note: 41 points in constant functions, or in code that constants switch off, are not counted
+   OPEN  size         1 of 2 items passed, 179 s
+           fail cells: 4.0106e+05 cells (at most 96000), buffers and ties aside; 64000 planned [open: ...]
+   PASS  structure    7 of 7 items passed, 566 s
+           note: unread inputs that are listed: 1
+   PASS  equiv        6 of 6 items passed, 1481 s
+           note: compared only with scan_en = 0, scan_mode = 0
+   PASS  mutants      2 of 2 items passed, 1655 s
+   PASS  gatesim      24 of 24 items passed, 2697 s
+   PASS  placement    3 of 3 items passed, 4709 s
+   PASS  antenna      1 of 1 items passed, 9365 s
+   PASS  rtl          7 of 7 items passed, 9539 s
+           note: compared only with scan_en = 0, scan_mode = 0
+           note: not a full proof: 1942 of 149424 compare points rest on 20000 random cycles (g_lane[0].g_fwd.u_fwd.st1_high[10], ...
+   PASS  power        4 of 4 items passed, 10232 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+
+The timing group had not reported, but four of its six sessions had written their reports on the final layout
+(the sign-off's extraction at maximum RC for the slow corner):
+
+.. code-block:: text
+
+   mode   corner             setup (ns)   hold (ns)
+   func   slow_1p08V_125C    +0.1036      +0.2294
+   func   typ_1p20V_25C      +1.0263      +0.1614
+   shift  slow_1p08V_125C    +0.1450      +0.3436
+   shift  typ_1p20V_25C      +2.8427      +0.2191
+   worst func, slow: u_trellis.g_lane[1].g_built.u_lane.ctx0_after_one[14] to node_pair[61]
+   worst shift, slow: core_rst_n to g_lane[0].g_fwd.u_fwd.columns4_busy (recovery)
+
+The fast corner's sessions of both modes, DRC, LVS, grid, crossings, the rest of the timing group, routing, ir,
+macros and goals were still running or waiting. The process of the sign-off had grown to 42 GB of virtual memory,
+and with the kit's DRC (three KLayout processes of up to 17 GB) and a Magic extraction of 10 GB beside it the
+machine used 41 GB of swap. A third swap file of 24 GB was added at 15:05, when swap was nearly full. The run has no
+verdict at the time of writing.
