@@ -183,3 +183,20 @@ macros and goals were still running or waiting. The process of the sign-off had 
 and with the kit's DRC (three KLayout processes of up to 17 GB) and a Magic extraction of 10 GB beside it the
 machine used 41 GB of swap. A third swap file of 24 GB was added at 15:05, when swap was nearly full. The run has no
 verdict at the time of writing.
+
+Later lines (16:31, 3 h 30 min in):
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 11498 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+   FAIL  drc          3 of 4 items passed, 11752 s
+           fail pending/*: nothing fails under the pending row gerda_imd:drc: remove the row
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+
+The kit's DRC deck found nothing on run 17's layout: the marker files of its front-end, back-end and well runs hold
+no item, so the rows cut 2.66 um from u_nbr_info (run 16's flow) cleared the 55 NW.b1 markers of runs 13 and 15. The
+check fails only because signoff/pending still listed the DRC item as open; the row is stale and is removed after
+this run, so the run's verdict cannot be better than FAIL. The shift mode's session at the fast corner read setup
++4.2028 ns and hold +0.1296 ns.
