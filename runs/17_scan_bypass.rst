@@ -200,3 +200,41 @@ no item, so the rows cut 2.66 um from u_nbr_info (run 16's flow) cleared the 55 
 check fails only because signoff/pending still listed the DRC item as open; the row is stale and is removed after
 this run, so the run's verdict cannot be better than FAIL. The shift mode's session at the fast corner read setup
 +4.2028 ns and hold +0.1296 ns.
+
+The timing group then reported (16:46, 3 h 45 min in):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 13059 s
+   PASS  electrical   19 of 19 items passed, 13059 s
+   PASS  corners      12 of 12 items passed, 13153 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+   FAIL  slack        42 of 43 items passed, 13175 s
+           fail pending/*: nothing fails under the pending row gerda_imd:slack: remove the row
+   PASS  crossings    8 of 8 items passed, 13398 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: listed with a reason, and not verified: other/core_rst_n
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+
+Every slack item passes in both modes at every corner; the check fails only on the stale pending row, as DRC does.
+The worst setup and hold of each session, from its reports:
+
+.. code-block:: text
+
+   mode   corner             setup (ns)   hold (ns)
+   func   slow_1p08V_125C    +0.1036      +0.2294
+   func   typ_1p20V_25C      +1.0263      +0.1614
+   func   fast_1p32V_m40C    +1.4673      +0.1145
+   shift  slow_1p08V_125C    +0.1450      +0.3436
+   shift  typ_1p20V_25C      +2.8427      +0.2191
+   shift  fast_1p32V_m40C    +4.2028      +0.1296
+
+The ECO exposure of the final layout (``make eco-exposure`` on the second round's database) read, on the flow's own
+extraction:
+
+.. code-block:: text
+
+   layout timed on extracted parasitics, setup WNS 0.287 ns
+   endpoints under 0.25 ns: 0 (0 failing)
+   cells on those paths: 0 of 520940 standard cells, 0.00 % (budget 4.0 %)
+   PASS ECO exposure within budget
