@@ -238,3 +238,15 @@ extraction:
    endpoints under 0.25 ns: 0 (0 failing)
    cells on those paths: 0 of 520940 standard cells, 0.00 % (budget 4.0 %)
    PASS ECO exposure within budget
+
+and on the sign-off's slow SPEF of the final layout (``LAYOUT_SPEF`` set to the whole sign-off's
+``parasitics/slow_1p08V_125C.spef``, ``ECO_DIR=build/flow/eco_signoff_spef``), which is the figure that the 7.0 ns
+raise will meet:
+
+.. code-block:: text
+
+   layout timed on .../signoff/gerda_imd/parasitics/slow_1p08V_125C.spef parasitics, setup WNS 0.103 ns
+   endpoints under 0.25 ns: 176 (0 failing)
+   cells on those paths: 6487 of 520940 standard cells, 1.25 % (budget 4.0 %)
+   endpoints by block: u_trellis.g_lane[1] 39, u_trellis.g_lane[0] 27, u_recon.g_slice[3] 25, u_recon.g_slice[2] 24, u_trellis.g_lane[3] 20, u_trellis.u_table 18, ...
+   PASS ECO exposure within budget
