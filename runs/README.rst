@@ -186,13 +186,13 @@ and hold is not yet meaningful.
    * - 17
      - scan_mode live in the layout's constraints, ECO round in the layout's own mode, whole sign-off from an empty
        build folder (:doc:`17_scan_bypass`)
-     - GDS after the ECO rounds; whole sign-off
-     - -0.77 after placement; sign-off's SPEF, func, slow: -0.029 before the first round, +0.103 after it (second
-       round's reading); shift recovery from core_rst_n +0.145 before the rounds
-     - -50.30 after placement; 0 after the first round
-     - +0.115 (fast), +0.230 (slow), sign-off's SPEF
+     - GDS after the ECO rounds; whole sign-off (no verdict when recorded)
+     - -0.77 after placement; sign-off, func, slow: -0.029 before the first round, +0.104 on the final layout;
+       shift recovery from core_rst_n +0.145 (sign-off, slow); every slack item met at sign-off
+     - -50.30 after placement; 0 at sign-off
+     - +0.115 (func, fast), +0.229 (func, slow), sign-off
      - 5 tracks over the adjusted capacity, none short of tracks
-     - 0 (router)
+     - 0 (router); 0 (sign-off's deck)
      - 520,958 standard cells placed
      - 61.9 % placed
 
