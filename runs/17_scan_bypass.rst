@@ -128,10 +128,27 @@ The clock check's figures, on the flow's extraction of the final layout with the
    slow: setup WNS 0.287 ns, TNS 0.0 ns, hold WNS 0.173 ns
    fast: setup WNS 1.446 ns, TNS 0.0 ns, hold WNS 0.130 ns
 
-One SRAM clock pin is 1.084 ns ahead of the registers' mean at the slow corner, 34 ps beyond the check's bound of
-1.05 ns (the plan asks for about 0.9 ns). After the clock tree, on the placement estimate, the same check had read
-0.866 to 0.939 ns (``make cts``), so the routed wires brought that pin about 0.15 ns forward against the mean; which
-SRAM it is was not looked up. SRAM hold is +0.173 ns at the slow corner and +0.135 ns at the fast one, and the
+Two SRAM clock pins are beyond the check's bound of 1.05 ns ahead of the registers' mean at the slow corner (the
+plan asks for about 0.9 ns): u_decide.u_coef_cand at 1.084 ns and u_recon.u_recon_p8 at 1.078 ns. A scratch copy
+of the check's timing script (not in the repository) printed each pin, on the same extraction:
+
+.. code-block:: text
+
+   SRAM clock pin                          arrival (ns)  ahead of the mean (ns)
+   u_decide.u_nbr_info.u_macro/A_CLK       1.473         0.865
+   u_src.u_src_buf.u_macro/A_CLK           1.470         0.869
+   u_decide.u_ctx_p4.u_macro/A_CLK         1.409         0.930
+   u_decide.u_ctx_p8.u_macro/A_CLK         1.392         0.946
+   u_decide.u_line_buf.u_macro/A_CLK       1.390         0.948
+   u_recon.u_recon_p4.u_macro/A_CLK        1.331         1.008
+   u_out.u_coef_out.u_macro/A_CLK          1.298         1.040
+   u_recon.u_recon_p8.u_macro/A_CLK        1.261         1.078
+   u_decide.u_coef_cand.u_macro/A_CLK      1.255         1.084
+
+After the clock tree, on the placement estimate, the branch builder had put u_coef_cand's pin at 1.426 ns and
+u_recon_p8's at 1.452 ns against its target of 1.464 ns, and the check had read 0.866 to 0.939 ns (``make cts``):
+on the routed wires these branches arrive 0.17 to 0.19 ns earlier than the estimate gave, while the registers'
+mean moved only 0.05 ns. SRAM hold is +0.173 ns at the slow corner and +0.135 ns at the fast one, and the
 sign-off times the paths into and out of the SRAMs with their real clock arrivals. The miss stands: the own check
 fails and makes ``make signoff`` fail, and the flow has not been changed for it. Port skew is 0.131 ns at the slow
 corner, within 2 % of the period (0.145 ns).
