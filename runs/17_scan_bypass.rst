@@ -267,3 +267,16 @@ raise will meet:
    cells on those paths: 6487 of 520940 standard cells, 1.25 % (budget 4.0 %)
    endpoints by block: u_trellis.g_lane[1] 39, u_trellis.g_lane[0] 27, u_recon.g_slice[3] 25, u_recon.g_slice[2] 24, u_trellis.g_lane[3] 20, u_trellis.u_table 18, ...
    PASS ECO exposure within budget
+
+At 18:04, 5 h 3 min in, the timing group's last checks had passed:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 17443 s
+   PASS  constrained  19 of 19 items passed, 17446 s
+   PASS  clocks       16 of 16 items passed, 17447 s
+   PASS  sdc          23 of 23 items passed, 17449 s
+
+Grid, routing, ir, macros and goals had not reported, and the end of the session stops the run, so it has no
+verdict. Of the checks that reported, size is open as listed, and DRC and slack fail only on their stale pending
+rows, which are now removed.
