@@ -81,55 +81,76 @@ module imd_ahb (
   end
 
   // response state
-  always_ff @(posedge hclk or negedge hresetn) begin
+  // hresetn clears the state machine at an hclk edge, so that the launch decision, which flops without reset sample,
+  // never changes between edges; the port outputs take their reset values at once
+  state_t next_state;
+  logic   next_hreadyout;
+  logic   next_hresp;
+
+  always_comb begin
+    next_state = state;
+    next_hreadyout = hreadyout;
+    next_hresp = hresp;
+    case (state)
+      IDLE, ERROR_SECOND: begin
+        if (transfer && refused) begin
+          next_state = ERROR_FIRST;
+          next_hreadyout = 1'b0;
+          next_hresp = 1'b1;
+        end else if (transfer) begin
+          next_state = LAUNCH;
+          next_hreadyout = 1'b0;
+          next_hresp = 1'b0;
+        end else begin
+          next_state = IDLE;
+          next_hreadyout = 1'b1;
+          next_hresp = 1'b0;
+        end
+      end
+      LAUNCH: begin
+        if (!core_up) begin
+          next_state = ERROR_FIRST;
+          next_hresp = 1'b1;
+        end else if (launch) begin
+          next_state = WAIT;
+        end
+      end
+      WAIT: begin
+        if (!core_up || (acknowledge && bridge_error)) begin
+          next_state = ERROR_FIRST;
+          next_hresp = 1'b1;
+        end else if (acknowledge) begin
+          next_state = IDLE;
+          next_hreadyout = 1'b1;
+        end
+      end
+      ERROR_FIRST: begin
+        next_state = ERROR_SECOND;
+        next_hreadyout = 1'b1;
+      end
+      default: begin
+        next_state = IDLE;
+        next_hreadyout = 1'b1;
+        next_hresp = 1'b0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge hclk) begin
     if (!hresetn) begin
       state <= IDLE;
+    end else begin
+      state <= next_state;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       hreadyout <= 1'b1;
       hresp <= 1'b0;
     end else begin
-      case (state)
-        IDLE, ERROR_SECOND: begin
-          if (transfer && refused) begin
-            state <= ERROR_FIRST;
-            hreadyout <= 1'b0;
-            hresp <= 1'b1;
-          end else if (transfer) begin
-            state <= LAUNCH;
-            hreadyout <= 1'b0;
-            hresp <= 1'b0;
-          end else begin
-            state <= IDLE;
-            hreadyout <= 1'b1;
-            hresp <= 1'b0;
-          end
-        end
-        LAUNCH: begin
-          if (!core_up) begin
-            state <= ERROR_FIRST;
-            hresp <= 1'b1;
-          end else if (launch) begin
-            state <= WAIT;
-          end
-        end
-        WAIT: begin
-          if (!core_up || (acknowledge && bridge_error)) begin
-            state <= ERROR_FIRST;
-            hresp <= 1'b1;
-          end else if (acknowledge) begin
-            state <= IDLE;
-            hreadyout <= 1'b1;
-          end
-        end
-        ERROR_FIRST: begin
-          state <= ERROR_SECOND;
-          hreadyout <= 1'b1;
-        end
-        default: begin
-          state <= IDLE;
-          hreadyout <= 1'b1;
-          hresp <= 1'b0;
-        end
-      endcase
+      hreadyout <= next_hreadyout;
+      hresp <= next_hresp;
     end
   end
 

@@ -81,13 +81,16 @@ module imd_regs (
     end
   end
 
-  // a record that is partly received holds its bank from its header beat
-  assign bank_busy[0] = (bank0_users != '0) | partial_banks[0];
-  assign bank_busy[1] = (bank1_users != '0) | partial_banks[1];
+  // a record that is partly received holds its bank from its header beat, and an accepted one from the cycle of its
+  // acceptance, in which the source side no longer counts it and the user count does not count it yet
+  assign bank_busy[0] = (bank0_users != '0) | partial_banks[0] | bank_added[0];
+  assign bank_busy[1] = (bank1_users != '0) | partial_banks[1] | bank_added[1];
   assign idle = ~src_partial & ~bank_busy[0] & ~bank_busy[1];
 
   // access decode
-  assign access = request & request_armed & ~bridge_acknowledge;
+  // the core reset clears the acknowledge at once, while the request stays high until the bridge lowers it; the reset
+  // itself keeps the core from performing that request again, or any request, while the reset lasts
+  assign access = request & request_armed & ~bridge_acknowledge & rst_n;
 
   always_comb begin
     write_control = 1'b0;
