@@ -188,9 +188,9 @@ changed sections only. The findings stand below. Those marked open are not fixed
      - the floorplan of the frozen netlist and ``make check-floorplan`` on the final layout (runs, run 10:
        starting utilisation 52.1 %, ratio 1.603)
 
-The review found the cycle counts (1,141 cycles a decide record at COEF_LANES = 4, 1,389 at 3), the 14-cycle 4x4
-loop, the two-cycle ERROR responses, the reset and scan-enable tree depths and the IR-drop estimate at the new size
-sound.
+The review found the 14-cycle 4x4 loop, the two-cycle ERROR responses, the reset and scan-enable tree depths and the
+IR-drop estimate at the new size sound. The cycle counts of a decide record are derived from the RTL's schedule in
+the specification, section Macroblock cycle count.
 
 A second review of the plan against the requirements found the cases below. Each held for the plan as written. The
 last column names the test that shows the case, and each of those tests failed on the design before its fix, except

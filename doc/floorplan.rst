@@ -299,10 +299,11 @@ without clock latency, and ``scan_en`` and ``scan_mode`` are held in every
 signed-off mode, so these three have no port registers.
 ``flow/port_clock_leaves.tcl``
 finds every leaf that drives a port register more than
-``PORT_CLOCK_SHARE`` = 1.5 % of the period from the mean at the slow
-corner. A late leaf's driver is hung one to three levels higher in the
-tree and an early one gets a buffer in front, whichever lands nearest the
-mean.
+``PORT_CLOCK_SHARE`` = 0.8 % of the period (0.008) from the mean at the
+slow corner. The share is well inside the 2 % bound because routing moved
+some port registers another 0.11 ns from the mean (run 14). A late leaf's
+driver is hung one to three levels higher in the tree and an early one
+gets a buffer in front, whichever lands nearest the mean.
 
 Once the tree is built, the constraints are read again with
 ``::clock_tree_built`` set, so that the port delays count from the mean
@@ -316,10 +317,11 @@ Signals use Metal2 to Metal5, and nothing of the block is routed on
 TopMetal2. The tracks follow the cell grid (0.48 um across and 0.42 um up
 on Metal1 to Metal5). The floorplan sets layer adjustments of 0.65 on
 Metal2, 0.5 on Metal3 and 0.15 above, which the routability-driven placer
-reads. Global routing takes lighter ones (``flow/route_layers.tcl``: 0.2 on
-Metal2 and 0.1 above), because with the floorplan's values the dense
-trellis lanes overflowed the adjusted capacity on about 60,000 gcell edges
-while every edge still had free tracks (run 07). The gaps between cells
+reads. Global routing takes lighter ones (``flow/route_layers.tcl``: 0.15
+on Metal2, 0.1 on Metal3 and 0.05 on Metal4 and Metal5), because with the
+floorplan's values the dense trellis lanes overflowed the adjusted capacity
+on about 60,000 gcell edges while every edge still had free tracks
+(run 07). The gaps between cells
 are filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` alone, since decap
 cells side by side break rule M1.b.
 

@@ -146,8 +146,9 @@ and the chains are stitched in the layout flow.
 The source stream and the coder link are valid/ready interfaces. A beat moves in a cycle in which valid and ready are
 both high. Once valid is high, the data and valid must hold until the beat moves. Ready may change in any cycle.
 enc_ready steers only the load enable of the output register, so it may fall in any cycle without further condition.
-While enc_valid is low, enc_data keeps the last beat that moved (0 after a core reset). hrdata keeps the data of the
-last read that completed with OKAY until the next one completes (0 after hresetn).
+While enc_valid is low, enc_data keeps the last beat that moved (0 after a core reset). hrdata changes only in the
+last cycle of a read's data phase or in its ERROR response, and holds its value in every other cycle (0 after
+hresetn).
 
 Source records
 ==============
@@ -156,6 +157,8 @@ Every record starts with a header beat, which is marked by src_first = 1. The ot
 src_first = 0. A decide record contains 37 beats: the header, four candidate beats and 32 pixel beats. An update
 record contains six beats, the header and five data beats, or 16 beats when it carries context states. Records follow
 each other without gaps in the beat count, but src_valid may be low between any two beats.
+The records of a slice arrive in decoding order, which is raster order, with no record of another slice among them.
+The left column and the above-left pixel are taken from the previous record, so they are right only in this order.
 
 Header beat
 -----------
@@ -263,10 +266,11 @@ in bits 7:0.
 Update record
 -------------
 
-An update record describes a macroblock that another block codes (intra 16x16, I_PCM, or any inter type). The engine
-writes it into its neighbours with all prediction modes taken as DC. An update record without states leaves the
-context state unchanged, and one with states = 1 sets the committed context state to the states that it carries. It
-produces no output on the coder link.
+An update record describes a macroblock that another block codes (intra 16x16, I_PCM, or any inter type). Like a
+decide record, an update record first keeps pixel 15 of the line-buffer word of its column as the above-left pixel of
+the next macroblock. The engine then writes it into its neighbours with all prediction modes taken as DC. An update
+record without states leaves the context state unchanged, and one with states = 1 sets the committed context state to
+the states that it carries. It produces no output on the coder link.
 
 .. list-table::
    :header-rows: 1
@@ -530,8 +534,40 @@ with an ERROR response.
      - core domain
 
 Transfers with htrans IDLE or BUSY, or with hsel or hready low, get a zero-wait OKAY response and have no effect.
-A transfer that reaches the core takes about six hclk cycles, because the request and the acknowledge each pass a
-two-flop synchronizer. HREADYOUT stays low until the acknowledge returns.
+
+A transfer that reaches the core keeps hreadyout low until the core's answer returns. Its request rises at the first
+hclk edge after its address phase. The core answers at the third core_clk edge after that (two edges in
+u_request_sync, one in the answer register), which at 7.0 or 7.25 ns is 14 to 21.75 ns later. u_acknowledge_sync
+therefore shows the answer at hclk edge 3 or 4 after the request, and hreadyout rises at the next edge.
+
+The handshake has four phases, so a new request waits until the previous acknowledge is seen low. The previous
+request falls at the edge at which its hreadyout rises, the core clears its acknowledge at the third core_clk edge
+after that, and u_acknowledge_sync shows it low at hclk edge 2 or 3 after the previous transfer completes. The new
+request rises at the next edge, or at the first edge after its own address phase if that is later.
+
+.. list-table:: Wait states of a transfer that reaches the core (core_clk 7.0 or 7.25 ns, hclk 10 ns, any phase)
+   :header-rows: 1
+   :widths: 46 16 24
+
+   * - Address phase sampled
+     - Wait states
+     - Completes at edge
+   * - Three or more cycles after the last transfer that reached the core completed
+     - 5 or 6
+     - 6 or 7
+   * - Two cycles after it completed
+     - 5 to 7
+     - 6 to 8
+   * - One cycle after it completed
+     - 6 to 8
+     - 7 to 9
+   * - At the edge at which it completed
+     - 7 to 9
+     - 8 to 10
+
+Edges count from the edge that samples the address phase, and a wait state is a cycle with hreadyout low and hresp
+at OKAY. The figures hold also where a synchronizer takes a change one edge late. A transfer that the core refuses
+has the same wait states, followed by the two cycles of its ERROR response, so it completes one edge later.
 
 Requests that meet
 ==================
@@ -631,9 +667,9 @@ transfer depends on how far it has come.
    * - In its data phase, otherwise
      - ERROR, with hresp rising at edge 3
      - 5
-   * - Address phase sampled at edge 1 or 2
-     - ERROR
-     - 5
+   * - Address phase sampled at edge k, k of 1 or 2
+     - ERROR, or ERROR at once for a transfer that the hclk domain refuses by itself
+     - 5, or k + 2 when refused at once
    * - Address phase sampled at edge k, k of 3 or more
      - ERROR at once
      - k + 2

@@ -649,8 +649,9 @@ Macroblock
 
 Each path's cost is the sum of its four or sixteen block costs, with the coded_block_pattern bins and corrections
 above, plus transform_size_8x8_flag (0 for P4, 1 for P8) in context 399 + condA + condB, where condN is the neighbouring
-macroblock's transform-size flag (0 when it is not available). Path costs are 25 bits. P8 wins only when its cost is
-lower than that of P4. The winning path's states become the committed state, and the other path's are dropped.
+macroblock's transform-size flag (0 when it is not available). The bin moves its context, and the committed state
+holds the state after it. Path costs are 25 bits. P8 wins only when its cost is lower than that of P4. The winning
+path's states become the committed state, and the other path's are dropped.
 
 mb_type, the chroma syntax and mb_qp_delta are not priced. mb_type is the same on both paths, and chroma and the QP
 are decided elsewhere.
@@ -665,12 +666,14 @@ and coded flags of the four 4x4 blocks along the bottom edge (or the right edge)
 flag. Availability is taken only from the header flags, so the store is read only where a flag allows it.
 
 A decide record writes its winner's reconstruction edges, modes, coded flags, CBP and transform-size flag into the
-store and its winning path's final states into the committed state. An update record writes the edges, coded flags,
-CBP and transform-size flag from its data beats, with DC for all sixteen modes. Without states it leaves the committed
-state unchanged, and with states the carried states become the committed state. A states-only record changes only the
-committed state. A record with slice_start = 1 that carries no states first sets the committed state to the initial
-states of the slice QP in its header. The output levels are the winner's trellis levels, the modes are sent as
-prev_intra_pred_mode_flag and rem_intra_pred_mode against predMode, and the CBP is the winning path's CBP.
+store and its winning path's final states into the committed state. Like a decide record, an update record first
+keeps pixel 15 of the line-buffer word of its column as the above-left pixel of the next macroblock. It then writes
+the edges, coded flags, CBP and transform-size flag from its data beats, with DC for all sixteen modes. Without states
+it leaves the committed state unchanged, and with states the carried states become the committed state. A states-only
+record changes only the committed state. A record with slice_start = 1 that carries no states first sets the committed
+state to the initial states of the slice QP in its header. The output levels are the winner's trellis levels, the
+modes are sent as prev_intra_pred_mode_flag and rem_intra_pred_mode against predMode, and the CBP is the winning
+path's CBP.
 
 Context state
 -------------
@@ -873,25 +876,37 @@ pricing table of the next block can only be built from the states that the previ
 P8 candidate schedule
 ~~~~~~~~~~~~~~~~~~~~~
 
-The rows of an 8x8 candidate reach its lane from 6 cycles after the block's trigger (mb_loaded or blk_done_p8), one
-row a cycle. Counted from the last row, the column transform takes 8 cycles, the first trellis update is in cycle 22
-and the trellis settles in cycle 85. The winner is known at S + 2, and the lane asks for the rows again (lane_replay,
-S + 14) to reconstruct them, because an 8x8 lane does not keep its source and prediction. lane_done comes at S + 38,
-when the final states of the shared significance contexts are done (two positions a cycle) and the map's rate has
-passed its two-stage lookup, and imd_decide releases
-the lane about four cycles later, before it reads the levels. A P8 candidate thus holds its lane for about 134 cycles
-from its first row.
+The rows of an 8x8 candidate reach its lane one a cycle, and lane_start comes with the last row. It comes 13 cycles
+after mb_loaded or after the lane_release that frees the lane, and 14 cycles after blk_done_p8 (at COEF_LANES = 3, after
+the last blk_done_p4 for block 0). Counted from the last row, the column transform takes 8 cycles, the first trellis
+update is in cycle 22 and the trellis settles in cycle 85. The winner is known at S + 2, and the lane asks for the rows
+again (lane_replay, S + 14) to reconstruct them, because an 8x8 lane does not keep its source and prediction. lane_done
+comes at S + 38, when the final states of the shared significance contexts are done (two positions a cycle) and the
+map's rate has passed its two-stage lookup, and imd_decide releases the lane at S + 46, once it has the candidate's
+cost. A P8 candidate thus holds its lane for 131 cycles from lane_start.
+
+With one P8 lane (COEF_LANES = 4) the two candidates of a block take turns, and the block takes
+13 + 131 + 13 + 131 + 1 = 289 cycles to blk_done_p8. With two P8 lanes the second candidate's rows follow the first's on
+bus B after one idle cycle, so its lane_start comes 9 cycles later and the block takes 13 + 9 + 131 + 1 = 154 cycles. P4
+source reads go first on u_src_buf, and the first row of a candidate also waits while P4 predicts, so a P8 candidate
+that starts while P4 runs can start a few cycles late.
 
 Macroblock cycle count
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A decide record takes 11 cycles from mb_start to mb_loaded (slot and neighbour reads), then both paths, then about 26
-cycles from the last block to mb_done (commit, neighbour writes, left-column read-back). The left-column read-back
-must start after the last winner's rows are in the reconstruction memory, which for an 8x8 winner is eight cycles
-after its win, so the commit waits seven cycles from the last win. A slice start adds 93 cycles before mb_loaded,
-one slot field a cycle for the initial states and the pipeline.
+A decide record takes 11 cycles from mb_start to mb_loaded (slot and neighbour reads), then the longer path, then 3
+cycles to mb_decide. The next mb_start follows mb_decide by 24 cycles, one in FINISH, 20 in COMMIT (neighbour and slot
+writes, left-column read-back) and three for mb_done and the start of the next record. The left-column read-back must
+start after the last winner's rows are in the reconstruction memory, which for an 8x8 winner is eight cycles after its
+win, so FINISH waits until seven cycles have passed since the last win_valid. At COEF_LANES of 3 and 4 this adds 3
+cycles when the second candidate of the last P8 block wins, and at 5 to 8 it always adds 4, because the last P4 block is
+the last win.
 
-.. list-table:: Cycles per decide record, every candidate used
+A slice start without states adds 94 cycles before mb_loaded. imd_decide_ctx_init computes the initial states one slot
+field a cycle (90 cycles for ten words of nine fields), its pipeline takes three more, and LOAD starts in the cycle
+after. A record with a slice start therefore takes 94 cycles more, back to back as well as alone.
+
+.. list-table:: Cycles per decide record, every candidate used, every neighbour available, link never stalled
    :header-rows: 1
 
    * - COEF_LANES
@@ -899,25 +914,96 @@ one slot field a cycle for the initial states and the pipeline.
      - P8
      - Record
      - With slice start
+     - FIGURE mb_cycles
    * - 3
      - 16 x 49 = 784
-     - after P4, 4 x 154 = 616
-     - 1,437
-     - 1,530
+     - after P4, 1 + 4 x 154 + 3 = 620
+     - 1,442 to 1,445
+     - 1,536 to 1,539
+     - 1,481
    * - 4
      - 784
-     - beside P4, 4 x 284 = 1,136
-     - 1,173
-     - 1,266
+     - beside P4, 4 x 289 + 3 + 14 = 1,173
+     - 1,211 to 1,214
+     - 1,305 to 1,308
+     - 1,250
    * - 5 to 8
      - 784
-     - beside P4, 4 x 154 = 616
-     - 821
-     - 914
+     - beside P4, 4 x 154 + 3 + 22 = 641
+     - 826
+     - 920
+     - 862
 
-A P8 block with its two candidates on one lane takes 6 + 2 x 136 + 6 = 284 cycles, and with two lanes 6 + 8 + 136 + 4
-= 154, the second candidate's rows following the first's on the shared bus. Every setting meets the 1,700 cycles of
-the requirement. The workload case of the testbench measures the figure (FIGURE mb_cycles).
+Record counts from mb_start to the next mb_start with decide records back to back. The P8 candidates that start while
+P4 runs lose 14 cycles in all at COEF_LANES = 4, and 22 at 5 to 8, where P4 is the longer path. Every setting meets the
+1,700 cycles of the requirement.
+
+FIGURE mb_cycles, printed by the testbench's workload run, is the largest spacing of header beats on the source port,
+and it is held to the last column of the table. That column bounds the spacing for records sent back to back in which
+every decide record meets the conditions of the table and has no slice start. Update and states records may stand
+between the decide records.
+
+A header moves once the record ahead of it has been received, and that record is received after the rec_release of the
+record two places ahead of it (mb_decide for a decide record). Its data beats enter u_src_buf while imd_ctrl reads the
+buffer for the record that has just started, and the reads win. A header therefore follows the one before by the
+spacing of the rec_release pulses of the third and fourth records ahead of it, plus the beats that the record ahead of
+it has beyond the record before that, plus the cycles that its beats waited for reads beyond those of that record.
+
+For decide records that meet the conditions, mb_start to mb_decide is fixed at 1,418, 1,187 and 798 cycles at
+COEF_LANES = 3, 4 and 5 to 8. The pixels, QP, lambda, the rate table, the levels and the winning path do not change it.
+A candidate mode that equals the predicted mode takes one bin in the pricer instead of four, which delays no cost, and
+the copy into u_coef_out and the link beats of a record end long before FINISH or mb_decide of a later record waits for
+them. Only the gap from mb_decide to the next mb_start varies, as given above. After a gap of 24 cycles the beats wait
+for the reads of the first two P4 blocks, and at COEF_LANES = 4 also for the rows of the first P8 candidate, 8 and 16
+cycles in all. After 27 they wait only for the four reads of block 0, and after 28, at 5 to 8, always 21 cycles. Between
+decide records alone a header thus follows the one before by at most 27 + 1,418 + 8 - 4 = 1,449,
+27 + 1,187 + 16 - 4 = 1,226 and 28 + 798 = 826 cycles.
+
+An update record between two decide records has 6 beats against 37, and its five reads delay the beats of the decide
+record after it, which adds 31 + 5 = 36 cycles to the spacing of the header that follows that decide record. A states
+record (16 beats, 15 reads) adds 21 + 15 = 36 as well. The bound is therefore 27 + 1,418 + 36 = 1,481,
+27 + 1,187 + 36 = 1,250 and 28 + 798 + 36 = 862. A slice start without states raises the bound by its 94 cycles, and by
+188 when an update record with a slice start comes directly before a decide record with one.
+
+The testbench's workload run gives FIGURE mb_cycles 1,226, at COEF_LANES = 4 only. The workload case in a copy of the
+testbench with COEF_LANES overridden gave 1,449 at 3 and 826 at 5 and 8. Study cases outside the repository, written
+with the reference model, sent decide records with every candidate used and every neighbour available, with the
+pixels, QP, lambda, rate table, candidate modes and winning P8 candidate varied, and placed update records, states
+records and slice starts between them. Every decide record took the fixed time above, 94 cycles more with a slice
+start, and the largest spacings are listed below. COEF_LANES = 7 was not simulated.
+
+.. list-table:: Largest spacing of header beats in the study cases
+   :header-rows: 1
+
+   * - COEF_LANES
+     - Decide records only
+     - With update or states records
+     - With one slice start
+     - With an update and a decide record that both start a slice
+   * - 3
+     - 1,449
+     - 1,481
+     - 1,575
+     - 1,630
+   * - 4
+     - 1,226
+     - 1,250
+     - 1,344
+     - 1,399
+   * - 5, 6 and 8
+     - 826
+     - 862
+     - 956
+     - 1,011
+
+Identical decide records that use every candidate, sent one at a time, take 94 cycles more from their last source beat
+to their first link beat with a slice start than without (1,423 against 1,329 cycles at COEF_LANES = 4, 1,671 against
+1,577 at 3 and 1,038 against 944 at 5). Sent back to back, a slice start delays the record's first link beat by 94
+cycles, and the first link beat of the record ahead of it comes 16 cycles early. The copy of a record's levels into
+u_coef_out gives way for 16 cycles to the level writes of the next record's first two P4 blocks, and a slice start moves
+those writes past the copy. With slice_start set on every second record, the first link beats are therefore 1,321 and
+1,195 cycles apart at COEF_LANES = 4 (1,552 and 1,426 at 3, 936 and 810 at 5), where records without slice start are
+1,211 apart (1,442 at 3, 826 at 5).
 
 Size
 ~~~~
