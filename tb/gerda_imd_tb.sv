@@ -954,6 +954,357 @@ module gerda_imd_tb;
     wait_drained();
   endtask
 
+  // the first decide record of a case, which starts a slice with no neighbour available, and the update record with
+  // states behind it, sent again and again on either bank
+  int decide_first;
+  int decide_last;
+  int update_first;
+  int update_last;
+  int link_last;
+
+  function automatic int record_last(int first);
+    int last;
+    last = first;
+    while (last + 1 < source.beat_count && !source.beats[last + 1][64])
+      last++;
+    return last;
+  endfunction
+
+  task automatic load_repeated_records(string name);
+    load_case(name);
+    decide_first = source.record_start(0, 0);
+    decide_last = record_last(decide_first);
+    update_first = source.record_start(0, 1);
+    update_last = record_last(update_first);
+    link_last = 0;
+    while (link_last < sink.expected_count - 1 && !sink.expected[link_last][69])
+      link_last++;
+    check(decide_last - decide_first == 36 && source.beats[decide_first][1:0] == 2'b10
+          && source.beats[decide_first][7:4] == 4'h0,
+          $sformatf("case %s does not open with a slice start alone", name));
+    check(update_last - update_first == 15 && source.beats[update_first][0] && source.beats[update_first][3],
+          $sformatf("case %s has no update record with states after its first record", name));
+  endtask
+
+  task automatic send_record(int first, int last, bit bank);
+    source.beats[first][2] = bank;
+    source.send(first, last);
+  endtask
+
+  // with this word at all ones the decide record of states_p8 takes the other transform size and other levels
+  localparam logic [11:0] PRICED_WORD = RATE_TABLE + 12'h018;
+  localparam logic [31:0] PRICED_VALUE = 32'hFFFF_FFFF;
+
+  // waits for the core_clk edge after which a record of 'beats' beats, presented from the next falling edge, moves
+  // its last beat closest to 'offset' before an hclk edge, and returns the time of that hclk edge
+  task automatic align_record(int beats, realtime offset, output realtime sample);
+    realtime residue;
+    realtime best;
+    int edges;
+    @(posedge core_clk);
+    best = ahb_period;
+    edges = 0;
+    for (int k = 0; k < 80; k++) begin
+      residue = $realtime + (k + beats) * core_period + offset - ahb_edge;
+      residue -= ahb_period * $floor(residue / ahb_period + 0.5);
+      if ((residue < 0.0 ? -residue : residue) < (best < 0.0 ? -best : best)) begin
+        best = residue;
+        edges = k;
+      end
+    end
+    repeat (edges)
+      @(posedge core_clk);
+    sample = $realtime + beats * core_period + offset - best;
+  endtask
+
+  localparam int PROBE_STATUS = 0;
+  localparam int PROBE_BANK = 1;
+  localparam int PROBE_TABLE = 2;
+
+  function automatic string probe_name(int probe);
+    case (probe)
+      PROBE_BANK: return "bank writes";
+      PROBE_TABLE: return "table writes";
+      default: return "STATUS reads";
+    endcase
+  endfunction
+
+  function automatic string record_name(bit update);
+    if (update)
+      return "update";
+    return "decide";
+  endfunction
+
+  // src_ready can fall while the beats of the decide record are read, so the update record starts this many cycles
+  // after its last beat
+  localparam int UPDATE_GAP = 20;
+
+  // one record, and one transfer whose address phase is sampled 'offset' after the last beat of the record moves
+  task automatic acceptance_trial(bit update, bit bank, int probe, bit lambda, realtime offset,
+                                  output realtime planned, output realtime reached);
+    int first;
+    int last;
+    int headers;
+    int ticket;
+    int outcome;
+    logic [11:0] address;
+    logic [31:0] original;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] busy;
+    realtime sample;
+    string access;
+    string what;
+
+    if (register_value[CONTROL] == 0)
+      set_enable(1'b1);
+    sink.expect_again(0, link_last);
+    first = update ? update_first : decide_first;
+    last = update ? update_last : decide_last;
+    case (probe)
+      PROBE_BANK: address = lambda ? lambda_register(bank) : qp_register(bank);
+      PROBE_TABLE: address = PRICED_WORD;
+      default: address = STATUS;
+    endcase
+    original = register_value[address];
+    value = probe == PROBE_TABLE ? PRICED_VALUE : original ^ 32'h1;
+    busy = update ? 32'h6 : busy_bit(bank);
+
+    // an update record finishes only after the decide record in front of it, which holds the other bank
+    if (update) begin
+      send_record(decide_first, decide_last, !bank);
+      repeat (UPDATE_GAP)
+        @(posedge core_clk);
+    end
+
+    align_record(last - first + 1, offset, sample);
+    planned = sample - $realtime - (last - first + 1) * core_period;
+    headers = source.headers_accepted;
+    fork
+      send_record(first, last, bank);
+      begin
+        if (probe == PROBE_TABLE) begin
+          while (source.headers_accepted == headers)
+            @(posedge core_clk);
+          set_enable(1'b0);
+        end
+        if (sample - 1.5 * ahb_period < $realtime || ahb.queue.size() != 0 || ahb.data_ticket >= 0)
+          fail($sformatf("no transfer can be sampled %.2f ns after the last beat", offset));
+        else
+          #(sample - 1.5 * ahb_period - $realtime);
+        ticket = ahb.issue(probe != PROBE_STATUS, address, value);
+        ahb.wait_done(ticket);
+      end
+    join
+
+    reached = ahb.slot_sampled_time[ticket] - source.last_move;
+    outcome = ahb.slot_outcome[ticket];
+    access = "write to";
+    if (probe == PROBE_STATUS)
+      access = "read of";
+    what = $sformatf("%s record on bank %0d, %s %h sampled %.2f ns after its last beat", record_name(update), bank,
+                     access, address, reached);
+    if (probe == PROBE_STATUS)
+      check(outcome == 0 && (ahb.slot_rdata[ticket] & 32'h7) == busy,
+            $sformatf("%s: %s, STATUS %h, expected %h under mask 7", what, outcome_name(outcome),
+                      ahb.slot_rdata[ticket], busy));
+    else
+      check(outcome == 1, $sformatf("%s: %s, expected ERROR", what, outcome_name(outcome)));
+
+    while (!sink.done())
+      @(posedge core_clk);
+    wait_status(STATUS_IDLE, 1'b1, what);
+
+    // a refused value must not be stored, and one that was is put back for the next trial
+    if (probe == PROBE_BANK) begin
+      read_register(address, data);
+      check(data == original, $sformatf("%s: reads %h after the record, expected %h", what, data, original));
+      if (data != original)
+        write_register(address, original);
+    end
+    if (probe == PROBE_TABLE && outcome == 0)
+      write_register(address, original);
+  endtask
+
+  // transfers sampled from 37.5 ns before the last beat of a record to 15 ns after it, in steps of 2.5 ns, so that
+  // the requests reach the core over about seven core cycles at changing phases of the two clocks
+  localparam realtime ACCEPTANCE_FIRST = -37.5;
+  localparam realtime ACCEPTANCE_STEP = 2.5;
+  localparam int ACCEPTANCE_STEPS = 22;
+
+  task automatic run_acceptance();
+    bit update;
+    int probe;
+    int retries;
+    realtime planned;
+    realtime reached;
+    realtime lowest;
+    realtime highest;
+
+    load_repeated_records("states_p8");
+    start_up();
+    apply_part_transfers(0);
+    write_register(BANK1_QP, register_value[BANK0_QP]);
+    write_register(BANK1_LAMBDA, register_value[BANK0_LAMBDA]);
+
+    // STATUS reads and bank writes against both kinds of record, table writes against decide records
+    for (int kind = 0; kind < 5; kind++)
+      for (int bank = 0; bank < 2; bank++) begin
+        update = kind == 1 || kind == 3;
+        probe = kind / 2;
+        lowest = 1.0e9;
+        highest = -1.0e9;
+        retries = 0;
+        for (int index = 0; index < ACCEPTANCE_STEPS; index++) begin
+
+          // a stalled source beat moves the last beat, so the point is tried again
+          for (int attempt = 0; attempt < 3; attempt++) begin
+            acceptance_trial(update, 1'(bank), probe, 1'(index % 2), ACCEPTANCE_FIRST + index * ACCEPTANCE_STEP,
+                             planned, reached);
+            if (reached > planned - 0.2 && reached < planned + 0.2)
+              break;
+            retries++;
+          end
+          check(reached > planned - 0.2 && reached < planned + 0.2,
+                $sformatf("no transfer was sampled %.2f ns after the last beat", planned));
+          if (reached < lowest)
+            lowest = reached;
+          if (reached > highest)
+            highest = reached;
+        end
+        $display("%s record on bank %0d against %s: %0d points from %.2f to %.2f ns after the last beat, %0d retried",
+                 record_name(update), bank, probe_name(probe), ACCEPTANCE_STEPS, lowest, highest, retries);
+      end
+  endtask
+
+  // issues a transfer at the hclk edge that puts its address phase closest to 'phase' after a rising edge of core_clk
+  task automatic issue_at_phase(bit write, logic [11:0] address, logic [31:0] data, realtime phase, output int ticket,
+                                output realtime sample);
+    realtime residue;
+    realtime best;
+    int edges;
+    @(posedge hclk);
+    #0.5;
+    best = core_period;
+    edges = 0;
+    for (int k = 0; k < 40; k++) begin
+      residue = ahb_edge + (k + 2) * ahb_period - core_edge - phase;
+      residue -= core_period * $floor(residue / core_period + 0.5);
+      if ((residue < 0.0 ? -residue : residue) < best) begin
+        best = residue < 0.0 ? -residue : residue;
+        edges = k;
+      end
+    end
+    repeat (edges)
+      @(posedge hclk);
+    #0.5;
+    sample = ahb_edge + 2.0 * ahb_period;
+    ticket = ahb.issue(write, address, data);
+  endtask
+
+  // core_rst_n falls 0.03 ns + k x 0.6 ns after the address phase is sampled, which never meets a clock edge with the
+  // default clocks
+  localparam realtime FALL_FIRST = 0.03;
+  localparam realtime FALL_STEP = 0.6;
+  localparam int FALL_STEPS = 117;
+
+  function automatic string cut_name(bit write);
+    if (write)
+      return "table write";
+    return "CONTROL read";
+  endfunction
+
+  // a table write refused while enable is 1, or a CONTROL read, cut by core_rst_n 'fall' after its address phase
+  task automatic reset_trial(bit write, realtime phase, realtime fall, output int outcome);
+    int ticket;
+    longint edge_end;
+    longint unsigned edge_zero;
+    logic [31:0] data;
+    realtime sample;
+    string what;
+
+    if (register_value[CONTROL] == 0)
+      set_enable(1'b1);
+
+    // a read of STATUS first leaves hrdata at a value other than CONTROL's, so that stale data cannot pass as an
+    // answer
+    if (write) begin
+      issue_at_phase(1'b1, PRICED_WORD, PRICED_VALUE, phase, ticket, sample);
+    end else begin
+      read_status(data);
+      issue_at_phase(1'b0, CONTROL, '0, phase, ticket, sample);
+    end
+
+    // the fall sweeps the data phase, so it is not placed just before a clock edge as the other runs place it
+    #(sample + fall - $realtime);
+    core_rst_n = 1'b0;
+    core_reset_fall = $realtime;
+    enable_requested = 0;
+    register_value[CONTROL] = '0;
+    edge_zero = ahb.cycle;
+    ahb.wait_done(ticket);
+
+    outcome = ahb.slot_outcome[ticket];
+    edge_end = longint'(ahb.slot_end[ticket]) - longint'(edge_zero);
+    what = $sformatf("%s sampled %.2f ns after core_clk, core_rst_n falling %.2f ns after that",
+                     cut_name(write), phase, fall);
+    check(ahb.slot_sampled_time[ticket] > sample - 0.01 && ahb.slot_sampled_time[ticket] < sample + 0.01,
+          $sformatf("%s: sampled at %t instead of %t", what, ahb.slot_sampled_time[ticket], sample));
+    if (write)
+      check(outcome == 1, $sformatf("%s: %s, expected ERROR", what, outcome_name(outcome)));
+    else
+      check(outcome == 1 || (outcome == 0 && ahb.slot_rdata[ticket] == 32'h1),
+            $sformatf("%s: %s with %h, expected 1 or ERROR", what, outcome_name(outcome), ahb.slot_rdata[ticket]));
+
+    // latest completion edges, one later for a fall inside the window of edge 1
+    check(edge_end <= (outcome == 0 ? 4 : 6), $sformatf("%s: %s at hclk edge %0d after the fall", what,
+                                                        outcome_name(outcome), edge_end));
+
+    release_core_reset();
+    repeat (8)
+      @(posedge hclk);
+  endtask
+
+  task automatic run_reset_sweep();
+    int outcome;
+    int errors [2];
+    int mismatches;
+    realtime phase;
+
+    load_repeated_records("states_p8");
+    start_up();
+    apply_part_transfers(0);
+
+    for (int relation = 0; relation < 4; relation++) begin
+      phase = core_period * (0.1 + 0.25 * relation);
+      errors[0] = 0;
+      errors[1] = 0;
+      for (int index = 0; index < FALL_STEPS; index++)
+        for (int write = 0; write < 2; write++) begin
+          reset_trial(1'(write), phase, FALL_FIRST + index * FALL_STEP, outcome);
+          if (outcome == 1)
+            errors[write]++;
+        end
+      $display("sampled %.2f ns after core_clk: %0d of %0d table writes and %0d of %0d CONTROL reads ended with ERROR",
+               phase, errors[1], FALL_STEPS, errors[0], FALL_STEPS);
+
+      // the table word keeps its old value, which the decide record shows
+      mismatches = sink.mismatches;
+      set_enable(1'b1);
+      sink.expect_again(0, link_last);
+      send_record(decide_first, decide_last, 1'b0);
+      while (!sink.done())
+        @(posedge core_clk);
+      wait_status(STATUS_IDLE, 1'b1, "after the record that follows the resets");
+      check(sink.mismatches == mismatches, $sformatf("%h changed under core resets sampled %.2f ns after core_clk",
+                                                     PRICED_WORD, phase));
+      if (sink.mismatches != mismatches) begin
+        set_enable(1'b0);
+        write_register(PRICED_WORD, register_value[PRICED_WORD]);
+      end
+    end
+  endtask
+
   task automatic run_workload();
     load_case("workload");
     start_up();
@@ -1077,6 +1428,8 @@ module gerda_imd_tb;
       "core_reset": run_core_reset();
       "ahb_reset": run_ahb_reset();
       "config": run_config();
+      "acceptance": run_acceptance();
+      "reset_sweep": run_reset_sweep();
       "model": run_model();
       "random": run_random();
       default: fail($sformatf("unknown test %s", test));

@@ -30,6 +30,7 @@ module gerda_imd_tb_ahb
   logic [31:0] slot_rdata [SLOTS];
   int          slot_waits [SLOTS];
   longint unsigned slot_sampled [SLOTS];
+  realtime     slot_sampled_time [SLOTS];
   longint unsigned slot_end [SLOTS];
 
   int next_ticket = 0;
@@ -75,6 +76,7 @@ module gerda_imd_tb_ahb
     slot_rdata[ticket] = '0;
     slot_waits[ticket] = 0;
     slot_sampled[ticket] = 0;
+    slot_sampled_time[ticket] = 0.0;
     slot_end[ticket] = 0;
     queue.push_back(ticket);
     return ticket;
@@ -143,6 +145,7 @@ module gerda_imd_tb_ahb
         data_waits = 0;
         if (data_ticket >= 0) begin
           slot_sampled[data_ticket] = cycle;
+          slot_sampled_time[data_ticket] = $realtime;
           hwdata <= slot_write[data_ticket] ? slot_data[data_ticket] : next_random(random_state);
           data_foreign <= slot_foreign[data_ticket];
           foreign_waits = slot_foreign[data_ticket] ? int'(random_below(random_state, 4)) : 0;

@@ -103,7 +103,9 @@ module gerda_imd_tb_checks
         check(!$isunknown(hrdata), "hrdata unknown at the end of a read");
         read_last = hrdata;
       end else if (hresp === 1'b0) begin
-        check(hrdata === read_last, "hrdata changed outside the end of a read");
+        check(hrdata === read_last, "hrdata changed outside the end of a read or its ERROR response");
+      end else if (address_sampled && read_sampled) begin
+        read_last = hrdata;
       end
       error_first = hresp === 1'b1 && hreadyout === 1'b0;
       if (hready) begin

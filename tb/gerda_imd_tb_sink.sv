@@ -74,6 +74,12 @@ module gerda_imd_tb_sink
     $display("core reset cut %0d expected beats before part %0d", dropped, part);
   endtask
 
+  // expect the beats first to last once more, for a record that is sent again
+  task automatic expect_again(int first, int last);
+    next_index = first;
+    expected_count = last + 1;
+  endtask
+
   function automatic string describe(logic [71:0] beat);
     case (beat[71:70])
       BEAT_HEADER:

@@ -25,6 +25,7 @@ module gerda_imd_tb_source
   bit pending = 0;
   bit watched = 0;
   int headers_accepted = 0;
+  realtime last_move = 0.0;
 
   initial begin
     src_valid = 0;
@@ -167,6 +168,7 @@ module gerda_imd_tb_source
     if (src_valid && src_ready) begin
       pending = 0;
       accepted++;
+      last_move = $realtime;
       if (src_first) begin
         headers_accepted++;
         if (first_seen && int'(cycle - last_first_cycle) > max_first_interval)
