@@ -187,6 +187,37 @@ changed sections only. The findings stand below. Those marked open are not fixed
        (12.92 mm2), in the specification, section Outline and RTL freeze.
      - the floorplan of the frozen netlist and ``make check-floorplan`` on the final layout (runs, run 10:
        starting utilisation 52.1 %, ratio 1.603)
+   * - C10
+     - A record left its bank's in-use bit and idle for one core cycle at its acceptance, because imd_src stopped
+       counting it as partly received at the edge at which imd_regs only began to count it as a user. A bank write,
+       or a rate table write with enable at 0, whose request reached the core in that cycle got OKAY and took effect,
+       and a STATUS read showed idle with both banks free.
+     - moderate
+     - A bank is busy also in the cycle of a record's acceptance, which covers the bank bits, idle and the rate table
+       rule (interface description, section Register map).
+     - ``+test=acceptance``
+   * - C11
+     - A core reset cleared the core's acknowledge at once while the synchronized request stayed high, so at the first
+       core_clk edge of the reset the core performed the answered request again, with enable at 0 and both banks
+       free. A refused rate table write then took effect and ended with OKAY, and a CONTROL read at enable 1 returned
+       0 with OKAY.
+     - serious
+     - The access decode is gated with the core reset, so the core performs no request while its reset is asserted
+       (interface description, section Resets). A reset asserted inside the setup and hold window of a core_clk edge
+       can still let that edge perform a request that was not yet performed, whose write may then take effect behind
+       an ERROR, as the interface description allows.
+     - ``+test=reset_sweep`` (core_rst_n swept across the data phase after the answer)
+   * - C12
+     - hresetn cleared the bridge's state machine between hclk edges. Asserted inside the setup and hold window of the
+       edge that ends the launch cycle, it could leave the request, address, write and data registers, which have no
+       reset, each with its old or its new value, so the core received a request mixed from two transfers.
+     - serious
+     - hresetn clears the bridge's state machine at an hclk edge, so the launch decision never changes between edges
+       and a request is launched whole or not at all. hreadyout, hresp and hrdata still take their reset values at
+       once, and a transfer in the first cycle after the release is accepted. hresetn is a data input of the state
+       machine, timed by the AHB input budget of the constraints (half an hclk period).
+     - No simulation shows the case, because it needs a change inside a flop's setup and hold window. The sign-off's
+       timing of the hresetn paths, the unchanged ``+test=ahb_reset``
 
 The review found the 14-cycle 4x4 loop, the two-cycle ERROR responses, the reset and scan-enable tree depths and the
 IR-drop estimate at the new size sound. The cycle counts of a decide record are derived from the RTL's schedule in

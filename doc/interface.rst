@@ -620,7 +620,9 @@ domain's clock, and a core reset changes every port only just after an edge of i
 while core_rst_n is low, and core_rst_n must stay low for at least 30 ns, so that the two domains are in reset
 together. The hclk copy can take three hclk periods (30 ns) to assert, and the core copy is released no earlier than
 one core_clk period after the rise, so a 30 ns pulse keeps the core in reset for at least 7 ns after the hclk copy
-has asserted. hresetn is released synchronously to hclk, as AHB-Lite requires, and is used directly. With scan_mode
+has asserted. hresetn is released synchronously to hclk, as AHB-Lite requires, and is used without a synchronizer.
+It sets hreadyout, hresp and hrdata at once and clears the bridge's state machine at the next rising edge of hclk,
+which must therefore run while hresetn is low. A request is launched to the core whole or not at all. With scan_mode
 at 1 both synchronizers pass the raw port.
 
 .. list-table::

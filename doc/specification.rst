@@ -1013,7 +1013,7 @@ the complete RTL gave 400,580 cells at COEF_LANES = 4 and 410,460 at 3 (runs, ru
 block sizes, so 3 is the larger setting. COEF_LANES stays at 4, the value nearest the planned size, and the planned
 size is corrected to about 450,000 cells, of which about 49,000 are registers. That figure includes the register
 stages that timing closure added after the trial and the forward replay of the 8x8 map (runs, run 09: 447,816
-cells and 49,065 registers at the frozen commit).
+cells and 49,065 registers, and run 18: 447,544 cells and 49,065 registers).
 
 The trellis lanes and their shared tables take about half of it. Each lane prices 23 incoming edges a cycle, every
 edge with its own flag, first-bin and prefix-run costs from the predecessor's carried states, and reads the rate
@@ -1024,18 +1024,18 @@ was cut to reduce the count and nothing was added to reach it.
 Outline and RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 4e1080e, the RTL of the routed layouts of runs 09 and 10. A later change of the RTL needs
-a reason from a report, a review finding or a failing test, named in its commit message and in the design review
-or the run record that shows it.
+The RTL is frozen at commit 8d2d104, the RTL of the layout of run 18. A later change of the RTL needs a reason from a
+report, a review finding or a failing test, named in its commit message and in the design review or the run record
+that shows it.
 
-The core is sized from the frozen netlist at 52 % starting utilisation (synthesized cells and the nine macros) and
+The core is sized from the netlist of run 10 at 52 % starting utilisation (synthesized cells and the nine macros) and
 an aspect ratio of 1.6:1: 4,533.6 um x 2,827.4 um on the site grid (runs, run 10). With the margin of 4.8 um on each
 side the die outline is 4,543.21 um x 2,843.105 um (12.92 mm2), from (0, 0) to (4,543.21, 2,843.105) in the block's
 coordinates. Placed standard cells fill about 61 % of the core after scan, the clock trees and repair.
 
-The flow still sizes the core from each synthesis rather than from this outline. Run 17 synthesized the frozen RTL
-again under changed constraints, and its die came out at 4,540.135 um x 2,841.185 um (core 4,530.2 um x 2,827.4 um),
-3.075 um narrower and 1.92 um lower than the outline above. Fixing the flow's core and die to this outline is open.
+The flow still sizes the core from each synthesis rather than from this outline. Run 18's die came out at
+4,541.955 um x 2,842.32 um, 1.255 um narrower and 0.785 um lower than the outline above. Fixing the flow's core and
+die to this outline is open.
 
 Memories
 ~~~~~~~~
