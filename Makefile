@@ -197,19 +197,14 @@ $(KEYS)/eco.key: flow/eco_setup.tcl $(ECO_TIMING_REPAIR) FORCE
 # $(1) variant, $(2) its working folder, $(3) the database that it starts from, $(4) that database's DEF and GDS
 define eco_round
 # The round reads only the check's SPEF files: its timing sessions, one mode and corner after another (six of
-# 17 minutes each in run 17), are stopped as soon as the first of them starts, which the check does only after it has
-# written every SPEF file
+# 17 minutes each in run 17), are stopped once every SPEF file is written
 $(2)/parasitics.done: $(4)/gerda_imd.def
 	mkdir -p $(2)
 	rm -rf $(2)/signoff
 	setsid taskset -c $$(THREADS) signoff run signoff/gerda_imd.toml --only parasitics --out $(2)/signoff -j 3 \
 		-D synth=$$(SYNTH_DIR)/gerda_imd.v -D layout=$$< -D gds=$(4)/gerda_imd.gds > $(2)/parasitics.log 2>&1 & \
 	pid=$$$$!; \
-	until compgen -G '$(2)/signoff/timing/*/*/sta.log.cmd' > /dev/null || ! kill -0 $$$$pid 2> /dev/null; do \
-		sleep 15; \
-	done; \
-	kill -- -$$$$pid 2> /dev/null || true; \
-	wait $$$$pid || true
+	bash scripts/spef_written.sh $(2)/signoff $$$$pid
 	ls $(2)/signoff/parasitics/slow_*.spef $(2)/signoff/parasitics/typ_*.spef $(2)/signoff/parasitics/fast_*.spef \
 		> $$@.new
 	[[ $$$$(wc -l < $$@.new) -eq 3 ]]
