@@ -89,8 +89,6 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=config",
-      "+test=acceptance",
-      "+test=reset_sweep",
       "+test=model +case=r1",
       "+test=model +case=r2",
       "+test=model +case=r3",

@@ -1425,9 +1425,15 @@ module gerda_imd_tb;
     case (test)
       "workload": run_workload();
       "backpressure": run_backpressure();
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_reset_sweep();
+      end
       "ahb_reset": run_ahb_reset();
-      "config": run_config();
+      "config": begin
+        run_config();
+        run_acceptance();
+      end
       "acceptance": run_acceptance();
       "reset_sweep": run_reset_sweep();
       "model": run_model();
