@@ -1031,7 +1031,8 @@ that shows it.
 The core is sized from the netlist of run 10 at 52 % starting utilisation (synthesized cells and the nine macros) and
 an aspect ratio of 1.6:1: 4,533.6 um x 2,827.4 um on the site grid (runs, run 10). With the margin of 4.8 um on each
 side the die outline is 4,543.21 um x 2,843.105 um (12.92 mm2), from (0, 0) to (4,543.21, 2,843.105) in the block's
-coordinates. Placed standard cells fill about 61 % of the core after scan, the clock trees and repair.
+coordinates. Placed standard cells fill about 62 to 63 % of the core after scan, the clock trees and repair (runs 17
+and 18).
 
 The flow still sizes the core from each synthesis rather than from this outline. Run 18's die came out at
 4,541.955 um x 2,842.32 um, 1.255 um narrower and 0.785 um lower than the outline above. Fixing the flow's core and

@@ -134,3 +134,57 @@ out-of-memory killer stopped the sign-off's own process (``total-vm:48708016kB``
 beside it (two tiled DRC runs of 6 and 12 GB, the kit's deck 4 GB, the LVS extraction 10 GB), with 53 GB of swap
 outside the project. The run gave no verdict. Its leftover tools were stopped, 16 GB more swap was added, and the
 sign-off was started a third time from 03:12 with four checks at a time (``SIGNOFF_JOBS=4``).
+
+The third start reported, one check at a time (``build/flow/signoff_run.log``, notes left out):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   OPEN  size         1 of 2 items passed, 92 s
+   PASS  bench        16 of 16 items passed, 202 s
+   PASS  structure    7 of 7 items passed, 319 s
+   PASS  coverage     3 of 3 items passed, 612 s
+   PASS  antenna      1 of 1 items passed, 678 s
+   PASS  equiv        6 of 6 items passed, 758 s
+   PASS  placement    3 of 3 items passed, 1012 s
+   PASS  crossings    8 of 8 items passed, 5115 s
+   PASS  drc          3 of 3 items passed, 5164 s
+   PASS  gatesim      24 of 24 items passed, 5254 s
+   PASS  mutants      2 of 2 items passed, 6594 s
+   PASS  rtl          7 of 7 items passed, 7287 s
+   PASS  lvs          12 of 12 items passed, 8627 s
+   PASS  grid         7 of 7 items passed, 9499 s
+   PASS  power        4 of 4 items passed, 9944 s
+   FAIL  electrical   17 of 19 items passed, 10807 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _635303_/Y 301.2 fF (at most 300)
+           fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst _635303_/Y 301.2 fF (at most 300)
+   PASS  parasitics   3 of 3 items passed, 10820 s
+   FAIL  slack        41 of 42 items passed, 10851 s
+           fail setup/func/slow_1p08V_125C: -0.003637 ns (at least 0), u_trellis.u_table.zero_index[2]$_DFFE_PP_/Q to u_trellis.u_table.run_cost[9]$_DFFE_PP_/D; 1 of 98682 endpoints miss, by 0.003637 ns in all
+   PASS  corners      12 of 12 items passed, 10853 s
+
+The worst path of each timing session (the sessions' setup.rpt and hold.rpt):
+
+.. code-block:: text
+
+   mode   corner             setup (ns)   hold (ns)
+   func   slow_1p08V_125C    -0.0036      +0.2442
+   func   typ_1p20V_25C      +1.1009      +0.1836
+   func   fast_1p32V_m40C    +1.5359      +0.1268
+   shift  slow_1p08V_125C    +0.5692      +0.3172
+
+The failing path runs from ``zero_index[2]`` through the run-cost adder of the trellis's shared table to
+``run_cost[9]``. Both ECO rounds resized cells on it (``_506594_`` and ``_750760_`` in the first), and the second
+round's estimate of +0.100 ns was made on the first round's parasitics, with the second round's own new wires left
+out, as in run 16. The pin over the capacitance limit is a cell that neither round looked at, since the rounds
+resize for slack only. Both misses are listed in signoff/pending, but the rows were added while the run was going
+and the run had read that file at its start, so it reports them as failures. A third ECO round on the final
+layout's parasitics was not run, because it would have changed the layout that this sign-off judges.
+
+The ECO exposure of run 18's final layout was not measured, because its timing session would have run beside the
+sign-off, which already used the machine's memory and swap.
+
+At 06:21, 3 h 9 min in, ir, routing, macros, clocks, sdc, constrained, exceptions, and
+goals had not reported, so the run had no verdict when this was recorded. With slack and electrical failed, it
+cannot end better than FAIL.

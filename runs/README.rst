@@ -195,6 +195,18 @@ and hold is not yet meaningful.
      - 0 (router); 0 (sign-off's deck)
      - 520,958 standard cells placed
      - 61.9 % placed
+   * - 18
+     - Register port mends (RTL 8d2d104), ECO round waits for complete SPEF files, whole sign-off
+       (:doc:`18_register_port`)
+     - GDS after the ECO rounds; whole sign-off, slack and electrical failed (no verdict when recorded)
+     - -1.33 after placement; sign-off, func, slow: -0.208 before the first round, +0.026 after it, +0.100 after the
+       second (the round's estimate); -0.0036 on the final layout (one path, sign-off)
+     - -310.97 after placement; -0.0036 at sign-off
+     - +0.127 (func, fast), +0.244 (func, slow), sign-off
+     - 24 tracks over the adjusted capacity, none short of tracks
+     - 0 (router); 0 (sign-off's deck)
+     - 543,295 standard cells placed
+     - 63.4 % placed
 
 The extracted figures of runs 10 to 12 came from sessions that timed the routed layout without its wires, because
 the extraction was not read back into timing (run 14). On run 12's layout, read back, setup is +0.041 ns and hold
