@@ -190,7 +190,9 @@ $(ROUTED)/gerda_imd.def: $(RESULTS)/6_final.odb
 # that it had not looked at (run 16: +0.100 ns by the round's estimate, -0.032 ns at sign-off)
 ECO_SETUP_MARGIN ?= 0.1
 ECO_HOLD_MARGIN ?= 0.03
+ECO_CAP_MARGIN ?= 0.03
 ECO_FILL_CELLS := $(shell sed -n "s/^export FILL_CELLS = //p" flow/config.mk)
+ECO_DONT_USE := $(shell sed -n "s/^export DONT_USE_CELLS = //p" flow/config.mk)
 $(KEYS)/eco.key: flow/eco_setup.tcl $(ECO_TIMING_REPAIR) FORCE
 	$(content_key)
 
@@ -215,6 +217,7 @@ $$(ORFS_HOME)/results/ihp-sg13g2/gerda_imd/$(1)/6_1_fill.odb: $(2)/parasitics.do
 	mkdir -p $$(dir $$@)
 	LAYOUT_DB=$(3) ECO_SPEF_SLOW=$$$$(grep slow_ $$<) ECO_SPEF_FAST=$$$$(grep fast_ $$<) \
 		ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_TIMING_REPAIR=$$(ECO_TIMING_REPAIR) \
+		ECO_CAP_MARGIN=$$(ECO_CAP_MARGIN) ECO_DONT_USE="$$(ECO_DONT_USE)" \
 		FILL_CELLS="$$(ECO_FILL_CELLS)" ECO_DB=$$@.new ECO_REPORT=$(2)/eco.txt \
 		taskset -c $$(THREADS) $$(LAYOUT) flow/eco_setup.tcl > $(2)/eco.log 2>&1
 	cp $$(RESULTS)/6_final.sdc $$(dir $$@)6_1_fill.sdc
@@ -237,17 +240,27 @@ $(BUILD)/eco_first/gerda_imd.def: $(ECO_RESULTS)/6_final.odb
 
 $(eval $(call eco_round,eco2,$(BUILD)/eco_round2,$(ECO_RESULTS)/6_final.odb,$(BUILD)/eco_first))
 
-eco: $(ECO2_RESULTS)/6_final.odb
+# a third round on the second one's result: the second round's estimate is made on the first round's parasitics
+# without its own new wires (run 18: +0.100 ns by the estimate, -0.0036 ns at sign-off)
+ECO3_RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/gerda_imd/eco3
+$(BUILD)/eco_second/gerda_imd.def: $(ECO2_RESULTS)/6_final.odb
+	mkdir -p $(BUILD)/eco_second
+	LAYOUT_DB=$< LAYOUT_DEF=$@ LAYOUT_NETLIST=$(BUILD)/eco_second/gerda_imd.v $(LAYOUT) flow/export.tcl
+	cp $(ECO2_RESULTS)/6_final.gds $(BUILD)/eco_second/gerda_imd.gds
+
+$(eval $(call eco_round,eco3,$(BUILD)/eco_round3,$(ECO2_RESULTS)/6_final.odb,$(BUILD)/eco_second))
+
+eco: $(ECO3_RESULTS)/6_final.odb
 
 finish: $(BUILD)/final/gerda_imd.def
-$(BUILD)/final/gerda_imd.def: $(ECO2_RESULTS)/6_final.odb
+$(BUILD)/final/gerda_imd.def: $(ECO3_RESULTS)/6_final.odb
 	mkdir -p $(BUILD)/final
 	LAYOUT_DB=$< LAYOUT_DEF=$@ LAYOUT_NETLIST=$(BUILD)/final/gerda_imd.v $(LAYOUT) flow/export.tcl
-	cp $(ECO2_RESULTS)/6_final.gds $(BUILD)/final/gerda_imd.gds
+	cp $(ECO3_RESULTS)/6_final.gds $(BUILD)/final/gerda_imd.gds
 
 # endpoints and cells within reach of an ECO, from the latest stage unless ECO_DB names one
 ECO_DB ?= $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.odb \
-	$(ECO2_RESULTS)/6_final.odb))
+	$(ECO3_RESULTS)/6_final.odb))
 ECO_DIR ?= $(BUILD)/eco
 eco-exposure: $(ECO_DB) flow/eco_exposure.tcl flow/load_layout.tcl
 	mkdir -p $(ECO_DIR)
@@ -258,7 +271,7 @@ eco-exposure: $(ECO_DB) flow/eco_exposure.tcl flow/load_layout.tcl
 # the whole sign-off of the final layout, after the project's own checks of it
 SIGNOFF_JOBS ?= 4
 signoff: finish
-	bash scripts/signoff_checks.sh $(BUILD) $(ECO2_RESULTS) $(THREADS) $(SIGNOFF_JOBS)
+	bash scripts/signoff_checks.sh $(BUILD) $(ECO3_RESULTS) $(THREADS) $(SIGNOFF_JOBS)
 
 ci:
 	bash .ci/run
