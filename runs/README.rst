@@ -207,6 +207,18 @@ and hold is not yet meaningful.
      - 0 (router); 0 (sign-off's deck)
      - 543,295 standard cells placed
      - 63.4 % placed
+   * - 19
+     - Capacitance step in each ECO round and a third round, whole sign-off (:doc:`19_eco_capacitance`)
+     - GDS after three ECO rounds; whole sign-off FAIL (slack, ir, record), size open
+     - -1.33 after placement; sign-off, func, slow: -0.208 before the first round, +0.027 before the second,
+       +0.094 before the third, +0.101 after it (the round's estimate); -0.0017 on the final layout (one path,
+       sign-off)
+     - -310.97 after placement; -0.0017 at sign-off
+     - +0.127 (func, fast), sign-off
+     - 24 tracks over the adjusted capacity, none short of tracks
+     - 0 (router); 0 (sign-off's deck)
+     - 543,295 standard cells placed
+     - 63.4 % placed
 
 The extracted figures of runs 10 to 12 came from sessions that timed the routed layout without its wires, because
 the extraction was not read back into timing (run 14). On run 12's layout, read back, setup is +0.041 ns and hold
