@@ -157,4 +157,6 @@ the layout's drawing:
 * record: runs/signoff.csv has no row for the block. The sign-off asks for one run with ``--record``, whose row is
   committed; that run was not made.
 
-Both are listed in signoff/pending with the slack miss. The ECO exposure of run 19's final layout was not measured.
+After the sign-off, scripts/power_sources.py was run on run 19's final DEF (commit 73cba25) and ``signoff run
+--only ir`` on the same layout passed both drop items (VDD at 1140 points, VSS at 1141), failing only on the
+pending row for ir, which was then removed. The record miss is listed in signoff/pending with the slack miss. The ECO exposure of run 19's final layout was not measured.
