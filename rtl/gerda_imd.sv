@@ -111,6 +111,7 @@ module gerda_imd #(
     .hclk               (hclk),
     .hresetn            (hresetn),
     .core_reset_n       (core_reset_hclk_n),
+    .scan_en            (scan_en),
     .hsel               (hsel),
     .haddr              (haddr),
     .htrans_active      (htrans[1]),

@@ -2,6 +2,7 @@ module imd_ahb (
   input  logic        hclk,
   input  logic        hresetn,
   input  logic        core_reset_n,
+  input  logic        scan_en,
   input  logic        hsel,
   input  logic [11:0] haddr,
   input  logic        htrans_active,
@@ -38,6 +39,9 @@ module imd_ahb (
   logic        launch;
   logic [5:0]  pending_address;
   logic        pending_write;
+  logic        clear_request;
+  logic        launch_clock_enable;
+  logic        launch_clk;
 
   // acknowledge synchroniser
   // no reset, so that a handshake in flight is followed to its end across either reset before the next request
@@ -167,8 +171,22 @@ module imd_ahb (
   // address and data registers while its synchronised request is high
   assign launch = (state == LAUNCH) & core_up & ~bridge_request & ~acknowledge;
 
+  // launch registers
+  // the launch edge reaches the request, address and data registers through one clock gate, whose enable also
+  // holds hresetn: a reset that falls after the address phase stops the whole launch at the next edge, so no
+  // request is raised and hwdata is not sampled, while the launch decision itself still changes only at hclk edges
+  assign clear_request = bridge_request & (~core_up | acknowledge);
+  assign launch_clock_enable = (launch & hresetn) | clear_request;
+
+  imd_clock_gate u_launch_gate (
+    .clk       (hclk),
+    .enable    (launch_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (launch_clk)
+  );
+
   // cleared in step with the state machine, so that the request never changes between hclk edges
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge launch_clk) begin
     if (!core_up || acknowledge) begin
       bridge_request <= 1'b0;
     end else if (launch) begin
@@ -176,7 +194,7 @@ module imd_ahb (
     end
   end
 
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge launch_clk) begin
     if (launch) begin
       bridge_address <= pending_address;
       bridge_write <= pending_write;

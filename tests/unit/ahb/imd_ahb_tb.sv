@@ -44,7 +44,7 @@ module imd_ahb_tb;
   imd_reset_sync u_hclk_reset (.clk(hclk), .rst_n(core_rst_n), .scan_mode(1'b0), .sync_rst_n(core_reset_hclk_n));
 
   imd_ahb dut_ahb (
-    .hclk, .hresetn, .core_reset_n(core_reset_hclk_n), .hsel, .haddr, .htrans_active(htrans[1]), .hwrite, .hsize,
+    .hclk, .hresetn, .core_reset_n(core_reset_hclk_n), .scan_en(1'b0), .hsel, .haddr, .htrans_active(htrans[1]), .hwrite, .hsize,
     .hwdata, .hready(hreadyout), .hreadyout, .hresp, .hrdata, .bridge_request, .bridge_address, .bridge_write,
     .bridge_write_data, .bridge_acknowledge, .bridge_error, .bridge_read_data
   );
