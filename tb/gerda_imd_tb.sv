@@ -775,6 +775,167 @@ module gerda_imd_tb;
     wait_drained();
   endtask
 
+  // hwdata from a fall of hresetn on, the reset value of the manager's write-data register, which no write of the
+  // run uses; its low byte is a legal QP, so the core would take it
+  localparam logic [31:0] MANAGER_RESET_DATA = 32'h000B_0C0D;
+  localparam realtime EDGE_CLEARANCE = 0.5;
+  localparam realtime EXAMPLE_FALL = 1.7;
+  localparam int CUT_WRITES = 32;
+
+  // distance from 'at' to the nearest edge, rising or falling, of a clock that last rose at 'last_rise'
+  function automatic realtime clock_distance(realtime at, realtime last_rise, realtime period);
+    realtime half;
+    realtime residue;
+    half = period / 2.0;
+    residue = at - last_rise;
+    residue -= half * $floor(residue / half);
+    return residue < half - residue ? residue : half - residue;
+  endfunction
+
+  function automatic realtime edge_distance(realtime at);
+    realtime core_distance;
+    realtime ahb_distance;
+    core_distance = clock_distance(at, core_edge, core_period);
+    ahb_distance = clock_distance(at, ahb_edge, ahb_period);
+    return core_distance < ahb_distance ? core_distance : ahb_distance;
+  endfunction
+
+  // a point inside the cycle after the edge at 'sampled', clear of every clock edge
+  function automatic realtime fall_offset(realtime sampled, bit example, ref int unsigned state);
+    realtime offset;
+    if (example && edge_distance(sampled + EXAMPLE_FALL) >= EDGE_CLEARANCE)
+      return EXAMPLE_FALL;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      offset = EDGE_CLEARANCE + (ahb_period - 2.0 * EDGE_CLEARANCE) * real'(random_below(state, 1001)) / 1000.0;
+      if (edge_distance(sampled + offset) >= EDGE_CLEARANCE)
+        return offset;
+    end
+    fail($sformatf("no point after the hclk edge at %t is %.1f ns from every clock edge", sampled, EDGE_CLEARANCE));
+    return ahb_period / 2.0;
+  endfunction
+
+  function automatic logic [11:0] bank_partner(logic [11:0] address);
+    bit bank;
+    bank = bank_of(address);
+    return address == qp_register(bank) ? lambda_register(bank) : qp_register(bank);
+  endfunction
+
+  function automatic logic [31:0] cut_value(logic [11:0] address, bit second);
+    if (address == BANK0_QP || address == BANK1_QP)
+      return second ? 32'd45 : 32'd32;
+    return second ? 32'h0009_0A45 : 32'h0004_0320;
+  endfunction
+
+  function automatic logic [31:0] partner_value(logic [11:0] address, ref int unsigned state);
+    if (address == BANK0_QP || address == BANK1_QP)
+      return random_below(state, 52);
+    return next_random(state) & register_mask(address);
+  endfunction
+
+  // a write whose data phase is cut by hresetn falling 'offset' after its address phase, with a write and read of
+  // the other register of the bank from the first cycle after the release
+  task automatic cut_write_trial(logic [11:0] address, logic [31:0] old_value, logic [31:0] new_value, bit example,
+                                 ref int unsigned state, output realtime offset, output bit taken);
+    int ticket;
+    int write_ticket;
+    int read_ticket;
+    longint unsigned sampled;
+    logic [11:0] partner;
+    logic [31:0] value;
+    logic [31:0] data;
+    realtime fall;
+    string what;
+
+    write_register(address, old_value);
+    verify_register(address, "before a write cut by hresetn");
+
+    // three idle cycles or more, so that the request of the next write can rise at the edge after its address phase
+    repeat (4)
+      @(posedge hclk);
+    ticket = ahb.issue(1'b1, address, new_value);
+    while (ahb.data_ticket != ticket) begin
+      @(posedge hclk);
+      #0.1;
+    end
+    sampled = ahb.slot_sampled[ticket];
+    offset = fall_offset(ahb.slot_sampled_time[ticket], example, state);
+    fall = ahb.slot_sampled_time[ticket] + offset;
+    what = $sformatf("write of %h to %h cut by hresetn %.2f ns after its address phase", new_value, address, offset);
+
+    #(fall - $realtime);
+    check(!ahb.slot_done[ticket], $sformatf("%s: completed before the fall", what));
+    ahb.fall_reset(2, MANAGER_RESET_DATA);
+
+    // release
+    partner = bank_partner(address);
+    value = partner_value(partner, state);
+    write_ticket = ahb.issue(1'b1, partner, value);
+    read_ticket = ahb.issue(1'b0, partner, '0);
+    ahb.wait_done(write_ticket);
+    ahb.wait_done(read_ticket);
+    check(ahb.slot_sampled[write_ticket] == sampled + 4,
+          $sformatf("%s: the next write was sampled at hclk edge %0d after it, expected 4", what,
+                    longint'(ahb.slot_sampled[write_ticket]) - longint'(sampled)));
+    check(ahb.slot_outcome[write_ticket] == 0,
+          $sformatf("%s: write of %h to %h in the first cycle after the release: %s", what, value, partner,
+                    outcome_name(ahb.slot_outcome[write_ticket])));
+    check(ahb.slot_outcome[read_ticket] == 0 && ahb.slot_rdata[read_ticket] == value,
+          $sformatf("%s: read-back of %h after the release: %s, %h, expected %h", what, partner,
+                    outcome_name(ahb.slot_outcome[read_ticket]), ahb.slot_rdata[read_ticket], value));
+    note_write(partner, value);
+
+    // any request of the cut write has long ended
+    repeat (16)
+      @(posedge hclk);
+    read_register(address, data);
+    taken = data == new_value;
+    check(data == old_value || data == new_value,
+          $sformatf("%s: reads %h, expected %h or %h%s", what, data, old_value, new_value,
+                    data == (MANAGER_RESET_DATA & register_mask(address)) ? ", the hwdata shown at the fall" : ""));
+    register_value[address] = data;
+    $display("%s, %.2f ns from the nearest clock edge: reads %h", what, edge_distance(fall), data);
+  endtask
+
+  task automatic run_ahb_reset_write();
+    int unsigned state;
+    int taken_count;
+    bit taken;
+    logic [11:0] address;
+    realtime offset;
+    realtime lowest;
+    realtime highest;
+
+    state = seed_state(seed, 5);
+    start_up();
+    taken_count = 0;
+    lowest = ahb_period;
+    highest = 0.0;
+
+    // bank 1 first, then bank 0, each written value in turn
+    for (int trial = 0; trial < CUT_WRITES; trial++) begin
+      case (trial % 4)
+        0: address = BANK1_QP;
+        1: address = BANK1_LAMBDA;
+        2: address = BANK0_QP;
+        default: address = BANK0_LAMBDA;
+      endcase
+      cut_write_trial(address, cut_value(address, 1'((trial / 4) % 2)), cut_value(address, !1'((trial / 4) % 2)),
+                      trial == 0, state, offset, taken);
+      if (taken)
+        taken_count++;
+      if (offset < lowest)
+        lowest = offset;
+      if (offset > highest)
+        highest = offset;
+    end
+    $display("%0d writes cut by hresetn %.2f to %.2f ns after their address phase: %0d took effect, %0d did not",
+             CUT_WRITES, lowest, highest, taken_count, CUT_WRITES - taken_count);
+
+    for (int address = BANK0_QP; address <= BANK1_LAMBDA; address += 4)
+      verify_register(12'(address), "after the writes cut by hresetn");
+    verify_register(CONTROL, "enable over hresetn");
+  endtask
+
   // a bank write that must be refused, with the old value put back if it was taken
   task automatic bank_write_refused(logic [11:0] address, string what);
     logic [31:0] original;
@@ -1429,7 +1590,11 @@ module gerda_imd_tb;
         run_core_reset();
         run_reset_sweep();
       end
-      "ahb_reset": run_ahb_reset();
+      "ahb_reset": begin
+        run_ahb_reset();
+        run_ahb_reset_write();
+      end
+      "ahb_reset_write": run_ahb_reset_write();
       "config": begin
         run_config();
         run_acceptance();

@@ -118,6 +118,22 @@ module gerda_imd_tb_ahb
       @(posedge hclk);
   endtask
 
+  // hresetn falling inside a cycle, with the manager reset together with the bus, so that htrans goes idle and
+  // hwdata shows the reset value of the write-data register at once; low at the next 'cycles' + 1 edges and released
+  // just after the last of them
+  task automatic fall_reset(int cycles, logic [31:0] reset_data);
+    hresetn = 1'b0;
+    htrans = IDLE;
+    hwdata = reset_data;
+    finish(data_ticket, OUTCOME_LOST, '0);
+    finish(address_ticket, OUTCOME_LOST, '0);
+    data_ticket = -1;
+    address_ticket = -1;
+    data_foreign = 1'b0;
+    foreign_ready = 1'b1;
+    reset_left = cycles;
+  endtask
+
   function automatic void finish(int ticket, int outcome, logic [31:0] rdata);
     if (ticket < 0)
       return;

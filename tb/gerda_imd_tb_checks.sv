@@ -132,8 +132,9 @@ module gerda_imd_tb_checks
             $sformatf("src_ready, enc_valid or enc_data changed %.3f ns after the last rising edge of core_clk",
                       $realtime - core_rise));
 
+  // hresetn sets hreadyout and hresp at once, also when it falls inside a cycle
   always @(hreadyout or hresp)
-    if (ahb_reset_edges >= 3)
+    if (ahb_reset_edges >= 3 && hresetn !== 1'b0)
       check(ahb_rise >= 0.0 && $realtime - ahb_rise <= OUTPUT_DELAY,
             $sformatf("hreadyout or hresp changed %.3f ns after the last rising edge of hclk", $realtime - ahb_rise));
 
