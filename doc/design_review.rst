@@ -210,14 +210,19 @@ changed sections only. The findings stand below. Those marked open are not fixed
    * - C12
      - hresetn cleared the bridge's state machine between hclk edges. Asserted inside the setup and hold window of the
        edge that ends the launch cycle, it could leave the request, address, write and data registers, which have no
-       reset, each with its old or its new value, so the core received a request mixed from two transfers.
+       reset, each with its old or its new value, so the core received a request mixed from two transfers. With the
+       state machine cleared at an edge instead, a reset that fell after a write's address phase still launched the
+       write at the next edge, with the hwdata of the reset manager.
      - serious
-     - hresetn clears the bridge's state machine at an hclk edge, so the launch decision never changes between edges
-       and a request is launched whole or not at all. hreadyout, hresp and hrdata still take their reset values at
-       once, and a transfer in the first cycle after the release is accepted. hresetn is a data input of the state
-       machine, timed by the AHB input budget of the constraints (half an hclk period).
-     - No simulation shows the case, because it needs a change inside a flop's setup and hold window. The sign-off's
-       timing of the hresetn paths, the unchanged ``+test=ahb_reset``
+     - hresetn clears the bridge's state machine at an hclk edge, so the launch decision never changes between edges.
+       The launch edge reaches the request, address, write and data registers through one clock gate, whose enable
+       also holds hresetn, so a request is launched whole or not at all, and nothing is launched or taken from hwdata
+       at an edge at which hresetn is low. hreadyout, hresp and hrdata still take their reset values at once, and a
+       transfer in the first cycle after the release is accepted. hresetn is a data input of the state machine and
+       of the gate's enable, timed by the AHB input budget of the constraints (half an hclk period).
+     - ``+test=ahb_reset_write`` (hresetn falls at random points of a write's data phase, and hwdata changes with
+       it), the unchanged ``+test=ahb_reset``, and the sign-off's timing of the hresetn paths as AHB inputs. No
+       simulation shows a fall inside a flop's setup and hold window.
 
 The review found the 14-cycle 4x4 loop, the two-cycle ERROR responses, the reset and scan-enable tree depths and the
 IR-drop estimate at the new size sound. The cycle counts of a decide record are derived from the RTL's schedule in

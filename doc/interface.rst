@@ -541,8 +541,8 @@ u_request_sync, one in the answer register), which at 7.0 or 7.25 ns is 14 to 21
 therefore shows the answer at hclk edge 3 or 4 after the request, and hreadyout rises at the next edge.
 
 The handshake has four phases, so a new request waits until the previous acknowledge is seen low. The previous
-request falls at the edge at which its hreadyout rises, the core clears its acknowledge at the third core_clk edge
-after that, and u_acknowledge_sync shows it low at hclk edge 2 or 3 after the previous transfer completes. The new
+request falls at the edge at which its hreadyout rises, or at which hresp rises when the core refused it. The core
+clears its acknowledge at the third core_clk edge after that, and u_acknowledge_sync shows it low at hclk edge 2 or 3 after the previous transfer completes. The new
 request rises at the next edge, or at the first edge after its own address phase if that is later.
 
 .. list-table:: Wait states of a transfer that reaches the core (core_clk 7.0 or 7.25 ns, hclk 10 ns, any phase)
@@ -567,7 +567,8 @@ request rises at the next edge, or at the first edge after its own address phase
 
 Edges count from the edge that samples the address phase, and a wait state is a cycle with hreadyout low and hresp
 at OKAY. The figures hold also where a synchronizer takes a change one edge late. A transfer that the core refuses
-has the same wait states, followed by the two cycles of its ERROR response, so it completes one edge later.
+has the same wait states, followed by the two cycles of its ERROR response, so it completes one edge later. After a
+transfer that the core refused, count from the edge before the one at which it completed.
 
 Requests that meet
 ==================
@@ -608,6 +609,9 @@ Requests that meet
    * - hresetn against an outstanding request
      - A request that has reached the core completes with its own address and data. The response is lost. A later
        transfer waits until that handshake has ended.
+   * - hresetn against a transfer not yet launched
+     - A transfer whose address phase was sampled but whose request had not risen when hresetn fell is dropped. The
+       register keeps its value.
    * - The first transfer after each reset ends
      - Accepted normally (see below).
 
@@ -622,7 +626,8 @@ together. The hclk copy can take three hclk periods (30 ns) to assert, and the c
 one core_clk period after the rise, so a 30 ns pulse keeps the core in reset for at least 7 ns after the hclk copy
 has asserted. hresetn is released synchronously to hclk, as AHB-Lite requires, and is used without a synchronizer.
 It sets hreadyout, hresp and hrdata at once and clears the bridge's state machine at the next rising edge of hclk,
-which must therefore run while hresetn is low. A request is launched to the core whole or not at all. With scan_mode
+which must therefore run while hresetn is low. A request is launched to the core whole or not at all, and never at
+an hclk edge at which hresetn is low, so hwdata is not sampled at such an edge. With scan_mode
 at 1 both synchronizers pass the raw port.
 
 .. list-table::
