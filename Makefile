@@ -187,8 +187,9 @@ $(ROUTED)/gerda_imd.def: $(RESULTS)/6_final.odb
 # ECO rounds: the sign-off's own extraction of a routed layout, cells resized on it, the changed nets routed again
 # (flow/eco_setup.tcl); each result is finished as a flow variant of its own, from its fill stage on. A second round
 # takes the first one's result, extracted again, because the first round's new wires and cells moved slack on paths
-# that it had not looked at (run 16: +0.100 ns by the round's estimate, -0.032 ns at sign-off)
-ECO_SETUP_MARGIN ?= 0.1
+# that it had not looked at (run 16: +0.100 ns by the round's estimate, -0.032 ns at sign-off). A round's own new
+# wires have moved its worst path by up to 0.103 ns (run 19), so each round repairs setup to 0.2 ns
+ECO_SETUP_MARGIN ?= 0.2
 ECO_HOLD_MARGIN ?= 0.03
 ECO_CAP_MARGIN ?= 0.03
 ECO_FILL_CELLS := $(shell sed -n "s/^export FILL_CELLS = //p" flow/config.mk)
@@ -269,9 +270,11 @@ eco-exposure: $(ECO_DB) flow/eco_exposure.tcl flow/load_layout.tcl
 	python3 scripts/eco_exposure.py --slack 0.25 --budget 0.04 $(ECO_DIR) | tee $(ECO_DIR)/report.txt
 
 # the whole sign-off of the final layout, after the project's own checks of it
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 signoff: finish
-	bash scripts/signoff_checks.sh $(BUILD) $(ECO3_RESULTS) $(THREADS) $(SIGNOFF_JOBS)
+	bash scripts/signoff_checks.sh $(BUILD) $(ECO3_RESULTS) $(THREADS) $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 ci:
 	bash .ci/run

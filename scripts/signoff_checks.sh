@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The project's own checks of the final layout, then the sign-off command on it.
-# usage: scripts/signoff_checks.sh BUILD RESULTS THREADS [JOBS]
+# usage: scripts/signoff_checks.sh BUILD RESULTS THREADS [JOBS [SIGNOFF_ARGUMENTS...]]
 # JOBS is the number of checks that the sign-off command runs side by side (default 4: each check that loads the
 # layout takes 4 to 20 GB on this block)
 # An own check that fails while signoff/pending lists its key is a known miss; any other failure fails the run.
@@ -11,6 +11,7 @@ build=$1
 results=$2
 threads=$3
 jobs=${4:-4}
+shift $(($# < 4 ? $# : 4))
 final=$build/final
 log=$build/signoff_checks.log
 : > "$log"
@@ -42,7 +43,7 @@ for file in "$final/gerda_imd.def" "$final/gerda_imd.v" "$final/gerda_imd.gds" "
 done
 
 # the sign-off command runs beside the own checks, which load the layout for a few minutes each
-taskset -c "$threads" signoff run signoff/gerda_imd.toml -j "$jobs" -D synth="$build/synth/gerda_imd.v" \
+taskset -c "$threads" signoff run signoff/gerda_imd.toml -j "$jobs" "$@" -D synth="$build/synth/gerda_imd.v" \
     -D layout="$final/gerda_imd.def" -D gds="$final/gerda_imd.gds" > "$build/signoff_run.log" 2>&1 &
 signoff_pid=$!
 
