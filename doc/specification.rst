@@ -1013,7 +1013,7 @@ the complete RTL gave 400,580 cells at COEF_LANES = 4 and 410,460 at 3 (runs, ru
 block sizes, so 3 is the larger setting. COEF_LANES stays at 4, the value nearest the planned size, and the planned
 size is corrected to about 450,000 cells, of which about 49,000 are registers. That figure includes the register
 stages that timing closure added after the trial and the forward replay of the 8x8 map (runs, run 09: 447,816
-cells and 49,065 registers, and run 18: 447,544 cells and 49,065 registers).
+cells and 49,065 registers, run 18: 447,544 cells and run 20: 448,095 cells, each with 49,065 registers).
 
 The trellis lanes and their shared tables take about half of it. Each lane prices 23 incoming edges a cycle, every
 edge with its own flag, first-bin and prefix-run costs from the predecessor's carried states, and reads the rate
@@ -1024,7 +1024,7 @@ was cut to reduce the count and nothing was added to reach it.
 Outline and RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 8d2d104, the RTL of the layout of run 18. A later change of the RTL needs a reason from a
+The RTL is frozen at commit 6ce121a, the RTL of the layout of run 20. A later change of the RTL needs a reason from a
 report, a review finding or a failing test, named in its commit message and in the design review or the run record
 that shows it.
 
