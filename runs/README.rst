@@ -219,6 +219,18 @@ and hold is not yet meaningful.
      - 0 (router); 0 (sign-off's deck)
      - 543,295 standard cells placed
      - 63.4 % placed
+   * - 20
+     - Register port launch gate (RTL 6ce121a), ECO rounds to a 0.2 ns margin, whole sign-off with
+       ``--record`` (:doc:`20_register_port_reset`)
+     - GDS after three ECO rounds; whole sign-off not ended when recorded, size open
+     - -2.09 after placement; sign-off, func, slow: -0.184 before the first round, +0.088 before the second,
+       +0.145 before the third, +0.200 after it (the round's estimate); sign-off not reported when recorded
+     - -138.16 after placement; sign-off not reported when recorded
+     - +0.102 (func, fast), +0.168 (func, slow), the third ECO round on the sign-off's parasitics
+     - 14 tracks over the adjusted capacity, none short of tracks
+     - 0 (router); sign-off's deck not reported when recorded
+     - 519,199 standard cells placed
+     - 61.6 % placed
 
 The extracted figures of runs 10 to 12 came from sessions that timed the routed layout without its wires, because
 the extraction was not read back into timing (run 14). On run 12's layout, read back, setup is +0.041 ns and hold
