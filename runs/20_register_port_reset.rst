@@ -131,7 +131,7 @@ Whole sign-off
 --------------
 
 The sign-off (``build/flow/signoff_run.log``, notes left out) ran from 19:25 with four checks at a time, 47 GB of
-memory and 62 GB of swap outside the project. It had not ended when this record was written at 22:15; the checks
+memory and 62 GB of swap outside the project. It had not ended when this record was written at 23:28; the checks
 that had reported by then:
 
 .. code-block:: text
@@ -148,6 +148,8 @@ that had reported by then:
    PASS  equiv        6 of 6 items passed, 1574 s
    PASS  antenna      1 of 1 items passed, 2597 s
    PASS  placement    3 of 3 items passed, 2648 s
+   PASS  crossings    8 of 8 items passed, 12616 s
+   PASS  lvs          12 of 12 items passed, 12701 s
 
-The checks not listed (among them gatesim, rtl, mutants, crossings, electrical, parasitics, slack, ir, drc, routing,
-lvs and record) had not reported. The row of record in runs/signoff.csv is written only when the run ends.
+The checks not listed (among them gatesim, rtl, mutants, electrical, parasitics, slack, ir, drc, routing and
+record) had not reported. The row of record in runs/signoff.csv is written only when the run ends.

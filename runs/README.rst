@@ -228,7 +228,7 @@ and hold is not yet meaningful.
      - -138.16 after placement; sign-off not reported when recorded
      - +0.102 (func, fast), +0.168 (func, slow), the third ECO round on the sign-off's parasitics
      - 14 tracks over the adjusted capacity, none short of tracks
-     - 0 (router); sign-off's deck not reported when recorded
+     - 0 (router); sign-off's deck not reported when recorded; LVS passed
      - 519,199 standard cells placed
      - 61.6 % placed
 
