@@ -131,7 +131,7 @@ Whole sign-off
 --------------
 
 The sign-off (``build/flow/signoff_run.log``, notes left out) ran from 19:25 with four checks at a time, 47 GB of
-memory and 62 GB of swap outside the project. It had not ended when this record was written at 23:28; the checks
+memory and 62 GB of swap outside the project. It had not ended when this record was written at 00:50; the checks
 that had reported by then:
 
 .. code-block:: text
@@ -150,6 +150,20 @@ that had reported by then:
    PASS  placement    3 of 3 items passed, 2648 s
    PASS  crossings    8 of 8 items passed, 12616 s
    PASS  lvs          12 of 12 items passed, 12701 s
+   PASS  drc          3 of 3 items passed, 14670 s
+   PASS  grid         7 of 7 items passed, 14688 s
+   PASS  rtl          7 of 7 items passed, 15866 s
+   PASS  gatesim      24 of 24 items passed, 16131 s
+   PASS  mutants      2 of 2 items passed, 16800 s
 
-The checks not listed (among them gatesim, rtl, mutants, electrical, parasitics, slack, ir, drc, routing and
-record) had not reported. The row of record in runs/signoff.csv is written only when the run ends.
+The checks not listed (electrical, parasitics, slack, corners, power, exceptions, constrained, clocks, sdc, macros,
+ir, routing and record) had not reported. The sign-off's timing sessions had written their reports for the functional mode at the slow and typical corners
+and for the shift mode at the slow corner, and were working on the fast corner. In those reports (``timing/func/slow_1p08V_125C/setup.rpt`` and ``hold.rpt`` of the sign-off's work folder) the least setup slack
+listed is +0.1753 ns, from ``u_trellis.lane_rates[4044]`` to ``u_trellis.g_lane[3].g_built.u_lane.node_pair[4]``,
+and the least hold slack +0.1674 ns in the functional mode at the slow corner; in the shift mode at the slow corner
++0.2898 ns setup and +0.3273 ns hold. These are the timing sessions' reports as written, not the slack check's
+judgement, which had not reported. The row of record in runs/signoff.csv is written only when the run ends.
+
+The timing sessions ran one at a time, about 20 minutes each, with 20 to 25 GB of swap in use, and the run could not
+end before this record had to be committed, so run 20 has no verdict of the sign-off yet and runs/signoff.csv no row.
+The next step is a whole sign-off of this layout with ``--record`` that is let run to its end (above five hours here).

@@ -224,11 +224,11 @@ and hold is not yet meaningful.
        ``--record`` (:doc:`20_register_port_reset`)
      - GDS after three ECO rounds; whole sign-off not ended when recorded, size open
      - -2.09 after placement; sign-off, func, slow: -0.184 before the first round, +0.088 before the second,
-       +0.145 before the third, +0.200 after it (the round's estimate); sign-off not reported when recorded
+       +0.145 before the third, +0.200 after it (the round's estimate); slack check not reported when recorded; the sign-off's timing report (func, slow) lists +0.175 at least
      - -138.16 after placement; sign-off not reported when recorded
-     - +0.102 (func, fast), +0.168 (func, slow), the third ECO round on the sign-off's parasitics
+     - +0.167 (func, slow), the sign-off's timing report; slack check not reported when recorded
      - 14 tracks over the adjusted capacity, none short of tracks
-     - 0 (router); sign-off's deck not reported when recorded; LVS passed
+     - 0 (router); sign-off's DRC and LVS passed
      - 519,199 standard cells placed
      - 61.6 % placed
 
