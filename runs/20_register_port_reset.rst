@@ -131,7 +131,7 @@ Whole sign-off
 --------------
 
 The sign-off (``build/flow/signoff_run.log``, notes left out) ran from 19:25 with four checks at a time, 47 GB of
-memory and 62 GB of swap outside the project. It had not ended when this record was written at 00:50; the checks
+memory and 62 GB of swap outside the project. It had not ended when this record was written at 00:40; the checks
 that had reported by then:
 
 .. code-block:: text
