@@ -259,6 +259,30 @@ $(BUILD)/final/gerda_imd.def: $(ECO3_RESULTS)/6_final.odb
 	LAYOUT_DB=$< LAYOUT_DEF=$@ LAYOUT_NETLIST=$(BUILD)/final/gerda_imd.v $(LAYOUT) flow/export.tcl
 	cp $(ECO3_RESULTS)/6_final.gds $(BUILD)/final/gerda_imd.gds
 
+# hand-off views of the final layout: GDS, netlist, abstract LEF, and for each corner the extracted SPEF, a Liberty
+# model of the functional mode and the constraints resolved at that corner, each corner in a session of its own
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/gerda_imd.gds $(VIEWS)/gerda_imd.v $(VIEWS)/gerda_imd.lef \
+	$(foreach corner,$(CORNERS),$(VIEWS)/gerda_imd_$(corner).lib)
+	ls -l $^ $(foreach corner,$(CORNERS),$(VIEWS)/gerda_imd_$(corner).spef $(VIEWS)/gerda_imd_func_$(corner).sdc)
+
+$(VIEWS)/gerda_imd.gds $(VIEWS)/gerda_imd.v: $(BUILD)/final/gerda_imd.def
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/final/$(notdir $@) $@
+
+$(VIEWS)/gerda_imd.lef: $(ECO3_RESULTS)/6_final.odb flow/abstract.tcl
+	mkdir -p $(VIEWS)
+	LAYOUT_DB=$< VIEW_LEF=$@.new taskset -c $(THREADS) $(LAYOUT) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1
+	grep -q '^MACRO gerda_imd' $@.new
+	mv $@.new $@
+
+$(VIEWS)/gerda_imd_%.lib: $(ECO3_RESULTS)/6_final.odb flow/views.tcl flow/load_layout.tcl $(SDC)
+	mkdir -p $(VIEWS)
+	CORNER=$* LAYOUT_DB=$< EXTRACTED_SPEF=$(VIEWS)/gerda_imd_$*.spef VIEW_LIB=$@.new \
+		VIEW_SDC=$(VIEWS)/gerda_imd_func_$*.sdc taskset -c $(THREADS) $(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1
+	grep -q 'cell *( *"\?gerda_imd' $@.new
+	mv $@.new $@
+
 # endpoints and cells within reach of an ECO, from the latest stage unless ECO_DB names one
 ECO_DB ?= $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.odb \
 	$(ECO3_RESULTS)/6_final.odb))
