@@ -86,10 +86,19 @@ Own checks of the final layout
 
 ``bash scripts/signoff_checks.sh build/flow build/flow/orfs/results/ihp-sg13g2/gerda_imd/eco3 0-14 4 --record`` (the
 recipe of ``make signoff`` with ``SIGNOFF_ARGS=--record``, called without make so that no stage is judged again)
-ran in the main checkout with an empty HOME. Its first start, at 19:16, stopped on a full disk: the machine's disk
-held 72 GB of swap for the sign-off beside the build, and the sign-off's first checks failed to write. The stage
-databases that no later step names, the rounds' SPEF files and 10 GB of the swap were removed, and the run started
-again at 19:25. The own checks of that run (``build/flow/signoff_checks.log``):
+ran twice in the main checkout with an empty HOME.
+
+The first time (from 19:25 on 22 December, after a start at 19:16 that stopped on a full disk) the stage databases
+that no later step names, the rounds' SPEF files and part of the swap had been removed to make room, and among them
+was the first round's fill database. The clock check then failed without judging the layout: make, asked for the
+third round's final database, started the first ECO round again, which stopped at once on its removed SPEF files
+(make error 1). Run alone with make told to take that database as it stands (``make check-clock ...
+-o .../eco3/6_final.odb``) it passed. That sign-off did not end before the record had to be committed.
+
+The second time (from 02:39 on 23 December) the machine had been replaced again, the flow had been run once more
+from committed files into an empty build folder (``make finish THREADS=0-14``, 37 minutes, every figure of the
+stages and of the three rounds as above; scripts/power_sources.py on its final DEF wrote the committed supply
+points again, byte for byte), and no file of the build had been removed when the own checks ran. Its own checks (``build/flow/signoff_checks.log``):
 
 .. code-block:: text
 
@@ -98,19 +107,15 @@ again at 19:25. The own checks of that run (``build/flow/signoff_checks.log``):
    == four-state reset sequence: no control output unknown after reset
       passed
    == clock trees of the final layout: insertion delay, port skew, SRAM offset, leaf fanout
-      FAILED, see build/flow/signoff_checks.log
+      passed
    == floorplan, utilisation and scan targets of the final layout
       passed
    == placed standard cells against the planned 32,000
-   FAIL  519199 placed standard cells against 32000 (16.22 times, tolerance 10 %)
       failed, listed in signoff/pending as gerda_imd:size
-   own checks: 1 failed, known misses: gerda_imd:size
+   own checks: 0 failed, known misses: gerda_imd:size
 
-The clock check failed without judging the layout: among the files removed was the first round's fill database, so
-make, asked for the third round's final database, started the first ECO round again, which stopped at once on its
-removed SPEF files (make error 1); no result of the layout was changed by it. The same check was then run alone with
-make told to take that database as it stands (``make check-clock ... -o .../eco3/6_final.odb``), and passed
-(``build/flow/clock_final/check.txt``):
+The cell count reads 519,199 placed standard cells against 32,000 (16.22 times, tolerance 10 %). The clock check
+(``build/flow/clock_final/check.txt``) gave the same table as the run alone of the first time:
 
 .. code-block:: text
 
@@ -130,40 +135,80 @@ a starting utilisation of 52.1 % and 61.6 % placed without fill; the die is 4,54
 Whole sign-off
 --------------
 
-The sign-off (``build/flow/signoff_run.log``, notes left out) ran from 19:25 with four checks at a time, 47 GB of
-memory and 62 GB of swap outside the project. It had not ended when this record was written at 00:40; the checks
-that had reported by then:
+The first whole sign-off (from 19:25 on 22 December, four checks at a time, 47 GB of memory and 62 GB of swap outside
+the project) had passed lock, design, bench, structure, coverage, equiv, antenna, placement, crossings, lvs, drc,
+grid, rtl, gatesim and mutants, with size open as listed, when the record had to be committed at 00:40; its timing
+checks had not reported, and it was stopped with the machine.
+
+The second whole sign-off of the same layout, rebuilt as above, ran from 02:39 on 23 December, four checks
+at a time, with 47 GB of memory and 56 GB of swap outside the project (at most 29 GB of it in use, while the DRC
+deck, the LVS extraction and the sign-off's own process ran side by side). The signoff/pending row for the record
+was removed before it started, as the run was to write the row. Its report (``build/flow/signoff_run.log``, notes
+left out here but those quoted below):
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
-   PASS  design       14 of 14 items passed, 4 s
-   OPEN  size         1 of 2 items passed, 155 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   OPEN  size         1 of 2 items passed, 88 s
            fail cells: 4.0055e+05 cells (at most 96000), buffers and ties aside; 64000 planned [open: 448,095 synthesized cells at COEF_LANES = 4 against 1.5 x 64,000 (the sign-off counted 4.005e+05 without buffers and ties in run 18); the plan's 32,000 cells cannot hold the eight-node trellis with exact pricing (runs, runs 01, 03, 06, 09 and 20)]
-   PASS  bench        16 of 16 items passed, 220 s
-   PASS  structure    7 of 7 items passed, 556 s
-   PASS  coverage     3 of 3 items passed, 570 s
-   PASS  equiv        6 of 6 items passed, 1574 s
-   PASS  antenna      1 of 1 items passed, 2597 s
-   PASS  placement    3 of 3 items passed, 2648 s
-   PASS  crossings    8 of 8 items passed, 12616 s
-   PASS  lvs          12 of 12 items passed, 12701 s
-   PASS  drc          3 of 3 items passed, 14670 s
-   PASS  grid         7 of 7 items passed, 14688 s
-   PASS  rtl          7 of 7 items passed, 15866 s
-   PASS  gatesim      24 of 24 items passed, 16131 s
-   PASS  mutants      2 of 2 items passed, 16800 s
+   PASS  bench        16 of 16 items passed, 173 s
+   PASS  structure    7 of 7 items passed, 280 s
+   PASS  coverage     3 of 3 items passed, 576 s
+   PASS  equiv        6 of 6 items passed, 705 s
+   PASS  crossings    8 of 8 items passed, 896 s
+   PASS  gatesim      24 of 24 items passed, 4739 s
+   PASS  lvs          12 of 12 items passed, 4886 s
+   PASS  mutants      2 of 2 items passed, 6229 s
+   PASS  antenna      1 of 1 items passed, 6417 s
+   PASS  rtl          7 of 7 items passed, 6668 s
+   PASS  placement    3 of 3 items passed, 7003 s
+   PASS  grid         7 of 7 items passed, 7249 s
+   PASS  drc          3 of 3 items passed, 7405 s
+   PASS  power        4 of 4 items passed, 7735 s
+   PASS  electrical   19 of 19 items passed, 11495 s
+   PASS  parasitics   3 of 3 items passed, 11512 s
+   PASS  macros       15 of 15 items passed, 11527 s
+   PASS  slack        42 of 42 items passed, 11542 s
+   PASS  corners      12 of 12 items passed, 11546 s
+   PASS  ir           2 of 2 items passed, 12003 s
 
-The checks not listed (electrical, parasitics, slack, corners, power, exceptions, constrained, clocks, sdc, macros,
-ir, routing and record) had not reported. The sign-off's timing sessions had written their reports for the functional mode at the slow and typical corners
-and for the shift mode at the slow corner, and were working on the fast corner. In those reports (``timing/func/slow_1p08V_125C/setup.rpt`` and ``hold.rpt`` of the sign-off's work folder) the least setup slack
-listed is +0.1753 ns, from ``u_trellis.lane_rates[4044]`` to ``u_trellis.g_lane[3].g_built.u_lane.node_pair[4]``,
-and the least hold slack +0.1674 ns in the functional mode at the slow corner; in the shift mode at the slow corner
-+0.2898 ns setup and +0.3273 ns hold. These are the timing sessions' reports as written, not the slack check's
-judgement, which had not reported. The row of record in runs/signoff.csv is written only when the run ends.
+The run had not ended when this record was committed at 06:30: the routing check was on the seventh of its strips,
+and exceptions, constrained, clocks, sdc, goals and record had not reported. The slack check passed every item in
+both modes at every corner, so setup at 7.25 ns is met on this layout by the sign-off's own timing.
 
-The timing sessions ran one at a time, about 20 minutes each, with 20 to 25 GB of swap in use, and the run could not
-end before this record had to be committed, so run 20 has no verdict of the sign-off yet and runs/signoff.csv no row.
-The next step is a whole sign-off of this layout with ``--record`` that is let run to its end (above five hours here).
+Notes of the run that say what a check left out or estimated:
+
+* equiv and rtl compared the netlists with scan_en and scan_mode at 0, and left the scan outputs out; rtl is not a
+  full proof: 2,006 of 149,428 compare points rest on 20,000 random cycles.
+* crossings: core_rst_n is listed with a reason and not verified.
+* lvs and drc: the kit's SRAMs are black boxes, not checked inside.
+* drc: the kit's extra rules were not run (decks.extra_rules is false, as the sign-off sets it at a release of over
+  10,000 cells), and the density rules were not checked (decks.density is not set in the configuration).
+  Both are skipped here, not passed.
+* power: the activity comes from a run without cell delays, so glitch power is left out; the RC corners are the
+  nominal extraction rules scaled by 1.12 and 0.88.
+* ir: static, with ideal supplies at the 1,140 VDD and 1,141 VSS points of signoff/power_sources.toml.
+* mutants: eight survivors, as listed in the testbench notes (four over all modules, four in control logic).
+
+While the sign-off ran, once its extraction had written the slow SPEF, ``make eco-exposure`` was run on the final database with
+``LAYOUT_SPEF`` set to this sign-off's ``parasitics/slow_1p08V_125C.spef`` (``ECO_DIR=build/flow/eco_signoff_spef``),
+and once on the flow's own extraction (``ECO_DIR=build/flow/eco_final``):
+
+.. code-block:: text
+
+   layout timed on .../signoff/gerda_imd/parasitics/slow_1p08V_125C.spef parasitics, setup WNS 0.175 ns
+   endpoints under 0.25 ns: 146 (0 failing)
+   cells on those paths: 4289 of 519163 standard cells, 0.83 % (budget 4.0 %)
+   endpoints by block: u_trellis.g_lane[3] 72, u_trellis.g_lane[1] 36, u_trellis.u_table 19, u_trellis.g_lane[0] 9, u_trellis.g_lane[2] 5, ...
+   PASS ECO exposure within budget
+
+   layout timed on extracted parasitics, setup WNS 0.294 ns
+   endpoints under 0.25 ns: 0 (0 failing)
+   PASS ECO exposure within budget
+
+The 7.0 ns raise itself (the ECO configuration gerda_imd_eco) was not run. ``make views`` (commit 6dc4f77) built the
+hand-off views of this layout in 4 minutes, each corner's timing view in a session of its own; the Liberty model's
+clock-to-output from core_clk reads 3.03 ns at the slow corner and 1.47 ns at the fast one for the first table entry.

@@ -222,13 +222,15 @@ and hold is not yet meaningful.
    * - 20
      - Register port launch gate (RTL 6ce121a), ECO rounds to a 0.2 ns margin, whole sign-off with
        ``--record`` (:doc:`20_register_port_reset`)
-     - GDS after three ECO rounds; whole sign-off not ended when recorded, size open
+     - GDS after three ECO rounds; second whole sign-off: slack passed, 22 checks passed and size open when
+       recorded, the rest not reported
      - -2.09 after placement; sign-off, func, slow: -0.184 before the first round, +0.088 before the second,
-       +0.145 before the third, +0.200 after it (the round's estimate); slack check not reported when recorded; the sign-off's timing report (func, slow) lists +0.175 at least
-     - -138.16 after placement; sign-off not reported when recorded
-     - +0.167 (func, slow), the sign-off's timing report; slack check not reported when recorded
+       +0.145 before the third, +0.200 after it (the round's estimate); +0.175 on the final layout (sign-off,
+       slack check passed)
+     - -138.16 after placement; 0 at sign-off
+     - +0.102 (func, fast), sign-off
      - 14 tracks over the adjusted capacity, none short of tracks
-     - 0 (router); sign-off's DRC and LVS passed
+     - 0 (router); 0 (sign-off's deck), LVS passed
      - 519,199 standard cells placed
      - 61.6 % placed
 
