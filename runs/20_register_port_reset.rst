@@ -175,7 +175,7 @@ left out here but those quoted below):
    PASS  corners      12 of 12 items passed, 11546 s
    PASS  ir           2 of 2 items passed, 12003 s
 
-The run had not ended when this record was committed at 06:30: the routing check was on the seventh of its strips,
+The run had not ended when this record was committed at 06:20: the routing check was on the sixth of its strips,
 and exceptions, constrained, clocks, sdc, goals and record had not reported. The slack check passed every item in
 both modes at every corner, so setup at 7.25 ns is met on this layout by the sign-off's own timing.
 
