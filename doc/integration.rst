@@ -8,8 +8,9 @@ interface description, and the floorplan and grid in the floorplan description.
 Outline and pins
 ----------------
 
-The die of the trial netlist is 4,193.58 by 2,624.59 um (run 02), the core at 52 % starting utilization and 1.6:1
-plus 4.8 um on every side. The outline is fixed at RTL freeze and may still change with the netlist until then.
+The die of run 20's final layout is 4,543.715 by 2,843.425 um, the core at 52 % starting utilization and 1.6:1
+plus 4.8 um on every side. The flow still sizes the core from each synthesis, so the outline follows the netlist
+(runs, run 20); the abstract LEF of the hand-off views gives the outline of the layout that it was written from.
 
 .. list-table::
    :header-rows: 1
@@ -66,3 +67,16 @@ Every flop is a scan flop. The chains are stitched after placement, one clock do
 the hclk domain. scan_en opens every clock gate and selects the scan inputs, and scan_mode bypasses the reset
 synchronisers. Both must be 0 in functional operation. Shift runs both clocks at 40 ns. The SRAMs' BIST inputs are
 tied inactive, and their enables are held off while scan_en is 1.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout to build/flow/views: the GDS, the netlist, an abstract LEF (pins
+and obstructions), and for the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C) the SPEF extracted
+from the routed wires, a Liberty model of the block and the constraints as read at that corner, with the port
+budgets resolved to numbers. Each corner's SPEF, model and constraints come from a session of their own, so that
+one corner's delays never stand in the other's model. The models are of the functional mode (scan_en and
+scan_mode at 0); no model of the shift mode is written, and the shift mode's constraints are constraints/gerda_imd.sdc
+read with SIGNOFF_MODE set to shift. The models leave out the path exceptions given with -through or -to, so they
+may be tighter than the block. On run 20's layout the models give 3.03 ns (slow) and 1.47 ns (fast) from core_clk to
+an output in their first table entry.
