@@ -140,7 +140,7 @@ the project) had passed lock, design, bench, structure, coverage, equiv, antenna
 grid, rtl, gatesim and mutants, with size open as listed, when the record had to be committed at 00:40; its timing
 checks had not reported, and it was stopped with the machine.
 
-The second whole sign-off of the same layout, rebuilt as above, ran from 02:39 on 23 December, four checks
+The second whole sign-off of the same layout, rebuilt as above, ran from 02:39 to 07:21 on 23 December, four checks
 at a time, with 47 GB of memory and 56 GB of swap outside the project (at most 29 GB of it in use, while the DRC
 deck, the LVS extraction and the sign-off's own process ran side by side). The signoff/pending row for the record
 was removed before it started, as the run was to write the row. Its report (``build/flow/signoff_run.log``, notes
@@ -174,10 +174,26 @@ left out here but those quoted below):
    PASS  slack        42 of 42 items passed, 11542 s
    PASS  corners      12 of 12 items passed, 11546 s
    PASS  ir           2 of 2 items passed, 12003 s
+   PASS  exceptions   3 of 3 items passed, 14391 s
+   PASS  constrained  19 of 19 items passed, 14392 s
+   PASS  clocks       16 of 16 items passed, 14393 s
+   PASS  sdc          23 of 23 items passed, 14394 s
+   PASS  routing      6 of 6 items passed, 16951 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_mb_cycles=1226 synth_cells=4.4809e+05 die_area_um2=1.292e+07 core_area_um2=1.282e+07 cell_area_um2=7.4039e+06 wire_length_um=3.6261e+07 power_mw=292.7 period_ns=7.25 setup_slack_ns=0.17533 hold_slack_ns=0.10196 timed_endpoints=1.9904e+05 exceptions=8 excepted_endpoints=7396 max_delays_ns=7.25
+   SIGNOFF OPEN gerda_imd (not signed off): 28 passed; open: size; not applicable: frozen, rebuilt, levels, faults, record
 
-The run had not ended when this record was committed at 06:20: the routing check was on the sixth of its strips,
-and exceptions, constrained, clocks, sdc, goals and record had not reported. The slack check passed every item in
-both modes at every corner, so setup at 7.25 ns is met on this layout by the sign-off's own timing.
+The run ended with SIGNOFF OPEN: 28 checks passed, and the one failing item, the size check's cell count, is the
+open item listed in signoff/pending. Nothing else failed. The slack check passed every item in both modes at every
+corner: setup at 7.25 ns is met on this layout with +0.175 ns at least (functional mode, slow corner, from
+``u_trellis.lane_rates[4044]`` to ``u_trellis.g_lane[3].g_built.u_lane.node_pair[4]``) and hold with +0.102 ns
+(functional mode, fast corner). The ECO rounds' 0.2 ns margin left +0.175 ns once their own wires were extracted.
+The record check had nothing to compare: the run wrote its 14 figures to runs/signoff.csv, the block's first row,
+which is committed with this record, and the signoff/pending row for the record is gone. The design is not signed
+off, because size is open.
 
 Notes of the run that say what a check left out or estimated:
 

@@ -222,8 +222,7 @@ and hold is not yet meaningful.
    * - 20
      - Register port launch gate (RTL 6ce121a), ECO rounds to a 0.2 ns margin, whole sign-off with
        ``--record`` (:doc:`20_register_port_reset`)
-     - GDS after three ECO rounds; second whole sign-off: slack passed, 22 checks passed and size open when
-       recorded, the rest not reported
+     - GDS after three ECO rounds; whole sign-off OPEN: 28 checks passed, size open, row of record written
      - -2.09 after placement; sign-off, func, slow: -0.184 before the first round, +0.088 before the second,
        +0.145 before the third, +0.200 after it (the round's estimate); +0.175 on the final layout (sign-off,
        slack check passed)
