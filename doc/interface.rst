@@ -542,8 +542,9 @@ therefore shows the answer at hclk edge 3 or 4 after the request, and hreadyout 
 
 The handshake has four phases, so a new request waits until the previous acknowledge is seen low. The previous
 request falls at the edge at which its hreadyout rises, or at which hresp rises when the core refused it. The core
-clears its acknowledge at the third core_clk edge after that, and u_acknowledge_sync shows it low at hclk edge 2 or 3 after the previous transfer completes. The new
-request rises at the next edge, or at the first edge after its own address phase if that is later.
+clears its acknowledge at the third core_clk edge after that, and u_acknowledge_sync shows it low at hclk edge 3 or 4
+after the previous request falls. The new request rises at the next edge, or at the first edge after its own address
+phase if that is later.
 
 .. list-table:: Wait states of a transfer that reaches the core (core_clk 7.0 or 7.25 ns, hclk 10 ns, any phase)
    :header-rows: 1
